@@ -1,0 +1,247 @@
+Interface of the SVD engine
+===========================
+
+The engine has two clock domains. The core domain (``core_clk``, 709 ps) holds the column store, the lanes, the accumulators, the rotation unit, the sequencer and both streams. The configuration domain (``cfg_clk``, 2 ns) holds the register port. The two clocks are asynchronous. This note gives what is seen at the ports and registers, fully enough to verify the block from it. The arithmetic and the order of operations are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 709 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 2 ns
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - Register port reset, active low, asynchronous assertion
+   * - ``load_valid``
+     - in
+     - 1
+     - core
+     - Load beat offered
+   * - ``load_data``
+     - in
+     - 128
+     - core
+     - Load beat, one word (two elements of one column)
+   * - ``load_last``
+     - in
+     - 1
+     - core
+     - Marks the final beat of a matrix
+   * - ``load_ready``
+     - out
+     - 1
+     - core
+     - Engine takes a beat
+   * - ``unload_valid``
+     - out
+     - 1
+     - core
+     - Unload word offered
+   * - ``unload_data``
+     - out
+     - 128
+     - core
+     - Unload word
+   * - ``unload_last``
+     - out
+     - 1
+     - core
+     - Marks the final word of a job
+   * - ``unload_ready``
+     - in
+     - 1
+     - core
+     - Receiver takes a word
+   * - ``done``
+     - out
+     - 1
+     - core
+     - Results ready
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg
+     - Register request
+   * - ``cfg_write``
+     - in
+     - 1
+     - cfg
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 5
+     - cfg
+     - Register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg
+     - Transfer completes
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg
+     - Read data, valid while ``cfg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - Scan chain outputs, low in the RTL until the chains are stitched
+
+Every output is driven from a register, or from a register and the domain's registered reset.
+
+Streams
+-------
+
+Both streams use valid/ready. A beat transfers on a rising edge of ``core_clk`` at which valid and ready are both high. ``load_data`` bits 63:0 hold row ``2k`` and bits 127:64 row ``2k+1`` of word ``k`` of one column, and unload words use the same layout.
+
+Load
+~~~~
+
+``load_ready`` is high only in the load phase of a job. The engine takes exactly ``n * m/2`` beats, column 0 words 0 to ``m/2 - 1`` first, then column 1, and so on. ``load_last`` must be high on the final beat and low on the others. Any other pattern sets the ``load_error`` status bit, and the engine still takes exactly ``n * m/2`` beats. Beats offered outside the load phase are not taken, because ``load_ready`` is low. ``load_ready`` may fall between beats (the identity for V is written while A loads), so a sender must not count on one beat a cycle.
+
+Each element is conditioned as it enters. A subnormal becomes zero with its sign, and every NaN becomes the canonical NaN ``0x7FF8000000000000``.
+
+Unload
+~~~~~~
+
+When the results are ready, ``done`` and ``unload_valid`` rise on the same edge. The engine returns ``n * m/2`` words of A (column by column, home order), then ``n * n/2`` words of V (column by column), then ``n/2`` words of singular values, word ``q`` holding ``sigma(2q)`` in bits 63:0 and ``sigma(2q+1)`` in bits 127:64. ``unload_last`` is high on the final word only. The receiver may hold ``unload_ready`` low at any time, and ``unload_valid`` and ``unload_data`` then stay unchanged until the word is taken. ``done`` stays high after the final word, until the next accepted start or a core reset.
+
+Registers
+---------
+
+A transfer is a request and an acknowledge, both in ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds them until it sees ``cfg_ack`` high. The engine raises ``cfg_ack`` for one cycle, one cycle after it first samples ``cfg_req`` high with ``cfg_ack`` low, and a write takes effect at that same sampling edge. The transfer completes at the edge that sees ``cfg_req`` and ``cfg_ack`` high. ``cfg_rdata`` is valid while ``cfg_ack`` is high and is zero otherwise. A new request is recognized at the earliest one edge after the previous acknowledge, so back-to-back transfers take two cycles each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0
+     - ``CONTROL``
+     - W
+     - bit 0 ``start`` (write 1 to start a job). Reads as 0.
+     - 0
+   * - 1
+     - ``STATUS``
+     - R
+     - bit 0 ``busy``, bit 1 ``done``, bit 2 ``converged``, bit 3 ``load_error``, bit 4 ``norm_error``, bit 5 ``config_error``, bit 6 ``start_refused``, bit 7 ``core_in_reset``
+     - 0
+   * - 2
+     - ``SIZE``
+     - RW
+     - bits 6:0 rows ``m``, bits 13:8 columns ``n``
+     - ``m`` = 64, ``n`` = 32
+   * - 3
+     - ``TOL_LO``
+     - RW
+     - tolerance bits 31:0 (binary64)
+     - 0
+   * - 4
+     - ``TOL_HI``
+     - RW
+     - tolerance bits 63:32
+     - 0
+   * - 5
+     - ``SWEEP_LIMIT``
+     - RW
+     - bits 7:0 sweep limit
+     - 16
+   * - 6
+     - ``SWEEP_COUNT``
+     - R
+     - bits 7:0 sweeps run by the current or last job
+     - 0
+
+Unused bits and other addresses read as zero, and writes to them are acknowledged and ignored. Writes to read-only registers are ignored.
+
+Status
+~~~~~~
+
+``STATUS`` and ``SWEEP_COUNT`` come from a status word that the core sends across the clock boundary as a whole, so one read never mixes two states. A word is sent about every 15 ns.
+
+* ``busy`` is high from an accepted start write until the final unload word is taken. It also reads high while a start is pending (below).
+* ``done`` is high once results are ready, until the next accepted start or a core reset. ``busy`` and ``done`` are both high during the unload.
+* ``converged``, ``load_error``, ``norm_error`` and the sweep count belong to the current or last job, and are cleared when a job starts.
+* ``config_error`` is set when a start is refused for an illegal setting, and cleared by the next accepted start.
+* ``start_refused`` is set when a start write is ignored, or a pending start is withdrawn because the core was reset. It is cleared by the next accepted start.
+* ``core_in_reset`` is high while the core domain is in reset, as seen through a synchronizer.
+
+Starting a job
+~~~~~~~~~~~~~~
+
+A write of 1 to ``CONTROL.start`` is accepted when the engine is not busy, no start is pending, the core is not in reset, and the settings are legal: ``m`` even from 2 to 64, ``n`` even from 2 to 32, the tolerance finite with its sign bit clear, and the sweep limit from 1 to 255. A start with an illegal setting is refused at once: ``config_error`` is set and nothing else happens. A start while busy, pending or with the core in reset is ignored and sets ``start_refused``.
+
+An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done`` reads 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can always be read back.
+
+The settings are held in the core for the whole job. A job in the core is not disturbed by writes or by a reset of the register port.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Inside the domain the reset is sampled once more, so every flop, clock gate enable and port mask in the domain sees a reset that changes only on its own clock edge. Each reset must be held low for at least 40 ns, and both clocks must run while it is low. The 40 ns cover the synchronizers of both domains and the crossing of the start request and the status word, as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` low
+     - From the first ``core_clk`` edge after the synchronized reset falls, ``load_ready`` and ``unload_valid`` are low and no beat is taken or offered. A job in progress is abandoned. ``done`` falls. The register port sees ``core_in_reset``, withdraws a pending start (setting ``start_refused``), and shows ``busy`` 0 and ``done`` 0. Settings in the register port are kept.
+   * - ``core_rst_n`` released
+     - The core is idle and waits for a start. No job starts unless a start write is accepted after the release.
+   * - ``cfg_rst_n`` low
+     - From the first ``cfg_clk`` edge after the synchronized reset falls, ``cfg_ack`` is low and no transfer completes. A pending start is dropped. The registers return to their reset values three ``cfg_clk`` cycles later, so that a start request that the core is already sampling still sees stable settings. A job running in the core goes on.
+   * - ``cfg_rst_n`` released
+     - ``STATUS`` shows the next status word from the core (within about 15 ns). Until then it reads as zero apart from ``core_in_reset``.
+   * - Both low
+     - Both domains are idle after release.
+   * - An access in the first cycle after a release
+     - A load beat offered in the first ``core_clk`` cycle after the core reset ends is not taken (no job is running). A register request raised in the first ``cfg_clk`` cycle after the register reset ends is acknowledged normally.
+
+A reset of one domain alone never starts a job. A start request that a register port reset drops is either seen by the core as a whole request, with stable settings, or not at all.
+
+Clock gates
+-----------
+
+The lanes, the accumulators, the rotation unit, the registers beside each SRAM pair and the register file have clock gates. Every gate is open while its domain is in reset, so the synchronous reset reaches the gated flops, and open while ``scan_en`` is high.
