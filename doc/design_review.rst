@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both lanes finish a word on the same edge. At 64 x 16 every V word of a pair goes to the one V macro pair of set Y, and A words collide when both targets fall in one half, so one shared write register or one single-port macro would be written twice.
+     - serious
+     - Own address, enable and write-data registers per macro. A tournament circle that moves the two columns of every pair to positions of opposite parity.
+     - ``model/test_tournament.py`` for every even n from 4 to 32. The no-double-access assertion in ``svd_column_store`` on every bench run.
+   * - R2
+     - The next pair reloads the six slots while the last sums and the final tree still need them. At a step start, alpha word 30 leaves the loop at cycle 50 while pair 1 loads slot 0 at cycle 48.
+     - serious
+     - The last value of each slot goes to a tree register. One shared tree adder forms the three trees.
+     - Bench runs with back-to-back norm passes (first pairs of every step, final pass) compared bit for bit with the model.
+   * - R3
+     - Status and settings race the start crossing. A status read one or two cycles after a start write shows busy 0 and done 1, and a size write lands while the core samples the settings.
+     - serious
+     - A start write sets a pending state that reads as busy, clears done and refuses configuration writes. The status word crosses as a whole behind a handshake.
+     - Bench run ``test=regs``: status read and configuration write in every cycle after a start write.
+   * - R4
+     - A reset of one domain alone starts a job nobody asked for. After a finished job the start toggle stays at 1, and a core reset makes the core see it again.
+     - serious
+     - Four-phase start handshake. Synchronizers and edge registers reset to idle, the register side withdraws a pending start when it sees the core in reset, and each reset's minimum length covers the other domain's synchronizer.
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset``: each reset alone in each phase and each cycle of the start handshake, at the minimum length.
+   * - R5
+     - A port completes a transfer on the reset edge, and flops behind a closed clock gate never reset. A channel's gate closed at reset leaves ``unload_valid`` unknown.
+     - serious
+     - The ports are masked by the domain's reset. Every clock gate is open while its domain is in reset. See also S3.
+     - Bench: reset asserted in traffic on each port. Four-state reset simulation: no control output unknown after reset.
+   * - R6
+     - The angle and the test overflow or flush for moderate norms. For ``A = 1e80 [[1, 1], [0, 1]]`` gamma squared is infinite, the pair is skipped and wrong singular values are reported as converged.
+     - serious
+     - The test and the angle are computed in the extended format (13-bit exponent), which holds every product of finite binary64 norms. A status bit reports an infinite or NaN norm. See also S4.
+     - Cases ``range_big``, ``range_small``, ``range_norm`` bit for bit against the model.
+   * - R7
+     - The first stage map gave a lane latency of 12, and 13 for a word read once.
+     - serious
+     - Read data is registered once, in the lane's operand registers. The latency is defined from the read of a word's first row to the write of that word and is 11.
+     - Lane-latency assertion in ``svd_core`` on every rotated word. Per-stage slack report at placement.
+   * - R8
+     - Static IR drop exceeds 3% with one feed point per bump at a 50 um pitch, since the memory row alone draws about 2 W/mm2.
+     - serious
+     - Bumps modelled as 16 um pads on a 50 um grid per rail, feeding the M9 straps under each pad. Denser M5 to M9 straps over the memory row.
+     - Sign-off ``power`` and ``ir`` on the first placed and every later layout.
+   * - R9
+     - Channel rows of 8 to 12 um get no taps from the flow, and sign-off wants every cell within 30 um of a tap.
+     - serious
+     - A floorplan script places taps at both ends of every channel row.
+     - ``signoff run --early`` on the placed layout, and the floorplan check in CI.
+   * - S1
+     - After a restart the status can show the previous job's done. If an old status word is in flight when the core takes the start, a read after pending clears returns busy 0 and done 1, and configuration writes are accepted while the core runs.
+     - serious
+     - The start acknowledge travels inside the status word, and the start stays pending until a word showing the acknowledge and then one showing it withdrawn have arrived.
+     - Bench run ``test=regs``: status read in every ``cfg_clk`` cycle after a second start, at several clock phases.
+   * - S2
+     - A register port reset changes the settings while the core samples them. The request falls and the settings reset on the same edge, inside the 709 ps crossing window.
+     - serious
+     - The request falls first, and the settings return to reset values three ``cfg_clk`` cycles later. The core's status send register is held alike in a core reset.
+     - Bench run ``test=cfg_reset`` in each cycle of the start handshake. Unit bench of the crossings.
+   * - S3
+     - The asynchronously asserted reset reaches ``load_ready``, ``unload_valid`` and ``cfg_ack`` directly, so they change inside the neighbour's input window.
+     - serious
+     - Each reset is sampled once more in its own domain, and the port masks, synchronous resets and clock gate enables use the sampled reset.
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset``: outputs change only after a clock edge.
+   * - S4
+     - The common power-of-two scaling of the plan flushes beta and gamma squared for columns ``(2^300, 0)`` and ``(2^-250, 2^-250)``, so a pair 45 degrees apart is skipped and the second singular value is 41% wrong. A model written from the same plan agrees with the hardware.
+     - serious
+     - No scaling. The test and the angle use the extended format, in which these values are normal.
+     - Case ``range_mixed`` bit for bit against the model, and the model's own check of its singular values against a double-precision SVD.
+
+The review also worked through and found sound the rotation formulas and their signs, the norm schedule (48 cycles at 64 rows, the two results of a cycle to different accumulators, at least nine cycles between inputs to one slot), one read per macro per cycle for a pair, the outline arithmetic, the pin counts on both edges, the macro read, stream and register port budgets, the crossing bound of 709 ps, and the sweep budget.

@@ -1,0 +1,265 @@
+Specification of the SVD engine
+===============================
+
+The engine computes the singular value decomposition of a matrix of up to 64 rows by 32 columns by one-sided Jacobi (Hestenes) rotations in IEEE binary64. It holds the matrix A and the accumulated right vectors V in on-chip SRAM, rotates pairs of columns until they are orthogonal, and returns the rotated columns, V and the singular values. It is one flat hard macro on ASAP7, closed at 709 ps (1.41 GHz) at the SS corner (0.63 V, 100 C), with twelve ``fakeram_256x128`` macros. The chip carries eight of these engines.
+
+The ports, registers, streams and resets are given in the interface note (``interface.rst``). This document gives the function, the arithmetic, the micro-architecture, the floorplan and the clocking. Figures that come from a run name it. Figures that rest on the SRAM's typical-only Liberty view are estimates.
+
+Function
+--------
+
+A job has the sizes ``m`` (rows, even, 2 to 64) and ``n`` (columns, even, 2 to 32), a tolerance ``tau`` and a sweep limit ``L``. A column of A is ``W = m/2`` words and a column of V is ``n/2`` words. A word holds two elements of one column, row ``2k`` in bits 63:0 (``x0``) and row ``2k+1`` in bits 127:64 (``x1``).
+
+#. Load. The engine takes ``n * W`` beats, column by column. Each element is conditioned on the way in (subnormal to zero with its sign, every NaN to the canonical NaN). V is set to the identity.
+#. ``tau2 = mulX(tau, tau)`` is formed once in the extended format.
+#. Sweeps of ``n - 1`` steps run until a sweep rotates no pair or ``L`` sweeps have run. Each step treats ``n/2`` disjoint pairs of columns, in the tournament order below.
+#. For each pair, a norm pass forms ``alpha``, ``beta`` and ``gamma``. The convergence test decides whether the pair is rotated. If it is, the rotation unit forms ``c`` and ``s`` and the lanes rotate the two columns of A and of V. A skipped pair is copied unchanged.
+#. A final pass forms the norm of every column, and the singular value of column ``j`` is ``sigma(j) = to64(sqrtX(X(norm(j))))``.
+#. The unload stream returns A, V and the singular values.
+
+``converged`` is set when the last sweep rotated nothing. The sweep count is the number of sweeps run.
+
+Arithmetic
+~~~~~~~~~~
+
+Two formats share the IEEE encoding: sign, exponent of ``E`` bits with bias ``2^(E-1) - 1``, and 52 fraction bits.
+
+* binary64 (``E`` = 11) is used in the lanes, the accumulators, the column store and at every port.
+* The extended format (``E`` = 13, bias 4095) is used only inside the rotation unit, so that no intermediate result of the test or the angle overflows or underflows for any finite binary64 norm.
+
+Every add, multiply, divide and square root rounds once, to nearest even, as if the exponent range were unbounded. A rounded magnitude below the smallest normal of the format then becomes zero with the result's sign, and a rounded magnitude at or above ``2^(bias+1)`` becomes infinity with the result's sign. A subnormal input is taken as zero with its sign. Every NaN result is the canonical quiet NaN (sign 0, exponent all ones, fraction MSB 1, ``0x7FF8000000000000`` in binary64). Invalid operations (opposite infinities added, zero times infinity, 0/0, inf/inf, square root below zero) give it. ``sqrt(-0) = -0``. An exact zero sum is +0, except ``(-0) + (-0) = -0``. Subtraction inverts the sign bit of the second operand and adds.
+
+Conversion from binary64 to the extended format is exact. Conversion back keeps the 52 fraction bits and applies the binary64 range rules, so no rounding takes place.
+
+Because every element stored in the column store is flushed and canonical, ``1.0 * x + (-0.0) = x`` holds bit for bit, and the lanes copy a skipped pair through the same pipeline with these constants.
+
+Tournament order
+~~~~~~~~~~~~~~~~
+
+Columns sit at positions 0 to ``n - 1``, and column ``j`` starts at position ``j``. The pairs of a step are the positions ``(2p, 2p+1)`` for ``p = 0 .. n/2 - 1``, in that order. Position 0 is fixed. The others lie on a circle that lists the positions from 1 to ``n - 1`` that are 1 or 2 modulo 4 in ascending order, followed by those that are 3 or 0 modulo 4 in descending order. For ``n`` = 16 the circle reads 1, 2, 5, 6, 9, 10, 13, 14, 15, 12, 11, 8, 7, 4, 3. After each step every column on the circle moves one place backward.
+
+This order meets every pair of columns once in a sweep, returns every column home after ``n - 1`` steps, and moves the two columns of every pair to positions of opposite parity. The model checks all three for every even ``n`` from 4 to 32 (``model/test_tournament.py``). The last property sends the two writes of a cycle to two different macros.
+
+Norm pass and summation order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For word ``k`` with ``a`` the word of column ``i`` and ``b`` that of column ``j``, all in binary64::
+
+    alpha_k = add(mul(a.x0, a.x0), mul(a.x1, a.x1))
+    beta_k  = add(mul(b.x0, b.x0), mul(b.x1, b.x1))
+    gamma_k = add(mul(a.x0, b.x0), mul(a.x1, b.x1))
+
+Each accumulator keeps six partial sums. Input ``k`` goes to slot ``k mod 6``. The first input of a slot is stored as it is, and later inputs are added to the slot. A slot that receives no input is +0.0. The result is ``((s0 + s1) + (s2 + s3)) + (s4 + s5)``. An infinite or NaN ``alpha``, ``beta`` or ``gamma`` sets ``norm_error``, and the computation goes on.
+
+Convergence test
+~~~~~~~~~~~~~~~~
+
+With ``A``, ``B`` and ``G`` the extended-format copies of ``alpha``, ``beta`` and ``gamma``, the pair is skipped when ``mulX(G, G) <= mulX(tau2, mulX(A, B))``. The comparison follows IEEE (false when either side is NaN, and -0 equals +0). Because the extended format holds the squares and products of any finite binary64 norm, the test needs no scaling and never flushes.
+
+Angle
+~~~~~
+
+Only when the pair is not skipped, in the extended format::
+
+    D = addX(B, -A)          Gd = 2 * G
+    R = sqrtX(addX(mulX(D, D), mulX(Gd, Gd)))
+    U = addX(|D|, R)
+    H = sqrtX(addX(mulX(U, U), mulX(Gd, Gd)))
+    C = divX(U, H)           S = divX(Gd, H)
+
+S changes sign when ``D < 0`` (so ``D = -0`` counts as positive) and S is not a NaN. ``c = to64(C)`` and ``s = to64(S)``.
+
+Rotation
+~~~~~~~~
+
+For every row of A (``m`` rows) and then of V (``n`` rows), with ``x`` the element of column ``i`` and ``y`` that of column ``j``::
+
+    x' = add(mul(c, x), mul(-s, y))
+    y' = add(mul(s, x), mul(c, y))
+
+Columns ``i`` and ``j`` take the new values, and the positions move after all pairs of the step.
+
+Micro-architecture
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_core_reset``, ``u_cfg_reset``
+     - ``reset_sync``
+     - Two synchronizer flops and one sampling flop per domain
+   * - ``u_regs``
+     - ``svd_regs``
+     - Register file, start request, status capture (``cfg_clk``)
+   * - ``u_link``
+     - ``svd_link``
+     - Start synchronizer, settings capture, status sender (``core_clk``)
+   * - ``u_core``
+     - ``svd_core``
+     - Sequencer, streams, column store, lanes, accumulators, rotation unit
+   * - ``u_core.u_store``
+     - ``svd_column_store``
+     - Twelve ``sram_256x128`` wrappers with their channel registers
+   * - ``u_core.u_lane0``, ``u_core.u_lane1``
+     - ``svd_lane``
+     - Two binary64 multipliers and one adder each
+   * - ``u_core.u_angle``
+     - ``svd_angle``
+     - Three accumulators, the shared tree adder and the rotation unit
+
+The sizing parameter is ``LANES``. The architects accept 1 or 2. Only 2 is built, and ``svd_core`` refuses any other value at elaboration.
+
+Column store
+~~~~~~~~~~~~
+
+The twelve macros form two sets. A set holds four A macros (even and odd position, halves 0 and 1) and two V macros (even and odd). Each macro has its own address, enable and write-data registers in the channel beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data
+     - Macro of position ``x`` (``q = x/2``)
+     - Address of word ``k``
+   * - A
+     - ``u_a<set>_<e|o><q/8>``
+     - ``(q mod 8) * 32 + k``
+   * - V
+     - ``u_v<set>_<e|o>``
+     - ``q * 16 + k``
+
+A step reads set X and writes set Y, and the sets swap after every step. Both columns of a pair are read in the same cycle from the even and the odd macro. The two rotated words of a cycle go to the positions of opposite parity that the tournament gives, so they go to two different macros. No macro is ever read and written, or written twice, in one cycle, and an assertion in ``svd_column_store`` checks this in every simulation.
+
+Load writes A set 0 and the identity into V set 0. The final pass writes the singular values into A set Y (``u_a<Y>_e0``, address ``p`` for pair ``p``), and the unload reads them from there after A and V.
+
+Lanes
+~~~~~
+
+Each lane has operand registers after the column store's 6:1 read select, two binary64 multipliers and one adder. Its operand select takes the element, ``c``, ``s``, or the constants of the copy. Every multiplier has its own ``c`` and ``s`` registers, so no register drives more than one multiplier.
+
+In the norm pass the two lanes form two of the three pair sums in a cycle, and a pair of words takes three cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Reads
+     - Lane 0
+     - Lane 1
+   * - t
+     - ``i[k]``, ``j[k]``
+     - ``alpha_k``
+     - ``gamma_k``
+   * - t+1
+     - ``i[k+1]``, ``j[k]``
+     - ``beta_k``
+     - ``alpha_(k+1)``
+   * - t+2
+     - ``i[k+1]``, ``j[k+1]``
+     - ``gamma_(k+1)``
+     - ``beta_(k+1)``
+
+A norm pass takes ``ceil(3W/2)`` cycles, 48 at 64 rows. The two results of a cycle go to different accumulators, and each accumulator receives its inputs in order.
+
+In the rotation pass lane 0 forms ``x'`` and lane 1 forms ``y'``, one row a cycle, A rows first and then V rows, so a pair takes ``m + n`` cycles. Each word is read twice, once for each of its rows.
+
+Lane latency
+~~~~~~~~~~~~
+
+The lane latency runs from the edge at which a macro samples the read address of a word's first row to the edge at which the target macro samples the write of that word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - Macro samples the read address of row ``2k``
+   * - 1
+     - Operand registers take row ``2k``
+   * - 2 to 5
+     - Multiplier, four stages
+   * - 6 to 8
+     - Adder, three stages, result of row ``2k``
+   * - 9
+     - Result of row ``2k+1``, row ``2k`` held one cycle
+   * - 10
+     - Write register in the channel takes the word
+   * - 11
+     - Macro samples the write
+
+The lane latency is 11 in every lane. It is fixed at the first synthesis and checked by an assertion in ``svd_core`` on every rotated word. The cap is 12, and the spare cycle is kept for a fifth multiplier stage or a channel read register if placed timing needs one.
+
+Accumulators and tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Each accumulator has one binary64 adder and six slots, and the loop is at most six cycles. Inputs to one slot come at least nine cycles apart. The last value of each slot goes into a tree register instead of back into the slot, so the next pair can load the slots at once. One tree adder, shared by the three accumulators, forms the fixed tree of each.
+
+Rotation unit
+~~~~~~~~~~~~~
+
+The rotation unit has one extended-format adder, one multiplier and two divide and square-root units. The test and the angle run side by side, and ``c`` and ``s`` are divided in parallel. In the final pass the two divide and square-root units form the two singular values of a pair together.
+
+Sequencer and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A step runs ``norm(0)``, ``norm(1)``, ``rot(0)``, ``norm(2)``, ``rot(1)`` and so on to ``rot(n/2 - 1)``, then drains until the last write has reached the macros, and swaps the sets. A rotation waits for its angle. The norm pass of the next pair overlaps the angle of the current one. With angle latency ``A`` from the last norm input to ``c`` and ``s``, a 64 x 16 step takes ``8 * 128 + (A - 48) + (A - 80) + 13`` cycles.
+
+The requirement is one sweep of a 64 x 16 matrix within 18,500 cycles. The testbench's workload run prints ``FIGURE sweep_cycles N``: the ``core_clk`` cycles from the edge that takes the last load beat to the edge that raises ``done``, with the sweep limit at 1. It includes the final pass, so it overstates one sweep.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 709 ps
+     - Column store, lanes, accumulators, rotation unit, sequencer, streams, core side of the crossings
+   * - ``cfg_clk``
+     - 2 ns
+     - Register port
+
+The clocks are asynchronous. Every crossing is a synchronized level or data qualified by one:
+
+* The start request is a four-phase handshake through two-flop synchronizers. The core captures the settings on the synchronized request, and the settings are stable from the request until the acknowledge.
+* The status word crosses as a whole behind its own four-phase handshake. The start acknowledge travels inside it.
+* The core's reset state crosses as a level.
+
+Every crossing path has ``set_max_delay -ignore_clock_latency`` of 709 ps and ``set_false_path -hold``. There are no clock groups and no false paths between the clocks.
+
+Each domain has a synchronous reset from its own ``reset_sync``: two flops with asynchronous assertion and synchronous release, then one sampling flop, so that every flop, port mask and clock gate enable in the domain sees a reset that changes on its own edge. The synchronizer flops are the only flops off the scan chains. Every clock gate is open while its domain is in reset and while ``scan_en`` is high. The minimum length of each reset is in the interface note.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and every port has 30% of the period.
+
+Timing budgets
+--------------
+
+* Period 709 ps less 21 ps of setup uncertainty (8 ps for hold) and a 5% derate on cells and nets. The macros have a typical Liberty view only, so their instances get a 10% derate, and every figure that rests on them is an estimate.
+* Load stream inputs have 285 ps of input delay, so about 400 ps remain from the north pin to the first register in a channel. Unload outputs and ``done`` have 355 ps of output delay, so about 330 ps remain from the last register. The register port has 1.0 ns in and out on ``cfg_clk``.
+* Macro read: 218 ps clock to output (240 ps derated), a buffer at the pin, up to about 230 um of wire and the 6:1 select, about 500 ps in all.
+* No register in the lanes, accumulators or rotation unit drives more than 24 loads after placement. Operand, ``c``, ``s`` and op registers are duplicated per multiplier in the RTL and kept through synthesis.
+* SLVT cells are at most 25% of the cells. LVT is the base for flops and the clock tree.
+* Every arithmetic stage in a lane ends with worst setup slack between 0 and 105 ps.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.7 to 1, fixed at RTL freeze so that the cells take 62% of the area left free by the macros, their halos and the keep-out.
+
+* A keep-out at the south-west corner, one fifth of the width by one third of the height, holds the chip's thermal and process monitor. It takes no cell, row, signal or power shape on any layer.
+* The twelve macros stand upright along the north edge (R0 and MY only, since their pins lie on M4 on one vertical edge), as six facing pairs with a register channel between the two macros of a pair. From west to east: V set 0, A set 0 half 0, A set 0 half 1, A set 1 half 0, A set 1 half 1, V set 1. A script places a tap at both ends of every channel row, since those rows are shorter than the flow's tap spacing.
+* The lanes sit at the centre of the logic band below the macros, the accumulators and the rotation unit west of them, and the sequencer, register port and synchronizers above the keep-out near the west pins.
+* Both streams have their pins on the north edge over the channels. The register port, ``done`` and the scan pins are on the west edge above the keep-out.
+* Signals route on M1 to M7. M8 and M9 carry the chip's power. The grid has M1 and M2 rails, M5 and M6 straps, and M7 to M9 straps, denser over the memory row.
+* For static IR the chip's bumps are 16 um pads on a 50 um grid for each rail, each feeding the M9 straps under its pad. Each macro draws 4 mW. The drop must stay within 3% of the supply on each rail.
+
+Sign-off
+--------
+
+The block is one flat level, ``svd_engine``, so the sign-off command's own timing is its flat timing and no hierarchical timing check is written. The command runs from ``make signoff``, followed by the project's own checks of what it does not measure.
