@@ -1,8 +1,3 @@
-"""Write the operation vector files for the arithmetic unit testbenches.
-
-Usage: python3 -m model.fp_vectors [output folder, default tests/cases]
-"""
-
 import os
 import random
 import sys
