@@ -1,0 +1,52 @@
+# CLOCKS
+create_clock -name core_clk -period 709 [get_ports core_clk]
+create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
+
+# MODE
+# Functional mode holds scan_en low so that no shift path is timed here. The
+# layout flow reads this file with flow_scan_free set, leaving scan_en free so
+# that shift paths also get hold repair at the functional clocks.
+if {![info exists flow_scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] svd_engine_common.sdc]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# load stream
+set load_in [get_ports {load_valid load_data[*] load_last}]
+set_input_delay {*}$core_outside -max 285 $load_in
+set_input_delay {*}$core_outside -min 0 $load_in
+set_output_delay {*}$core_outside -max 285 [get_ports load_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports load_ready]
+
+# unload stream and done
+set unload_out [get_ports {unload_valid unload_data[*] unload_last done}]
+set_input_delay {*}$core_outside -max 355 [get_ports unload_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports unload_ready]
+set_output_delay {*}$core_outside -max 355 $unload_out
+set_output_delay {*}$core_outside -min 0 $unload_out
+
+# register port
+set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_out [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 1000 $cfg_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_in
+set_output_delay {*}$cfg_outside -max 1000 $cfg_out
+set_output_delay {*}$cfg_outside -min 0 $cfg_out
+
+# scan ports, on both clocks at 30% of each period
+set scan_in_ports [get_ports {scan_en scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max [expr {0.3 * 709}] $scan_in_ports
+set_input_delay {*}$core_outside -min 0 $scan_in_ports
+set_input_delay {*}$cfg_outside -max [expr {0.3 * 2000}] -add_delay $scan_in_ports
+set_input_delay {*}$cfg_outside -min 0 -add_delay $scan_in_ports
+set_output_delay {*}$core_outside -max [expr {0.3 * 709}] $scan_out_ports
+set_output_delay {*}$core_outside -min 0 $scan_out_ports
+set_output_delay {*}$cfg_outside -max [expr {0.3 * 2000}] -add_delay $scan_out_ports
+set_output_delay {*}$cfg_outside -min 0 -add_delay $scan_out_ports

@@ -1,0 +1,45 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# MODE
+# Shift mode holds scan_en high, so every scan flop takes SI and every clock
+# gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] svd_engine_common.sdc]
+
+# PORT BUDGETS
+# Every port gets 30% of the 10 ns shift period.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+set port_delay [expr {0.3 * 10000}]
+
+# core_clk ports
+set core_in [get_ports {load_valid load_data[*] load_last unload_ready}]
+set core_out [get_ports {load_ready unload_valid unload_data[*] unload_last done}]
+set_input_delay {*}$core_outside -max $port_delay $core_in
+set_input_delay {*}$core_outside -min 0 $core_in
+set_output_delay {*}$core_outside -max $port_delay $core_out
+set_output_delay {*}$core_outside -min 0 $core_out
+
+# cfg_clk ports
+set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_out [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max $port_delay $cfg_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_in
+set_output_delay {*}$cfg_outside -max $port_delay $cfg_out
+set_output_delay {*}$cfg_outside -min 0 $cfg_out
+
+# scan ports, on both clocks
+set scan_in_ports [get_ports {scan_en scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max $port_delay $scan_in_ports
+set_input_delay {*}$core_outside -min 0 $scan_in_ports
+set_input_delay {*}$cfg_outside -max $port_delay -add_delay $scan_in_ports
+set_input_delay {*}$cfg_outside -min 0 -add_delay $scan_in_ports
+set_output_delay {*}$core_outside -max $port_delay $scan_out_ports
+set_output_delay {*}$core_outside -min 0 $scan_out_ports
+set_output_delay {*}$cfg_outside -max $port_delay -add_delay $scan_out_ports
+set_output_delay {*}$cfg_outside -min 0 -add_delay $scan_out_ports
