@@ -1,0 +1,43 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME = svd_engine
+export DESIGN_NICKNAME = svd_engine
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from our own synthesis step (flow/flow.mk), which also
+# writes the flow's copy of the functional constraints.
+export SDC_FILE = $(FLOW_DIR)/../constraints/svd_engine_func.sdc
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+# Repair sees setup at SS and hold at FF. The SRAM has one typical view,
+# which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline is set here alone; every script takes its sizes from the block.
+export DIE_WIDTH ?= 281
+export DIE_HEIGHT ?= 165
+export CORE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN); print m, m, $(DIE_WIDTH) - m, $(DIE_HEIGHT) - m }')
+export MACRO_HALO_CHANNEL = 1.0
+export MACRO_HALO_SOUTH = 2.0
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export SKIP_REPORT_METRICS = 1
