@@ -198,7 +198,9 @@ Unused bits and other addresses read as zero, and writes to them are acknowledge
 Status
 ~~~~~~
 
-``STATUS`` and ``SWEEP_COUNT`` come from a status word that the core sends across the clock boundary as a whole, so one read never mixes two states. A word is sent about every 15 ns.
+``STATUS`` and ``SWEEP_COUNT`` come from a status word that the core sends across the clock boundary as a whole, so one read never mixes two states. A new word arrives at most 20 ns after the previous one.
+
+After a register port reset, and after the core is seen leaving reset, the register port holds no valid status word. Until the first word whose handshake began after that event arrives, ``busy`` reads 1 and ``done`` reads 0, and a start write is ignored and sets ``start_refused``. While the core is seen in reset, ``busy`` and ``done`` read 0 and ``core_in_reset`` reads 1.
 
 * ``busy`` is high from an accepted start write until the final unload word is taken. It also reads high while a start is pending (below).
 * ``done`` is high once results are ready, until the next accepted start or a core reset. ``busy`` and ``done`` are both high during the unload.
@@ -212,14 +214,14 @@ Starting a job
 
 A write of 1 to ``CONTROL.start`` is accepted when the engine is not busy, no start is pending, the core is not in reset, and the settings are legal: ``m`` even from 2 to 64, ``n`` even from 2 to 32, the tolerance finite with its sign bit clear, and the sweep limit from 1 to 255. A start with an illegal setting is refused at once: ``config_error`` is set and nothing else happens. A start while busy, pending or with the core in reset is ignored and sets ``start_refused``.
 
-An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done`` reads 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can always be read back.
+An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done`` reads 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can be read back unless a register port reset has since returned them to their reset values.
 
-The settings are held in the core for the whole job. A job in the core is not disturbed by writes or by a reset of the register port.
+The settings are held in the core for the whole job. A job in the core is not disturbed by writes or by a reset of the register port. A start request that reaches the core while it is busy is acknowledged as not accepted, and the register port then sets ``start_refused``. Each request carries a one-bit tag that the core returns with its acknowledge, so an acknowledge of an older request never completes a newer one.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. Inside the domain the reset is sampled once more, so every flop, clock gate enable and port mask in the domain sees a reset that changes only on its own clock edge. Each reset must be held low for at least 40 ns, and both clocks must run while it is low. The 40 ns cover the synchronizers of both domains and the crossing of the start request and the status word, as given below.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Inside the domain the reset passes two more flops, so that its assertion is synchronized as well, and every flop, clock gate enable and port mask in the domain sees a reset that changes only on its own clock edge, two to three edges after the reset pin falls. Each reset must be held low for at least 40 ns, and both clocks must run while it is low. The 40 ns cover the synchronizers of both domains and the crossing of the start request and the status word, as given below.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +229,13 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - Event
      - Outcome
    * - ``core_rst_n`` low
-     - From the first ``core_clk`` edge after the synchronized reset falls, ``load_ready`` and ``unload_valid`` are low and no beat is taken or offered. A job in progress is abandoned. ``done`` falls. The register port sees ``core_in_reset``, withdraws a pending start (setting ``start_refused``), and shows ``busy`` 0 and ``done`` 0. Settings in the register port are kept.
+     - From the edge at which the sampled reset falls (the second or third ``core_clk`` edge after the pin falls), ``load_ready`` and ``unload_valid`` are low and no beat is taken or offered. A job in progress is abandoned. ``done`` falls. The register port sees ``core_in_reset``, withdraws a pending start (setting ``start_refused``), and shows ``busy`` 0 and ``done`` 0. Settings in the register port are kept.
    * - ``core_rst_n`` released
      - The core is idle and waits for a start. No job starts unless a start write is accepted after the release.
    * - ``cfg_rst_n`` low
-     - From the first ``cfg_clk`` edge after the synchronized reset falls, ``cfg_ack`` is low and no transfer completes. A pending start is dropped. The registers return to their reset values three ``cfg_clk`` cycles later, so that a start request that the core is already sampling still sees stable settings. A job running in the core goes on.
+     - From the edge at which the sampled reset falls (the second or third ``cfg_clk`` edge after the pin falls), ``cfg_ack`` is low and no transfer completes. A pending start is dropped. The registers return to their reset values three ``cfg_clk`` cycles later, so that a start request that the core is already sampling still sees stable settings. The delayed reset is released together with the sampled reset, so a write in the first cycle after the release is kept. A job running in the core goes on.
    * - ``cfg_rst_n`` released
-     - ``STATUS`` shows the next status word from the core (within about 15 ns). Until then it reads as zero apart from ``core_in_reset``.
+     - ``STATUS`` shows the next status word from the core, within 20 ns. Until then it reads ``busy`` 1 and ``done`` 0, and a start write is ignored.
    * - Both low
      - Both domains are idle after release.
    * - An access in the first cycle after a release

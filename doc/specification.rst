@@ -31,7 +31,7 @@ Every add, multiply, divide and square root rounds once, to nearest even, as if 
 
 Conversion from binary64 to the extended format is exact. Conversion back keeps the 52 fraction bits and applies the binary64 range rules, so no rounding takes place.
 
-Because every element stored in the column store is flushed and canonical, ``1.0 * x + (-0.0) = x`` holds bit for bit, and the lanes copy a skipped pair through the same pipeline with these constants.
+Because every element stored in the column store is flushed and canonical, ``1.0 * x + (-0.0) = x`` holds bit for bit, and the lanes copy a skipped pair through the same pipeline with these constants. Both operands of the second multiplier are constants in a copy (``-0.0 * +0.0``), so the other column's element never enters it (with ``1.0 * x + 0 * y`` an element -0 would become +0, and an infinite ``y`` would give a NaN).
 
 Tournament order
 ~~~~~~~~~~~~~~~~
@@ -195,10 +195,12 @@ The lane latency is 11 in every lane. It is fixed at the first synthesis and che
 Accumulators and tree
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each accumulator has one binary64 adder and six slots, and the loop is at most six cycles. Inputs to one slot come at least nine cycles apart. The last value of each slot goes into a tree register instead of back into the slot, so the next pair can load the slots at once. One tree adder, shared by the three accumulators, forms the fixed tree of each.
+Each accumulator has one binary64 adder and six slots, and the loop is at most six cycles. Within a pair, inputs to one slot come at least nine cycles apart. The last value of each slot goes into a tree register instead of back into the slot, so the next pair can load the slots at once. One tree adder, shared by the three accumulators, forms the fixed tree of each.
 
 Rotation unit
 ~~~~~~~~~~~~~
+
+A pair's last slot values go to its tree registers, which the tree adder reads. At small ``m`` norm passes are short, and the tree adder, the rotation unit and the two divide and square-root units can fall behind. ``svd_angle`` therefore tells the sequencer when a norm pass may start (``pair_ready``), so that no tree register, no waiting ``alpha``, ``beta`` and ``gamma`` and no result is overwritten. While the angle of pair ``p`` is formed, the sums of pair ``p+1`` wait in the tree adder's result registers. At 64 rows nothing waits in a step, since a norm pass takes 48 cycles.
 
 The rotation unit has one extended-format adder, one multiplier and two divide and square-root units. The test and the angle run side by side, and ``c`` and ``s`` are divided in parallel. In the final pass the two divide and square-root units form the two singular values of a pair together.
 
@@ -233,7 +235,7 @@ The clocks are asynchronous. Every crossing is a synchronized level or data qual
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` of 709 ps and ``set_false_path -hold``. There are no clock groups and no false paths between the clocks.
 
-Each domain has a synchronous reset from its own ``reset_sync``: two flops with asynchronous assertion and synchronous release, then one sampling flop, so that every flop, port mask and clock gate enable in the domain sees a reset that changes on its own edge. The synchronizer flops are the only flops off the scan chains. Every clock gate is open while its domain is in reset and while ``scan_en`` is high. The minimum length of each reset is in the interface note.
+Each domain has a synchronous reset from its own ``reset_sync``: two flops with asynchronous assertion and synchronous release, then two sampling flops, so that the assertion is synchronized too and every flop, port mask and clock gate enable in the domain sees a reset that changes on its own edge. The synchronizer flops are the only flops off the scan chains. Every clock gate is open while its domain is in reset and while ``scan_en`` is high. The minimum length of each reset is in the interface note.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and every port has 30% of the period.
 
