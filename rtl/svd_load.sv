@@ -90,13 +90,17 @@ module svd_load (
       end
     end
 
-    if (accept) begin
-      beat_data_q <= load_data;
-      beat_last_q <= load_last;
-      beat_final_q <= accept_final;
-      beat_column_q <= accept_column_q;
-      beat_word_q <= accept_word_q;
-    end
+  end
+
+  // The port is registered every cycle, so load_valid drives only the
+  // counters and not the 129 data flops. A beat is kept when beat_valid_q
+  // shows it was taken.
+  always_ff @(posedge clk) begin
+    beat_data_q <= load_data;
+    beat_last_q <= load_last;
+    beat_final_q <= accept_final;
+    beat_column_q <= accept_column_q;
+    beat_word_q <= accept_word_q;
   end
 
   // A WRITE

@@ -143,13 +143,14 @@ module svd_sequencer #(
   logic spacing_ok;
   logic start_norm;
   logic start_rotate;
+  logic take;
 
   assign step_done = norm_next_q == pairs && rotate_next_q == pairs;
   assign norm_first = norm_next_q < pairs && (final_q || norm_next_q <= rotate_next_q + 5'd1);
   assign spacing_ok = spacing_q >= 7'(PAIR_SPACING);
   assign start_norm = state_q == SELECT && norm_first && pair_ready && spacing_ok;
   assign start_rotate = state_q == SELECT && !final_q && !norm_first && rotate_next_q < pairs
-                        && angle_held_q;
+                        && (angle_held_q || take);
   assign pair_start = start_norm;
   assign pair_final = final_q;
   assign pair_words = words;
@@ -200,15 +201,16 @@ module svd_sequencer #(
   assign rotate_v = start_rotate ? 1'b0 : rotate_v_q;
   assign rotate_pair = start_rotate ? rotate_next_q[3:0] : rotate_pair_q;
   assign rotate_pass = start_rotate ? ~pass_q : pass_q;
-  assign rotate_skip = start_rotate ? skip_held_q : rotate_skip_q;
+  assign rotate_skip = !start_rotate ? rotate_skip_q : angle_held_q ? skip_held_q : angle_skip;
   assign rotate_a_end = !rotate_v && rotate_element && {1'b0, rotate_word} == words - 6'd1;
   assign rotate_last_cycle = rotate_v && rotate_element && rotate_word == pairs - 5'd1;
 
   // ANGLE TAKE
-  // The take travels with the ops, so the lanes load c and s between the
-  // last op of one rotation and the first of the next. It is never issued
-  // in a rotation cycle.
-  logic       take;
+  // The angle load reaches the lanes one cycle ahead of the ops issued with
+  // it, so a rotation can start in the cycle its angle is taken. A take is
+  // never issued in a rotation cycle or the cycle after, so the lanes load
+  // c and s strictly after the last op of the previous rotation.
+  logic       rotate_issued_q;
   logic       take_in_flight;
   logic [2:0] s0_op0, s0_op1;
   logic       s0_element;
@@ -217,12 +219,10 @@ module svd_sequencer #(
   logic [2:0] s1_op0, s1_op1;
   logic       s1_element;
   logic [TAG_WIDTH-1:0] s1_tag0, s1_tag1;
-  logic       s1_angle_load;
 
-  assign take_in_flight = s0_angle_load | s1_angle_load | lane_angle_load[0];
-  assign take = !final_q && angle_valid && !angle_held_q && !take_in_flight
-                && rotate_next_q < pairs
-                && ((state_q == SELECT && !start_rotate) || state_q == NORM);
+  assign take_in_flight = s0_angle_load | lane_angle_load[0];
+  assign take = !final_q && angle_valid && !angle_held_q && !take_in_flight && !rotate_issued_q
+                && rotate_next_q < pairs && (state_q == SELECT || state_q == NORM);
 
   assign sigma_taken = final_q && sigma_valid;
   assign sigma_address = sigma_count_q[3:0];
@@ -314,6 +314,7 @@ module svd_sequencer #(
     if (!rst_n) begin
       state_q <= IDLE;
       final_q <= 1'b0;
+      rotate_issued_q <= 1'b0;
       step_q <= '0;
       rotated_q <= 1'b0;
       norm_next_q <= '0;
@@ -328,6 +329,7 @@ module svd_sequencer #(
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
+      rotate_issued_q <= rotate_active;
 
       if (job_start) begin
         sweep_count <= '0;
@@ -340,8 +342,10 @@ module svd_sequencer #(
         spacing_q <= spacing_q + 7'd1;
       end
 
-      if (take) begin
+      if (take && !start_rotate) begin
         angle_held_q <= 1'b1;
+      end
+      if (take) begin
         if (!angle_skip) begin
           rotated_q <= 1'b1;
         end
@@ -416,7 +420,7 @@ module svd_sequencer #(
         end
 
         SIGMA: begin
-          if (sigma_count_q == pairs) begin
+          if (sigma_taken && sigma_count_q == pairs - 5'd1) begin
             finished <= 1'b1;
             final_q <= 1'b0;
             state_q <= IDLE;
@@ -485,7 +489,6 @@ module svd_sequencer #(
       s1_op1 <= OP_IDLE;
       s1_tag0 <= '0;
       s1_tag1 <= '0;
-      s1_angle_load <= 1'b0;
       lane_op <= '0;
       lane_tag <= '0;
       lane_angle_load <= '0;
@@ -500,13 +503,12 @@ module svd_sequencer #(
       s1_op1 <= s0_op1;
       s1_tag0 <= s0_tag0;
       s1_tag1 <= s0_tag1;
-      s1_angle_load <= s0_angle_load;
       lane_op[0] <= s1_op0;
       lane_op[1] <= s1_op1;
       lane_tag[0] <= s1_tag0;
       lane_tag[1] <= s1_tag1;
-      lane_angle_load[0] <= s1_angle_load;
-      lane_angle_load[1] <= s1_angle_load;
+      lane_angle_load[0] <= s0_angle_load;
+      lane_angle_load[1] <= s0_angle_load;
     end
   end
 
@@ -524,6 +526,10 @@ module svd_sequencer #(
   assign angle_taken = lane_angle_load[0];
 
   // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) sigma_taken |-> state_q == SIGMA || state_q == NORM
+                   || state_q == SELECT)
+    else $error("singular value taken outside the final pass");
+
   // The first op of a norm pass (alpha of word 0 in lane 0) must have been
   // issued together with pair_start, in a cycle with pair_ready.
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -109,6 +109,7 @@ module svd_core_tb;
   endtask
 
   // LOAD
+  longint first_beat_edge;
   longint last_beat_edge;
 
   task automatic load_matrix();
@@ -116,6 +117,7 @@ module svd_core_tb;
     bit  taken;
     beat = 0;
     taken = 0;
+    first_beat_edge = -1;
     while (beat < beat_count) begin
       @(negedge clk);
       if (taken) begin
@@ -132,16 +134,26 @@ module svd_core_tb;
       load_data = beats[beat][127:0];
       load_last = beats[beat][128];
       taken = load_valid && load_ready;
+      if (taken && first_beat_edge < 0) begin
+        first_beat_edge = cycle + 1;
+      end
       if (taken && beat == beat_count - 1) begin
         last_beat_edge = cycle + 1;
       end
     end
     load_valid = 1'b0;
     load_last = 1'b0;
+
+    // At full rate the engine takes a beat every cycle.
+    if (load_gap == 0 && last_beat_edge - first_beat_edge != longint'(beat_count) - 1) begin
+      fail($sformatf("%0d beats took %0d cycles", beat_count, last_beat_edge - first_beat_edge + 64'd1));
+    end
   endtask
 
   // UNLOAD
   longint done_edge;
+  longint first_word_edge;
+  longint last_word_edge;
 
   task automatic unload_results();
     int           word;
@@ -168,6 +180,8 @@ module svd_core_tb;
       held = unload_valid && !unload_ready;
       held_data = unload_data;
       if (unload_valid && unload_ready) begin
+        if (word == 0) first_word_edge = cycle + 1;
+        if (word == word_count - 1) last_word_edge = cycle + 1;
         if (unload_data !== expected[word][127:0] || unload_last !== expected[word][128]) begin
           fail($sformatf("word %0d: got %0b %032h, expected %0b %032h", word, unload_last,
                          unload_data, expected[word][128], expected[word][127:0]));
@@ -178,6 +192,11 @@ module svd_core_tb;
     @(negedge clk);
     unload_ready = 1'b0;
     if (busy) fail("busy still high after the final word");
+
+    // With unload_ready held high the words flow one a cycle.
+    if (unload_stall == 0 && last_word_edge - first_word_edge != longint'(word_count) - 1) begin
+      fail($sformatf("%0d words took %0d cycles", word_count, last_word_edge - first_word_edge + 64'd1));
+    end
     if (!done || !results_ready) fail("done fell after the final word");
     repeat (4) begin
       @(negedge clk);
