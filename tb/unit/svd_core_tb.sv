@@ -10,6 +10,7 @@ module svd_core_tb;
   int    load_gap;          // percent of cycles without a beat offered
   int    unload_stall;      // percent of cycles with unload_ready low
   int    jobs;
+  int    reset_at;          // cycle of a core reset in the middle of the first job, 0 for none
   int    timeout_cycles;
 
   initial begin
@@ -19,6 +20,7 @@ module svd_core_tb;
     if (!$value$plusargs("load_gap=%d", load_gap)) load_gap = 0;
     if (!$value$plusargs("unload_stall=%d", unload_stall)) unload_stall = 0;
     if (!$value$plusargs("jobs=%d", jobs)) jobs = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles)) timeout_cycles = 400000;
   end
 
@@ -214,12 +216,60 @@ module svd_core_tb;
     end
   endtask
 
-  // STREAM CHECKS
+  // RESET CHECKS
+  // The stream handshakes fall with the reset, done and busy one edge later.
+  logic rst_n_seen = 1'b0;
+
   always @(negedge clk) begin
-    if (!rst_n && (load_ready || unload_valid || done)) begin
-      fail("load_ready, unload_valid or done high in reset");
+    if (!rst_n && (load_ready || unload_valid)) begin
+      fail("load_ready or unload_valid high in reset");
     end
+    if (!rst_n && !rst_n_seen && (done || busy || results_ready)) begin
+      fail("done, busy or results_ready high in reset");
+    end
+    if (rst_n && $isunknown({busy, results_ready, converged, load_error, norm_error, sweep_count,
+                             load_ready, unload_valid, done})) begin
+      fail("control output unknown after reset");
+    end
+    rst_n_seen <= rst_n;
   end
+
+  task automatic start_job();
+    if (busy) fail("busy before the start");
+    job_rows = 7'(rows);
+    job_cols = 6'(columns);
+    job_tolerance = header[1][63:0];
+    job_limit = 8'(limit);
+    job_start = 1'b1;
+    @(negedge clk);
+    job_start = 1'b0;
+    if (!busy) fail("busy did not rise with the start");
+    if (done || results_ready) fail("done still high after the start");
+  endtask
+
+  // A job cut short by a core reset, after which the core must be idle.
+  task automatic abandon_job();
+    start_job();
+    fork
+      begin
+        fork
+          load_matrix();
+          unload_results();
+        join
+      end
+      wait (cycle >= longint'(reset_at));
+    join_any
+    disable fork;
+    load_valid = 1'b0;
+    unload_ready = 1'b1;
+    rst_n = 1'b0;
+    repeat (30) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (busy || done || load_ready || unload_valid) fail("core not idle after the reset");
+    $display("case %s: core reset at cycle %0d", case_name, reset_at);
+    repeat (3) @(negedge clk);
+  endtask
 
   // RUN
   initial begin
@@ -232,18 +282,12 @@ module svd_core_tb;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
-    for (int job = 0; job < jobs; job++) begin
-      if (busy) fail("busy before the start");
-      job_rows = 7'(rows);
-      job_cols = 6'(columns);
-      job_tolerance = header[1][63:0];
-      job_limit = 8'(limit);
-      job_start = 1'b1;
-      @(negedge clk);
-      job_start = 1'b0;
-      if (!busy) fail("busy did not rise with the start");
-      if (done || results_ready) fail("done still high after the start");
+    if (reset_at > 0) begin
+      abandon_job();
+    end
 
+    for (int job = 0; job < jobs; job++) begin
+      start_job();
       fork
         load_matrix();
         unload_results();
