@@ -43,6 +43,13 @@ module svd_column_store (
   logic [MACROS-1:0]       we_next;
   logic [MACROS-1:0][7:0]  address_next;
   logic [MACROS-1:0][127:0] data_next;
+  logic [1:0][127:0]       parity_data;
+
+  // Write data by parity. Two writes in one cycle always go to opposite
+  // parities, so the data select needs only port 0's parity and not the
+  // full decode, which arrives late from the lane tags.
+  assign parity_data[0] = write_parity[0] ? write_data[1] : write_data[0];
+  assign parity_data[1] = write_parity[0] ? write_data[0] : write_data[1];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_decode
     localparam int PARITY = m % 2;
@@ -64,17 +71,20 @@ module svd_column_store (
     always_comb begin
       if (identity_hit[m]) begin
         address_next[m] = identity_address;
-        data_next[m] = PARITY == 0 ? identity_even : identity_odd;
       end else if (write_hit1[m]) begin
         address_next[m] = write_address[1];
-        data_next[m] = write_data[1];
       end else if (write_hit0[m]) begin
         address_next[m] = write_address[0];
-        data_next[m] = write_data[0];
       end else begin
         address_next[m] = read_address[PARITY];
-        data_next[m] = write_data[0];
       end
+    end
+
+    if (SET == 0 && REGION == 2) begin : g_identity
+      assign data_next[m] = identity_valid ? (PARITY == 0 ? identity_even : identity_odd)
+                                           : parity_data[PARITY];
+    end else begin : g_write
+      assign data_next[m] = parity_data[PARITY];
     end
   end
 

@@ -62,6 +62,7 @@ module svd_core #(
   end
 
   // LOAD
+  logic         loading;
   logic         load_finished;
   logic         load_write_valid;
   logic         load_write_parity;
@@ -79,6 +80,7 @@ module svd_core #(
     .start            (accepted),
     .words            (words_q),
     .columns          (columns_q),
+    .loading          (loading),
     .finished         (load_finished),
     .load_error       (load_error),
     .load_valid       (load_valid),
@@ -316,8 +318,10 @@ module svd_core #(
   );
 
   // STORE PORTS
-  // The sources of a port never overlap in time, so each port is the OR of
-  // its sources, each held at zero while it is idle.
+  // The sources of a port never overlap in time, so the control fields are
+  // the OR of the sources, each held at zero while it is idle. Write data
+  // is chosen by the phase of the job, which is registered, so the late
+  // lane tags do not steer 128 data bits.
   logic [1:0]        read_valid;
   logic [1:0]        read_set;
   logic [1:0][1:0]   read_region;
@@ -350,9 +354,13 @@ module svd_core #(
     write_address[0] = ({8{load_write_valid}} & load_write_address)
                        | ({8{rotate_write_valid[0]}} & rotate_write_address[0])
                        | ({8{sigma_taken}} & {4'd0, sigma_address});
-    write_data[0] = ({128{load_write_valid}} & load_write_data)
-                    | ({128{rotate_write_valid[0]}} & rotate_write_data[0])
-                    | ({128{sigma_taken}} & {sigma_odd, sigma_even});
+    if (loading) begin
+      write_data[0] = load_write_data;
+    end else if (pair_final) begin
+      write_data[0] = {sigma_odd, sigma_even};
+    end else begin
+      write_data[0] = rotate_write_data[0];
+    end
 
     // port 1: lane 1 words
     write_valid[1] = rotate_write_valid[1];
@@ -429,6 +437,9 @@ module svd_core #(
   initial begin
     assert (u_lane0.LATENCY == LANE_LATENCY)
       else $error("svd_lane LATENCY is %0d, the core is built for %0d", u_lane0.LATENCY, LANE_LATENCY);
+    assert (u_angle.MIN_PAIR_CYCLES <= PAIR_SPACING)
+      else $error("svd_angle needs %0d cycles between pair starts, the sequencer gives %0d",
+                  u_angle.MIN_PAIR_CYCLES, PAIR_SPACING);
   end
 
 endmodule

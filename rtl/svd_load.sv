@@ -7,7 +7,8 @@ module svd_load (
   input  logic         start,
   input  logic [5:0]   words,          // m/2
   input  logic [5:0]   columns,        // n
-  output logic         finished,       // one-cycle pulse: A and V are written
+  output logic         loading,        // from the start until A and V are written
+  output logic         finished,       // one-cycle pulse at the end of loading
   output logic         load_error,
 
   // stream
@@ -154,6 +155,8 @@ module svd_load (
   // COMPLETION AND ERROR
   logic loading_q;
   logic beats_done_q;
+
+  assign loading = loading_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -134,10 +134,30 @@ module svd_sequencer #(
   logic        skip_held_q;
   logic [1:0][4:0] target_ahead_q;
 
+  // JOB CONSTANTS
   logic [4:0]  pairs;
+  logic [4:0]  last_pair_q;
+  logic [4:0]  last_word_q;
+  logic [4:0]  last_from_q;        // first word whose input is the last of its slot
+
   assign pairs = columns[5:1];
 
+  always_ff @(posedge clk) begin
+    last_pair_q <= pairs - 5'd1;
+    last_word_q <= 5'(words - 6'd1);
+    last_from_q <= (words > 6'd6) ? 5'(words - 6'd6) : 5'd0;
+  end
+
   // PASS CHOICE
+  // The flags follow the pass counters one cycle late. A counter moves only
+  // when a pass starts, and every pass lasts at least two cycles, so the
+  // flags are current whenever the next pass is chosen. At the start of a
+  // step, when the counters clear, the flags are set directly.
+  logic drained;
+  logic step_begin;
+  logic norm_more_q;
+  logic rotate_more_q;
+  logic norm_due_q;
   logic step_done;
   logic norm_first;
   logic spacing_ok;
@@ -145,11 +165,25 @@ module svd_sequencer #(
   logic start_rotate;
   logic take;
 
-  assign step_done = norm_next_q == pairs && rotate_next_q == pairs;
-  assign norm_first = norm_next_q < pairs && (final_q || norm_next_q <= rotate_next_q + 5'd1);
+  assign step_begin = (state_q == IDLE && start) || (state_q == DRAIN && drained);
+
+  always_ff @(posedge clk) begin
+    if (step_begin) begin
+      norm_more_q <= 1'b1;
+      rotate_more_q <= 1'b1;
+      norm_due_q <= 1'b1;
+    end else begin
+      norm_more_q <= norm_next_q < pairs;
+      rotate_more_q <= rotate_next_q < pairs;
+      norm_due_q <= norm_next_q <= rotate_next_q + 5'd1;
+    end
+  end
+
+  assign step_done = !norm_more_q && !rotate_more_q;
+  assign norm_first = norm_more_q && (final_q || norm_due_q);
   assign spacing_ok = spacing_q >= 7'(PAIR_SPACING);
   assign start_norm = state_q == SELECT && norm_first && pair_ready && spacing_ok;
-  assign start_rotate = state_q == SELECT && !final_q && !norm_first && rotate_next_q < pairs
+  assign start_rotate = state_q == SELECT && !final_q && !norm_first && rotate_more_q
                         && (angle_held_q || take);
   assign pair_start = start_norm;
   assign pair_final = final_q;
@@ -175,13 +209,13 @@ module svd_sequencer #(
   assign norm_slot = start_norm ? 3'd0 : norm_slot_q;
   assign norm_pair = start_norm ? norm_next_q[3:0] : norm_pair_q;
   assign norm_word_odd = norm_word + 5'd1;
-  assign norm_single = {1'b0, norm_word} == words - 6'd1;
+  assign norm_single = norm_word == last_word_q;
   assign norm_last_cycle = (norm_phase == 2'd1 && norm_single)
-                           || (norm_phase == 2'd2 && {1'b0, norm_word} + 6'd2 >= words);
+                           || (norm_phase == 2'd2 && norm_word_odd >= last_word_q);
   assign first_even = norm_word < 5'd6;
-  assign last_even = {1'b0, norm_word} + 6'd6 >= words;
+  assign last_even = norm_word >= last_from_q;
   assign first_odd = norm_word_odd < 5'd6;
-  assign last_odd = {1'b0, norm_word_odd} + 6'd6 >= words;
+  assign last_odd = norm_word_odd >= last_from_q;
 
   // ROTATION CYCLE
   // One row a cycle, A rows then V rows; each word is read for both rows.
@@ -202,8 +236,8 @@ module svd_sequencer #(
   assign rotate_pair = start_rotate ? rotate_next_q[3:0] : rotate_pair_q;
   assign rotate_pass = start_rotate ? ~pass_q : pass_q;
   assign rotate_skip = !start_rotate ? rotate_skip_q : angle_held_q ? skip_held_q : angle_skip;
-  assign rotate_a_end = !rotate_v && rotate_element && {1'b0, rotate_word} == words - 6'd1;
-  assign rotate_last_cycle = rotate_v && rotate_element && rotate_word == pairs - 5'd1;
+  assign rotate_a_end = !rotate_v && rotate_element && rotate_word == last_word_q;
+  assign rotate_last_cycle = rotate_v && rotate_element && rotate_word == last_pair_q;
 
   // ANGLE TAKE
   // The angle load reaches the lanes one cycle ahead of the ops issued with
@@ -222,7 +256,7 @@ module svd_sequencer #(
 
   assign take_in_flight = s0_angle_load | lane_angle_load[0];
   assign take = !final_q && angle_valid && !angle_held_q && !take_in_flight && !rotate_issued_q
-                && rotate_next_q < pairs && (state_q == SELECT || state_q == NORM);
+                && rotate_more_q && (state_q == SELECT || state_q == NORM);
 
   assign sigma_taken = final_q && sigma_valid;
   assign sigma_address = sigma_count_q[3:0];
@@ -301,14 +335,18 @@ module svd_sequencer #(
   end
 
   // CONTROL REGISTERS
-  logic drained;
-  logic last_step;
-  logic stop;
+  // The step and stop flags are registered too; they settle long before
+  // the drain at the end of a step ends.
+  logic last_step_q;
+  logic stop_q;
 
   assign drained = s0_tag0 == '0 && s0_tag1 == '0 && s1_tag0 == '0 && s1_tag1 == '0
                    && lane_tag[0] == '0 && lane_tag[1] == '0 && writeback_idle;
-  assign last_step = {1'b0, step_q} == columns - 6'd2;
-  assign stop = !rotated_q || sweep_count + 8'd1 >= limit;
+
+  always_ff @(posedge clk) begin
+    last_step_q <= {1'b0, step_q} == columns - 6'd2;
+    stop_q <= !rotated_q || sweep_count + 8'd1 >= limit;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,7 +418,7 @@ module svd_sequencer #(
             pass_q <= ~pass_q;
             angle_held_q <= 1'b0;
             state_q <= ROTATE;
-          end else if (final_q && norm_next_q == pairs) begin
+          end else if (final_q && !norm_more_q) begin
             state_q <= SIGMA;
           end else if (!final_q && step_done) begin
             state_q <= DRAIN;
@@ -405,11 +443,11 @@ module svd_sequencer #(
             norm_next_q <= '0;
             rotate_next_q <= '0;
             state_q <= SELECT;
-            if (last_step) begin
+            if (last_step_q) begin
               sweep_count <= sweep_count + 8'd1;
               step_q <= '0;
               rotated_q <= 1'b0;
-              if (stop) begin
+              if (stop_q) begin
                 final_q <= 1'b1;
                 converged <= !rotated_q;
               end
@@ -420,7 +458,7 @@ module svd_sequencer #(
         end
 
         SIGMA: begin
-          if (sigma_taken && sigma_count_q == pairs - 5'd1) begin
+          if (sigma_taken && sigma_count_q == last_pair_q) begin
             finished <= 1'b1;
             final_q <= 1'b0;
             state_q <= IDLE;

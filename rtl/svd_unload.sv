@@ -201,8 +201,10 @@ module svd_unload (
     end
   end
 
+  // A captured word is written at the tail even when it bypasses the
+  // buffer; only the pointers follow unload_ready, which arrives late.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (capture_valid_q) begin
       buffer_q[tail_q] <= {capture_last_q, capture_data_q};
     end
     if (output_free) begin
