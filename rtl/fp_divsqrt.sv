@@ -484,9 +484,9 @@ module fp_divsqrt #(parameter int EXP = 13) (
   // Division leaves x/(4d) in (1/8, 1/2) with bits down to 2^-56, the square root
   // leaves S in [1/2, 1) with bits down to 2^-60. The quotient and the one below it
   // are both rounded while the remainder sign settles, and a negative remainder
-  // takes the lower one. No sticky bit is kept: a quotient or root of 53-bit
-  // significands is never exactly halfway between two results, and a set round bit
-  // always has a nonzero tail behind it.
+  // takes the lower one. A quotient or root of 53-bit significands is never exactly
+  // halfway between two results, nor within half a unit below a power of two. No
+  // sticky bit is kept, and the increment never carries out of the significand.
   function automatic logic [1:0] range_flags(input logic [EXP+1:0] biased);
     logic overflow;
     logic underflow;
@@ -499,7 +499,7 @@ module fp_divsqrt #(parameter int EXP = 13) (
     logic           normalized;             // quotient in [1/4, 1/2) or a root
     logic [52:0]    kept;
     logic           round_bit;
-    logic [53:0]    rounded;
+    logic [52:0]    rounded;
     logic [EXP+1:0] biased;
     logic [1:0]     flags;
     if (root) begin
@@ -510,14 +510,8 @@ module fp_divsqrt #(parameter int EXP = 13) (
       {normalized, kept, round_bit} = {1'b0, value[58:6], value[5]};
     end
 
-    rounded = {1'b0, kept} + 54'(round_bit);
-
-    // exponent after normalization and the rounding carry
-    case ({normalized, rounded[53]})
-      2'b00: biased = exponent - 1'b1;
-      2'b11: biased = exponent + 1'b1;
-      default: biased = exponent;
-    endcase
+    rounded = kept + 53'(round_bit);
+    biased = normalized ? exponent : exponent - 1'b1;
     flags = range_flags(biased);
 
     // flush and overflow
