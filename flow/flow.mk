@@ -75,7 +75,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 	env DESIGN_ODB=$< DESIGN_DEF=$@ $(call run_pnr_script,flow/write_def.tcl,$(FLOW_THREADS))
 
 # PLACEMENT
-place: $(RESULTS)/3_place.def $(REPORTS)/3_place_timing.rpt
+place: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(REPORTS)/3_place_timing.rpt
 
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,cat $(STAMPS)/floorplan.sha; $(call config_section,PLACEMENT); \

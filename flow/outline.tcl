@@ -24,9 +24,8 @@ set keepout_top [expr {$core_bottom + ceil(($die_height / 3.0 - $core_bottom) / 
 # MEMORY ROW
 # Twelve macros along the north edge of the core, as six pairs. The two macros
 # of a pair face each other across a register channel, and pairs stand back to
-# back. What the channels leave of the core width is shared out in equal gaps
-# between the pairs and at both ends. The row sits on a multiple of the M4
-# pitch, so that the macro pins lie on M4 tracks.
+# back. The row sits on a multiple of the M4 pitch, so that the macro pins lie
+# on M4 tracks.
 set macro_master_name fakeram_256x128
 set macro_master [[ord::get_db] findMaster $macro_master_name]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
@@ -43,14 +42,27 @@ if {[info exists ::env(CHANNEL_WIDTH)] && $::env(CHANNEL_WIDTH) ne ""} {
 if {$channel_width < 8.0 || $channel_width > 12.0} {
     error "register channels of $channel_width um are outside 8 to 12 um: the memory row no longer fits this die"
 }
-set pair_gap [expr {floor(($free_width - 6 * $channel_width) / 7.0 * $dbu) / $dbu}]
+
+# What the channels leave of the core width goes in seven equal gaps, between
+# the pairs and at both ends, while a gap stays under two halos and so holds
+# no row. On a wider die the pairs abut and both ends take half each, which
+# gives rows of a useful width there.
+set spare_width [expr {$free_width - 6 * $channel_width}]
+if {$spare_width / 7.0 < 2 * $halo_channel} {
+    set pair_gap [expr {floor($spare_width / 7.0 * $dbu) / $dbu}]
+    set end_gap $pair_gap
+} else {
+    set pair_gap 0.0
+    set end_gap [expr {floor($spare_width / 2.0 * $dbu) / $dbu}]
+}
 set macro_bottom [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
 
 # West edge of each macro, west to east, and the span of each channel
 set macro_left {}
 set channels {}
-set x [expr {$core_left + $pair_gap}]
+set x [expr {$core_left + $end_gap}]
 for {set pair 0} {$pair < 6} {incr pair} {
+    set x [expr {round($x * $dbu) / double($dbu)}]
     lappend macro_left $x [expr {$x + $macro_width + $channel_width}]
     lappend channels [list [expr {$x + $macro_width}] [expr {$x + $macro_width + $channel_width}]]
     set x [expr {$x + 2 * $macro_width + $channel_width + $pair_gap}]

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 set added 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $band_top_dbu} {
+    if {[$box yMax] <= $band_top_dbu} {
         continue
     }
     set y [$box yMin]
