@@ -11,9 +11,15 @@ module fakeram_256x128 (
   logic [127:0] memory [256];
 
   // Read data lasts one cycle. After a write or an idle cycle the output is
-  // unknown, so a design that samples it late shows up in simulation.
+  // unknown, so a design that samples it late shows up in simulation. An
+  // unknown enable or address loses the whole array, as it would in silicon.
   always_ff @(posedge clk) begin
-    if (ce_in && we_in) begin
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      for (int word = 0; word < 256; word++) begin
+        memory[word] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
       rd_out <= 'x;
     end else if (ce_in) begin
