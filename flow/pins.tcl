@@ -1,8 +1,33 @@
 source [file join [file dirname [info script]] outline.tcl]
 
+proc port_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# Spreads the pins evenly over a stretch of one edge, alternating between two layers
+proc place_row {names edge low high layers} {
+    set step [expr {($high - $low) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set along [expr {$low + ($index + 0.5) * $step}]
+        set layer [lindex $layers [expr {$index % 2}]]
+        if {$edge eq "north"} {
+            place_pin -pin_name $name -layer $layer -location [list $along $::die_height] -force_to_die_boundary
+        } else {
+            place_pin -pin_name $name -layer $layer -location [list 0 $along] -force_to_die_boundary
+        }
+        incr index
+    }
+}
+set ::die_height $die_height
+
 # NORTH EDGE
 # The stream pins stand over the register channels, where their first and
-# last registers sit. Each channel takes a slice of both data buses; the
+# last registers sit. Each channel takes a slice of both data buses, and the
 # handshake pins go to the two middle channels. The clock and the core reset
 # enter at the middle of the edge.
 set slices {{0 21} {22 42} {43 63} {64 84} {85 105} {106 127}}
@@ -19,35 +44,15 @@ for {set index 0} {$index < 6} {incr index} {
         lappend names "load_data\[$bit\]" "unload_data\[$bit\]"
     }
     lassign [lindex $channels $index] left right
-    set_io_pin_constraint -pin_names $names -region top:[expr {$left + 0.5}]-[expr {$right - 0.5}] -group -order
+    place_row $names north [expr {$left + $halo_channel}] [expr {$right - $halo_channel}] {M5 M7}
 }
 set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names {core_clk core_rst_n} -region top:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
+place_row {core_clk core_rst_n} north [expr {$middle - 1.0}] [expr {$middle + 1.0}] {M5 M7}
 
 # WEST EDGE
-# Register port, done and scan pins, between the keep-out and the logic band
-# top, south to north. Each group gets a share of the edge by its pin count.
-proc port_bits {name width} {
-    set bits {}
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend bits "$name\[$bit\]"
-    }
-    return $bits
-}
-set west_groups [list \
-    [concat scan_en [port_bits scan_in 16] [port_bits scan_out 16]] \
-    {done} \
-    [concat cfg_clk cfg_rst_n cfg_req cfg_write [port_bits cfg_addr 5]] \
-    [port_bits cfg_wdata 32] \
-    [concat cfg_ack [port_bits cfg_rdata 32]]]
-set west_low [expr {$keepout_top + 1.0}]
-set west_high [expr {$band_top - 1.0}]
-set west_count [llength [concat {*}$west_groups]]
-set low $west_low
-foreach names $west_groups {
-    set high [expr {$low + ($west_high - $west_low) * [llength $names] / $west_count}]
-    set_io_pin_constraint -pin_names $names -region left:$low-$high -group -order
-    set low $high
-}
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Register port, done and scan pins, between the keep-out and the top of the
+# logic band, south to north.
+set west [concat scan_en [port_bits scan_in 16] [port_bits scan_out 16] done \
+    cfg_clk cfg_rst_n cfg_req cfg_write [port_bits cfg_addr 5] [port_bits cfg_wdata 32] \
+    cfg_ack [port_bits cfg_rdata 32]]
+place_row $west west [expr {$keepout_top + 1.0}] [expr {$band_top - 1.0}] {M4 M6}
