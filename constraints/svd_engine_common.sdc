@@ -22,7 +22,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # bounded to one core_clk period and hold is not checked across the clocks.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_max_delay 709 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# Hold between asynchronous clocks has no meaning; the setup bound above stays.
+# Hold between asynchronous clocks has no meaning, and the setup bound above stays.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
@@ -32,5 +32,5 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # crossing and has no hold check.
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay 709 -ignore_clock_latency -from $reset_ports
-# No hold check from an asynchronous pin; the bound above stays.
+# An asynchronous pin has no hold check, and the bound above stays.
 set_false_path -hold -from $reset_ports

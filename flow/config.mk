@@ -22,12 +22,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The outline is set here alone; every script takes its sizes from the block.
+# The outline is set here alone, and every script takes its sizes from the block.
 export DIE_WIDTH ?= 281
 export DIE_HEIGHT ?= 165
 export CORE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN); print m, m, $(DIE_WIDTH) - m, $(DIE_HEIGHT) - m }')
+# The SRAM halo is 1 um on the pin side, which keeps rows clear of the pin
+# edge, where every M4 pin needs its own access wire, and leaves 10 um of
+# rows in a 12 um channel. The 2 um on the south side give the router room to
+# turn round the macro's M1 to M4 obstruction above the logic band.
 export MACRO_HALO_CHANNEL = 1.0
 export MACRO_HALO_SOUTH = 2.0
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
