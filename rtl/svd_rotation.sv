@@ -277,7 +277,7 @@ module svd_rotation #(
     phase_next = phase;
     restart = 1'b0;
 
-    unique case (1'b1)
+    case (1'b1)
       phase[IDLE]: begin
         if (norm_take) begin
           take_norms = 1'b1;
