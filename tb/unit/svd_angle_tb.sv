@@ -334,12 +334,37 @@ module svd_angle_tb;
     end
   endtask
 
+  // RESET IN FLIGHT
+  task automatic reset_in_flight(int g);
+    rst_n = 1'b0;
+    pair_start = 1'b0;
+    angle_taken = 1'b0;
+    sigma_taken = 1'b0;
+    for (int i = 0; i < RING; i++) begin
+      ring_valid[i] = '0;
+    end
+    repeat (3) next_cycle();
+    rst_n = 1'b1;
+    next_cycle();
+    if (angle_valid || sigma_valid || pair_ready || norm_error) begin
+      fail($sformatf("group %0d: state left over after a reset", g));
+    end
+    if (dut.norm_full || dut.pairs_waiting || dut.rotation_busy) begin
+      fail($sformatf("group %0d: work left over after a reset", g));
+    end
+    pair_count = 0;
+    $display("group %0d: reset after %0d results", g, results_seen);
+  endtask
+
   // GROUPS
   int worst_latency = 0;
   int workload_latency = -1;
   int workload_step_wait = -1;
+  int workload_index = -1;
+  int reset_times [2] = '{60, 150};
 
-  task automatic run_group(int g, ref int index);
+  // With reset_after above zero the group is cut short by a reset after that many cycles.
+  task automatic run_group(int g, ref int index, input int reset_after = 0);
     int mode;
     int rotate_cycles;
     int started;
@@ -371,6 +396,23 @@ module svd_angle_tb;
     next_cycle();
     job_start = 1'b0;
     started = cycle;
+
+    if (reset_after > 0) begin
+      fork
+        begin
+          stream_sequencer(0);
+        end
+        begin
+          consumer(0, 1'b1);
+        end
+        begin
+          repeat (reset_after) next_cycle();
+        end
+      join_any
+      disable fork;
+      reset_in_flight(g);
+      return;
+    end
 
     fork
       begin
@@ -452,7 +494,21 @@ module svd_angle_tb;
     repeat (2) next_cycle();
 
     for (int g = 0; g < groups; g++) begin
+      if (int'(words[index][7:0]) == STEP && int'(words[index][47:24]) == 80 && workload_index < 0) begin
+        workload_index = index;
+      end
       run_group(g, index);
+    end
+
+    // A reset while pairs accumulate, and one while the dividers run, each followed by a
+    // clean run of the same group.
+    foreach (reset_times[i]) begin
+      if (workload_index >= 0) begin
+        index = workload_index;
+        run_group(groups + 2 * i, index, reset_times[i]);
+        index = workload_index;
+        run_group(groups + 2 * i + 1, index);
+      end
     end
 
     // Latency from the last norm input of a pair to c and s, without queueing.
@@ -470,7 +526,7 @@ module svd_angle_tb;
     $display("FIGURE angle_latency_max %0d", worst_latency);
     $display("FIGURE step_angle_wait %0d", workload_step_wait);
     if (errors == 0) begin
-      $display("PASS: %0d groups", groups);
+      $display("PASS: %0d groups, %0d resets in flight", groups, $size(reset_times));
     end else begin
       $display("FAIL: %0d errors", errors);
     end
