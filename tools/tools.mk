@@ -4,7 +4,7 @@ TOOLS_MK := 1
 # SYNTHESIS: gatesyn
 SYNTH_EXE ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_STAGES ?=
 SYNTH_VERSION = $(shell $(SYNTH_EXE) --version 2>&1)
 
