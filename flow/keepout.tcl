@@ -8,8 +8,8 @@ set y1 0
 set x2 [expr {round($keepout_right * $dbu)}]
 set y2 [expr {round($keepout_top * $dbu)}]
 
-# Rows: keep only the part east of the keep-out. The first row above it is
-# cut too, since its lower supply rail would run along the keep-out's edge.
+# Only the part of each row east of the keep-out stays. The first row above
+# it is cut too, since its lower supply rail would run along the keep-out's edge.
 set row_cut_top [expr {$y2 + round($row_height * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
