@@ -30,7 +30,7 @@ module svd_engine (
 );
 
   localparam int LANES = 2;
-  localparam int STATUS_WIDTH = 16;
+  localparam int STATUS_WIDTH = 15;
 
   // RESETS
   logic core_reset_n;
