@@ -23,8 +23,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # The outline is set here alone, and every script takes its sizes from the block.
-export DIE_WIDTH ?= 281
-export DIE_HEIGHT ?= 165
+export DIE_WIDTH ?= 289
+export DIE_HEIGHT ?= 170
 export CORE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN); print m, m, $(DIE_WIDTH) - m, $(DIE_HEIGHT) - m }')
