@@ -212,9 +212,9 @@ After a register port reset, and after the core is seen leaving reset, the regis
 Starting a job
 ~~~~~~~~~~~~~~
 
-A write of 1 to ``CONTROL.start`` is accepted when the engine is not busy, no start is pending, the core is not in reset, and the settings are legal: ``m`` even from 2 to 64, ``n`` even from 2 to 32, the tolerance finite with its sign bit clear, and the sweep limit from 1 to 255. A start with an illegal setting is refused at once: ``config_error`` is set and nothing else happens. A start while busy, pending or with the core in reset is ignored and sets ``start_refused``.
+A write of 1 to ``CONTROL.start`` is accepted when the engine is not busy, no start is pending, the core is not in reset, and the settings are legal: ``m`` even from 2 to 64, ``n`` even from 2 to 32, the tolerance finite with its sign bit clear, and the sweep limit from 1 to 255. A start while busy, pending, without a valid status word or with the core in reset is ignored and sets ``start_refused``, whatever its settings. Otherwise a start with an illegal setting is refused at once: ``config_error`` is set and nothing else happens.
 
-An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done`` reads 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can be read back unless a register port reset has since returned them to their reset values.
+An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done``, ``converged``, ``load_error``, ``norm_error`` and ``SWEEP_COUNT`` read 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can be read back unless a register port reset has since returned them to their reset values.
 
 The settings are held in the core for the whole job. A job in the core is not disturbed by writes or by a reset of the register port. A start request that reaches the core while it is busy is acknowledged as not accepted, and the register port then sets ``start_refused``. Each request carries a one-bit tag that the core returns with its acknowledge, so an acknowledge of an older request never completes a newer one.
 
