@@ -30,7 +30,7 @@ module svd_engine (
 );
 
   localparam int LANES = 2;
-  localparam int STATUS_WIDTH = 15;
+  localparam int STATUS_WIDTH = 16;
 
   // RESETS
   logic core_reset_n;
@@ -50,6 +50,7 @@ module svd_engine (
 
   // CROSSING SIGNALS
   logic                    start_req;
+  logic                    start_tag;
   logic [6:0]              cfg_rows;
   logic [5:0]              cfg_cols;
   logic [63:0]             cfg_tolerance;
@@ -70,6 +71,7 @@ module svd_engine (
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .start_req     (start_req),
+    .start_tag     (start_tag),
     .job_rows      (cfg_rows),
     .job_cols      (cfg_cols),
     .job_tolerance (cfg_tolerance),
@@ -97,6 +99,7 @@ module svd_engine (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .start_req        (start_req),
+    .start_tag_in     (start_tag),
     .job_rows_in      (cfg_rows),
     .job_cols_in      (cfg_cols),
     .job_tolerance_in (cfg_tolerance),

@@ -12,13 +12,14 @@ module svd_regs (
   output logic [31:0] cfg_rdata,
 
   output logic        start_req,
+  output logic        start_tag,
   output logic [6:0]  job_rows,
   output logic [5:0]  job_cols,
   output logic [63:0] job_tolerance,
   output logic [7:0]  job_limit,
 
   input  logic        status_req,
-  input  logic [14:0] status_word,
+  input  logic [15:0] status_word,
   output logic        status_ack,
   input  logic        core_reset
 );
@@ -41,10 +42,10 @@ module svd_regs (
   localparam int WORD_SWEEPS_LSB  = 5;
   localparam int WORD_START_ACK   = 13;
   localparam int WORD_START_TAKEN = 14;
+  localparam int WORD_START_TAG   = 15;
 
   typedef enum logic [1:0] {
     START_IDLE,
-    START_WAIT,     // held until a status word newer than the last reset has arrived
     START_REQUEST,
     START_RELEASE
   } start_state_t;
@@ -54,8 +55,8 @@ module svd_regs (
   logic         gated_clk;
   logic         gate_enable;
 
-  logic [2:0]   reset_age;
-  logic         settings_clear;
+  logic [2:0]   reset_delay;    // rst_n of the last three edges
+  logic         settings_rst_n;
 
   logic         transfer;
   logic         write_transfer;
@@ -65,14 +66,13 @@ module svd_regs (
 
   logic         status_capture;
   logic         status_new;
-  logic [14:0]  status_held;
-  logic [1:0]   status_count;
-  logic         status_fresh;
+  logic         status_valid;
+  logic [15:0]  status_held;
 
   start_state_t start_state;
   start_state_t start_state_next;
   logic         pending;
-  logic         engine_busy;
+  logic         job_running;
   logic         settings_legal;
   logic         start_blocked;
   logic         start_accept;
@@ -82,7 +82,7 @@ module svd_regs (
   logic         start_refused;
   logic         core_acked;
   logic         core_released;
-  logic         job_visible;
+  logic         word_shown;
   logic [7:0]   status_view;
   logic [7:0]   sweep_view;
 
@@ -102,7 +102,7 @@ module svd_regs (
   );
 
   // CLOCK GATE
-  assign gate_enable = cfg_req | cfg_ack | status_capture | core_in_reset | ~rst_n;
+  assign gate_enable = cfg_req | cfg_ack | status_capture | ~rst_n;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -111,24 +111,21 @@ module svd_regs (
     .gated_clk   (gated_clk)
   );
 
-  // SETTINGS RESET DELAY
-  // The settings return to their reset values three cycles after start_req falls, so that a
-  // core already sampling the request still captures stable settings.
+  // SETTINGS RESET
+  // The settings and the start tag are reset three cycles after rst_n falls, so that a core
+  // still sampling a request that the reset dropped sees them stable. The reset releases
+  // together with rst_n, so a write in the first cycle after the release is kept.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      reset_age <= 3'b000;
-    end else begin
-      reset_age <= {reset_age[1:0], 1'b1};
-    end
+    reset_delay <= {reset_delay[1:0], rst_n};
   end
 
-  assign settings_clear = ~rst_n & reset_age[2];
+  assign settings_rst_n = rst_n | reset_delay[2];
 
   // TRANSFER DECODE
   assign transfer = rst_n & cfg_req & ~cfg_ack;
   assign write_transfer = transfer & cfg_write;
   assign start_write = write_transfer & (cfg_addr == ADDR_CONTROL) & cfg_wdata[0];
-  assign settings_write = write_transfer & ~pending & ~engine_busy;
+  assign settings_write = write_transfer & ~pending & ~job_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,7 +137,7 @@ module svd_regs (
 
   // SETTINGS
   always_ff @(posedge gated_clk) begin
-    if (settings_clear) begin
+    if (!settings_rst_n) begin
       job_rows <= 7'd64;
       job_cols <= 6'd32;
     end else if (settings_write && cfg_addr == ADDR_SIZE) begin
@@ -150,7 +147,7 @@ module svd_regs (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (settings_clear) begin
+    if (!settings_rst_n) begin
       job_tolerance[31:0] <= 32'd0;
     end else if (settings_write && cfg_addr == ADDR_TOL_LO) begin
       job_tolerance[31:0] <= cfg_wdata;
@@ -158,7 +155,7 @@ module svd_regs (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (settings_clear) begin
+    if (!settings_rst_n) begin
       job_tolerance[63:32] <= 32'd0;
     end else if (settings_write && cfg_addr == ADDR_TOL_HI) begin
       job_tolerance[63:32] <= cfg_wdata;
@@ -166,7 +163,7 @@ module svd_regs (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (settings_clear) begin
+    if (!settings_rst_n) begin
       job_limit <= 8'd16;
     end else if (settings_write && cfg_addr == ADDR_SWEEP_LIMIT) begin
       job_limit <= cfg_wdata[7:0];
@@ -178,52 +175,55 @@ module svd_regs (
   // with a stable word until it sees status_ack.
   assign status_capture = status_req_sync & ~status_ack & ~core_in_reset;
 
+  // status_ack is held high in reset and while the core is seen in reset. The core then
+  // withdraws a word it offered before, and forms the next one only after it has seen the
+  // acknowledge fall, so the first word taken afterwards is a new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_ack <= 1'b0;
+      status_ack <= 1'b1;
       status_new <= 1'b0;
     end else begin
-      status_ack <= status_req_sync;
+      status_ack <= status_req_sync | core_in_reset;
       status_new <= status_capture;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n || core_in_reset) begin
-      status_held <= '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+    end else if (core_in_reset) begin
+      status_valid <= 1'b0;
     end else if (status_capture) begin
+      status_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (status_capture) begin
       status_held <= status_word;
     end
   end
 
-  // The first word after a register port reset may have been formed before the reset, so a
-  // start is only raised once a second word has arrived.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_count <= 2'd0;
-    end else if (status_new && !status_fresh) begin
-      status_count <= status_count + 2'd1;
-    end
-  end
-
-  assign status_fresh = status_count[1];
-
   // START ACCEPTANCE
-  assign engine_busy = status_held[WORD_BUSY];
   assign pending = start_state != START_IDLE;
+  assign job_running = status_valid & status_held[WORD_BUSY];
 
   assign settings_legal = ~job_rows[0] & (job_rows >= 7'd2) & (job_rows <= 7'd64)
                         & ~job_cols[0] & (job_cols >= 6'd2) & (job_cols <= 6'd32)
                         & ~job_tolerance[63] & (job_tolerance[62:52] != 11'h7ff)
                         & (job_limit != 8'd0);
 
-  assign start_blocked = pending | engine_busy | core_in_reset;
+  assign start_blocked = pending | ~status_valid | job_running | core_in_reset;
   assign start_accept = start_write & ~start_blocked & settings_legal;
   assign start_ignored = start_write & start_blocked;
   assign start_illegal = start_write & ~start_blocked & ~settings_legal;
 
   // START HANDSHAKE
-  assign core_acked = status_new & status_held[WORD_START_ACK];
+  // Only an acknowledge that echoes the tag of the raised request completes it. The tag is the
+  // complement of the one in the latest valid word, so an acknowledge of an older request,
+  // even one from before a register port reset, never matches.
+  assign core_acked = status_new & status_held[WORD_START_ACK]
+                    & (status_held[WORD_START_TAG] == start_tag);
   assign core_released = status_new & ~status_held[WORD_START_ACK];
 
   always_comb begin
@@ -231,11 +231,6 @@ module svd_regs (
     case (start_state)
       START_IDLE: begin
         if (start_accept) begin
-          start_state_next = status_fresh ? START_REQUEST : START_WAIT;
-        end
-      end
-      START_WAIT: begin
-        if (status_fresh) begin
           start_state_next = START_REQUEST;
         end
       end
@@ -268,6 +263,14 @@ module svd_regs (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!settings_rst_n) begin
+      start_tag <= 1'b0;
+    end else if (start_accept) begin
+      start_tag <= ~status_held[WORD_START_TAG];
+    end
+  end
+
   // ERROR FLAGS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,18 +297,18 @@ module svd_regs (
   end
 
   // READ DATA
-  // A pending start reads as the new job, so the previous job's results are hidden.
+  // A pending start reads as the new job, and no word is shown before a valid one has arrived.
   // The view follows core_in_reset in the same cycle, one edge ahead of the state it clears.
-  assign job_visible = ~pending & ~core_in_reset;
-  assign status_view[0] = (status_held[WORD_BUSY] | pending) & ~core_in_reset;
-  assign status_view[1] = status_held[WORD_DONE] & job_visible;
-  assign status_view[2] = status_held[WORD_CONVERGED] & job_visible;
-  assign status_view[3] = status_held[WORD_LOAD_ERROR] & job_visible;
-  assign status_view[4] = status_held[WORD_NORM_ERROR] & job_visible;
+  assign word_shown = status_valid & ~pending & ~core_in_reset;
+  assign status_view[0] = ~core_in_reset & (pending | ~status_valid | status_held[WORD_BUSY]);
+  assign status_view[1] = word_shown & status_held[WORD_DONE];
+  assign status_view[2] = word_shown & status_held[WORD_CONVERGED];
+  assign status_view[3] = word_shown & status_held[WORD_LOAD_ERROR];
+  assign status_view[4] = word_shown & status_held[WORD_NORM_ERROR];
   assign status_view[5] = config_error;
   assign status_view[6] = start_refused | (pending & core_in_reset);
   assign status_view[7] = core_in_reset;
-  assign sweep_view = job_visible ? status_held[WORD_SWEEPS_LSB +: 8] : 8'd0;
+  assign sweep_view = word_shown ? status_held[WORD_SWEEPS_LSB +: 8] : 8'd0;
 
   always_comb begin
     case (cfg_addr)
