@@ -34,7 +34,11 @@ module svd_crossing_tb;
   localparam settings_t SET_C = '{rows: 7'd2, cols: 6'd2, tolerance: 64'h7fef_ffff_ffff_ffff, limit: 8'd255};
 
   // Start write outcomes the testbench predicts
-  typedef enum int {EXPECT_ACCEPT, EXPECT_IGNORE, EXPECT_ILLEGAL, EXPECT_CORE_REFUSE} start_expect_t;
+  typedef enum int {EXPECT_ACCEPT, EXPECT_IGNORE, EXPECT_ILLEGAL, EXPECT_REFUSE} start_expect_t;
+
+  localparam int  QUIET_CYCLES = 8;      // core cycles the word is held after a reset drops status_req
+  localparam real WORD_AGE_NS = 30.0;    // oldest core status a STATUS read may show
+  localparam real WORD_GAP_NS = 20.0;    // longest interval between status words
 
   // CLOCKS AND RESETS
   logic cfg_clk = 1'b0;
@@ -49,6 +53,8 @@ module svd_crossing_tb;
   real cfg_offset;
   real core_offset;
   real min_reset_ns = 8.0;
+  real min_cfg_reset_ns;
+  real min_core_reset_ns;
 
   function automatic int unsigned next_noise();
     noise = noise * 32'd1103515245 + 32'd12345;
@@ -60,10 +66,14 @@ module svd_crossing_tb;
       noise = seed;
     end
     void'($value$plusargs("min_reset_ns=%f", min_reset_ns));
+    min_cfg_reset_ns = min_reset_ns;
+    min_core_reset_ns = min_reset_ns;
+    void'($value$plusargs("min_cfg_reset_ns=%f", min_cfg_reset_ns));
+    void'($value$plusargs("min_core_reset_ns=%f", min_core_reset_ns));
     cfg_offset = real'(next_noise() % 2000) / 1000.0;
     core_offset = real'(next_noise() % 709) / 1000.0;
-    $display("seed %0d, cfg_clk offset %0.3f ns, core_clk offset %0.3f ns, shortest reset %0.1f ns",
-             seed, cfg_offset, core_offset, min_reset_ns);
+    $display("seed %0d, cfg_clk offset %0.3f ns, core_clk offset %0.3f ns, shortest resets %0.1f ns (cfg) %0.1f ns (core)",
+             seed, cfg_offset, core_offset, min_cfg_reset_ns, min_core_reset_ns);
     fork
       begin
         #(cfg_offset);
@@ -107,14 +117,16 @@ module svd_crossing_tb;
   logic [31:0] cfg_rdata;
 
   logic        start_req;
+  logic        start_tag;
   settings_t   settings;
   settings_t   job;
   logic        job_start;
   logic        status_req;
-  logic [14:0] status_word;
+  logic [15:0] status_word;
   logic        status_ack;
 
   logic        core_busy;
+  logic        spurious_busy = 1'b0;
   logic        core_ready;
   logic        core_converged;
   logic        core_load_error;
@@ -132,6 +144,7 @@ module svd_crossing_tb;
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .start_req     (start_req),
+    .start_tag     (start_tag),
     .job_rows      (settings.rows),
     .job_cols      (settings.cols),
     .job_tolerance (settings.tolerance),
@@ -146,6 +159,7 @@ module svd_crossing_tb;
     .clk              (core_clk),
     .rst_n            (core_rst_sync),
     .start_req        (start_req),
+    .start_tag_in     (start_tag),
     .job_rows_in      (settings.rows),
     .job_cols_in      (settings.cols),
     .job_tolerance_in (settings.tolerance),
@@ -155,7 +169,7 @@ module svd_crossing_tb;
     .job_cols         (job.cols),
     .job_tolerance    (job.tolerance),
     .job_limit        (job.limit),
-    .busy             (core_busy),
+    .busy             (core_busy | spurious_busy),
     .results_ready    (core_ready),
     .converged        (core_converged),
     .load_error       (core_load_error),
@@ -199,6 +213,7 @@ module svd_crossing_tb;
   // CORE MODEL
   // A job runs for run_cycles, then holds results_ready with busy for unload_cycles. The final
   // status bits are derived from the captured settings, so a read of them checks both crossings.
+  // spurious_busy makes the link see a busy core that the register side has not been told of.
   int      run_cycles = 120;
   int      unload_cycles = 12;
   int      run_left;
@@ -268,7 +283,7 @@ module svd_crossing_tb;
       if (job !== expected_job) begin
         fail($sformatf("job settings %h, expected %h", job, expected_job));
       end
-      if (core_busy) begin
+      if (core_busy || spurious_busy) begin
         fail("job started while the core was busy");
       end
       held_job <= job;
@@ -289,18 +304,19 @@ module svd_crossing_tb;
   // CROSSING CHECKS
   // The settings may change only while no request is up and the core is not between its first
   // sample of start_req and its capture. The status word may change only while the register
-  // side holds nothing of the previous request in its synchronizer.
+  // side holds nothing of the previous request in its synchronizer, and outside a register port
+  // reset, which holds status_ack high, only while status_ack is low.
   settings_t settings_before;
   logic      request_before;
   logic      sampling_before;
   logic      core_sampling;
-  logic [14:0] word_before;
+  logic [15:0] word_before;
   logic      word_quiet_before;
   logic      word_quiet;
 
   assign core_sampling = (u_link.u_start_sync.first_stage[0] | u_link.start_sync) & ~u_link.start_seen;
-  assign word_quiet = ~status_req & ~status_ack & ~u_regs.u_status_req_sync.first_stage[0]
-                    & ~u_regs.status_req_sync;
+  assign word_quiet = ~status_req & (~status_ack | ~cfg_rst_sync)
+                    & ~u_regs.u_status_req_sync.first_stage[0] & ~u_regs.status_req_sync;
 
   always @(posedge cfg_clk) begin
     if (cfg_alive && core_alive && settings !== settings_before && settings_before !== 'x) begin
@@ -322,9 +338,111 @@ module svd_crossing_tb;
     word_quiet_before <= word_quiet;
   end
 
+  // A reset that drops status_req can leave the register side sampling the word for about
+  // 4.75 ns more, so the word must hold for QUIET_CYCLES core edges after such a fall.
+  int          hold_edges = QUIET_CYCLES;
+  logic [15:0] word_at_hold;
+
+  always @(posedge core_clk) begin
+    if (core_alive && hold_edges < QUIET_CYCLES && word_at_hold !== 'x && status_word !== word_at_hold) begin
+      fail($sformatf("status word changed %0d core cycles after a reset dropped status_req", hold_edges));
+    end
+    if (status_req === 1'b1 && core_rst_sync === 1'b0) begin
+      hold_edges <= 0;
+    end else if (hold_edges < QUIET_CYCLES) begin
+      hold_edges <= hold_edges + 1;
+    end
+    word_at_hold <= status_word;
+  end
+
+  // A start request may only fall without having reached the core when a reset of either side
+  // withdrew it. A stale acknowledge that completes a request shows here.
+  logic request_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (u_link.start_edge === 1'b1) begin
+      request_seen = 1'b1;
+    end
+  end
+
+  // Each request must carry the other tag than the last request that the core saw
+  logic core_tag = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync === 1'b0) begin
+      core_tag = 1'b0;
+    end else if (u_link.start_edge === 1'b1) begin
+      core_tag = start_tag;
+    end
+  end
+
+  always @(posedge start_req) begin
+    request_seen = 1'b0;
+    if (cfg_alive && core_alive && start_tag === core_tag) begin
+      fail($sformatf("start request raised with tag %b, the tag of the last request the core saw", start_tag));
+    end
+  end
+
+  always @(negedge start_req) begin
+    if (cfg_alive && core_alive && cfg_rst_sync === 1'b1 && core_rst_sync === 1'b1
+        && u_regs.core_in_reset === 1'b0 && !request_seen) begin
+      fail("start request completed before the core saw it");
+    end
+  end
+
+  // STATUS AGE
+  // Every STATUS read that shows a word must match the status the core sent at some instant of
+  // the last WORD_AGE_NS. The view of a pending start or of a missing word (busy alone) and the
+  // view of a core in reset are exempt.
+  logic [4:0] core_view;
+  realtime    view_time[$];
+  logic [4:0] view_value[$];
+
+  assign core_view = {core_norm_error, core_load_error, core_converged, core_ready,
+                      core_busy | spurious_busy | job_start};
+
+  always @(core_view) begin
+    view_time.push_back($realtime);
+    view_value.push_back(core_view);
+    while (view_time.size() > 2 && view_time[1] < $realtime - 4.0 * WORD_AGE_NS) begin
+      void'(view_time.pop_front());
+      void'(view_value.pop_front());
+    end
+  end
+
+  function automatic logic core_showed(input logic [4:0] shown, input realtime at);
+    for (int index = view_time.size() - 1; index >= 0; index--) begin
+      if (view_time[index] <= at) begin
+        if (view_value[index] === shown) begin
+          return 1'b1;
+        end
+        if (view_time[index] <= at - WORD_AGE_NS) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_status_age(input logic [31:0] data, input realtime at);
+    if (!cfg_alive || !core_alive) begin
+      return;
+    end
+    if (data[CORE_IN_RESET] === 1'b1) begin
+      if (data[4:0] !== 5'd0) begin
+        fail($sformatf("status %h shows a word while the core is in reset", data[7:0]));
+      end
+    end else if (data[4:0] !== 5'b00001 && !core_showed(data[4:0], at)) begin
+      fail($sformatf("status %h shows no state of the core from the last %0.0f ns", data[7:0],
+                     WORD_AGE_NS));
+    end
+  endtask
+
   // SETTINGS RESET TIMING
   // The settings hold for three cycles after the first edge that sees the registered reset
-  // low, and are back at their reset values after the fourth.
+  // low, and are back at their reset values after the fourth. The hold is not judged in the
+  // power-up reset, where no request can be in flight.
+  logic      powered_up = 1'b0;
   int        edges_in_reset = 0;
   settings_t settings_at_reset;
   logic      cfg_rst_before = 1'b0;
@@ -336,7 +454,7 @@ module svd_crossing_tb;
       if (edges_in_reset == 0) begin
         settings_at_reset <= settings;
       end
-      if (edges_in_reset >= 1 && edges_in_reset <= 3 && settings !== settings_at_reset
+      if (powered_up && edges_in_reset >= 1 && edges_in_reset <= 3 && settings !== settings_at_reset
           && settings_at_reset !== 'x) begin
         fail("settings changed within three cycles of the register port reset");
       end
@@ -387,11 +505,51 @@ module svd_crossing_tb;
       if (word_since > 0.0 && $realtime - word_since > word_longest) begin
         word_longest = $realtime - word_since;
       end
+      if (word_since > 0.0 && $realtime - word_since > WORD_GAP_NS) begin
+        fail($sformatf("status words %0.1f ns apart", $realtime - word_since));
+      end
       word_since = $realtime;
     end
     if (cfg_rst_sync !== 1'b1 || core_rst_sync !== 1'b1 || u_regs.core_in_reset !== 1'b0) begin
       word_since = 0.0;
     end
+  end
+
+  // FIRST VALID WORD
+  // After cfg_rst_n rises, STATUS shows a valid word within WORD_GAP_NS. The delay after
+  // core_rst_n rises is only measured.
+  realtime cfg_release_time = 0.0;
+  realtime core_release_time = 0.0;
+  realtime cfg_valid_shortest = 1.0e9;
+  realtime cfg_valid_longest = 0.0;
+  realtime core_valid_shortest = 1.0e9;
+  realtime core_valid_longest = 0.0;
+
+  always @(posedge cfg_rst_n) begin
+    cfg_release_time = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+  end
+
+  always @(posedge u_regs.status_valid) begin
+    realtime since;
+    if (cfg_release_time > 0.0 && core_rst_n === 1'b1) begin
+      since = $realtime - cfg_release_time;
+      cfg_valid_shortest = (since < cfg_valid_shortest) ? since : cfg_valid_shortest;
+      cfg_valid_longest = (since > cfg_valid_longest) ? since : cfg_valid_longest;
+      if (since > WORD_GAP_NS) begin
+        fail($sformatf("first valid status word %0.1f ns after cfg_rst_n rose", since));
+      end
+    end
+    if (core_release_time > 0.0 && cfg_rst_n === 1'b1) begin
+      since = $realtime - core_release_time;
+      core_valid_shortest = (since < core_valid_shortest) ? since : core_valid_shortest;
+      core_valid_longest = (since > core_valid_longest) ? since : core_valid_longest;
+    end
+    cfg_release_time = 0.0;
+    core_release_time = 0.0;
   end
 
   // REGISTER PORT PROTOCOL
@@ -447,6 +605,9 @@ module svd_crossing_tb;
 
   task automatic read_reg(input logic [4:0] addr, output logic [31:0] data);
     cfg_access(1'b0, addr, 32'd0, data);
+    if (addr == STATUS) begin
+      check_status_age(data, sample_time);
+    end
   endtask
 
   task automatic idle_cycles(input int count);
@@ -604,13 +765,17 @@ module svd_crossing_tb;
       end
       begin
         start_write(EXPECT_ACCEPT, value);
-        // The core is still busy with this job, so a start written in the first cycle after
-        // the release must come back refused, even when the last word before the reset
-        // still carried the acknowledge of the dropped request.
+        // No valid word has arrived in the first cycle after the release, so the start is
+        // ignored at once, even when the core still offers a word with the acknowledge of
+        // the dropped request.
         if (start_after) begin
           wait (cfg_rst_sync === 1'b0);
           wait_cfg_release();
-          start_write(EXPECT_CORE_REFUSE, DEFAULTS);
+          start_write(EXPECT_REFUSE, DEFAULTS);
+          read_reg(STATUS, data);
+          if (data[BUSY] !== 1'b1 || data[DONE] !== 1'b0 || data[START_REFUSED] !== 1'b1) begin
+            fail($sformatf("%s: start in the first cycle after the release, status %h", what, data[7:0]));
+          end
         end
         while ($realtime < release_time + 60.0) begin
           read_reg(STATUS, data);
@@ -622,7 +787,7 @@ module svd_crossing_tb;
             in_reset_seen = 1'b1;
             core_reset_read = 1'b1;
           end
-          if (core_reset_read && data[4:0] !== 5'd0) begin
+          if (core_reset_read && data[4:1] !== 4'd0) begin
             fail($sformatf("%s: status %h during or after the core reset", what, data[7:0]));
           end
         end
@@ -692,6 +857,7 @@ module svd_crossing_tb;
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
     wait_cfg_release();
+    powered_up = 1'b1;
     idle_cycles(30);
 
     // Reset values and register access
@@ -795,21 +961,70 @@ module svd_crossing_tb;
     expect_settings(SET_B, "writes after the job");
     run_job(SET_B, "start after refused starts");
 
-    // Start that only the core can refuse: a register port reset hides the running job
-    run_cycles = 800;
-    write_settings(SET_A);
-    start_write(EXPECT_ACCEPT, SET_A);
-    idle_cycles(60);
-    pulse_reset(1'b1, 1'b0, 40.0);
-    wait_cfg_release();
-    start_write(EXPECT_CORE_REFUSE, DEFAULTS);
-    read_reg(STATUS, data);
-    if (data[BUSY] !== 1'b1) begin
-      fail($sformatf("start after a register port reset: status %h", data[7:0]));
+    // Start that only the core can refuse: the link sees a busy core that the last word did not
+    // show, so the request is acknowledged as not taken.
+    begin
+      int jobs_before;
+      int polls;
+      jobs_before = jobs_started;
+      polls = 0;
+      wait (u_regs.status_new === 1'b1);
+      @(negedge cfg_clk);
+      spurious_busy = 1'b1;
+      start_write(EXPECT_REFUSE, SET_B);
+      do begin
+        read_reg(STATUS, data);
+        polls++;
+      end while (data[START_REFUSED] !== 1'b1 && polls < 100);
+      spurious_busy = 1'b0;
+      wait_idle("start refused by the core");
+      expect_reg(STATUS, {24'd0, 8'h40 | final_status(SET_B)}, "start refused by the core");
+      if (jobs_started != jobs_before) begin
+        fail("start refused by the core: a job started");
+      end
     end
-    wait_idle("start refused by the core");
-    expect_reg(STATUS, {24'd0, 8'h40 | final_status(SET_A)}, "start refused by the core");
-    expect_settings(DEFAULTS, "start refused by the core");
+
+    // Register port reset while the core runs a job and offers a word that still carries the
+    // acknowledge of its start. A start written in the first cycle after the release, or after
+    // a read there, is ignored, because no valid word has arrived.
+    run_cycles = 800;
+    for (int round = 0; round < 4; round++) begin
+      write_settings(SET_A);
+      start_write(EXPECT_ACCEPT, SET_A);
+      wait (status_req === 1'b1 && status_word[13] === 1'b1 && status_word[0] === 1'b1);
+      #(real'(next_noise() % 1000) / 1000.0);
+      pulse_reset(1'b1, 1'b0, 40.0);
+      wait_cfg_release();
+      if (round % 2 == 1) begin
+        read_reg(STATUS, data);
+        if (data[7:0] !== 8'h01) begin
+          fail($sformatf("first read after a register port reset, round %0d: status %h", round,
+                         data[7:0]));
+        end
+      end
+      start_write(EXPECT_REFUSE, DEFAULTS);
+      read_reg(STATUS, data);
+      if (data[7:0] !== 8'h41) begin
+        fail($sformatf("start after a register port reset, round %0d: status %h", round, data[7:0]));
+      end
+      wait_idle("start after a register port reset");
+      expect_reg(STATUS, {24'd0, 8'h40 | final_status(SET_A)},
+                 $sformatf("start after a register port reset, round %0d", round));
+      expect_settings(DEFAULTS, "start after a register port reset");
+    end
+
+    // A write in the first cycle after a register port reset is kept
+    for (int round = 0; round < 4; round++) begin
+      idle_cycles(next_noise() % 8);
+      #(real'(next_noise() % 2000) / 1000.0);
+      pulse_reset(1'b1, 1'b0, 40.0);
+      wait_cfg_release();
+      write_reg(SIZE, {18'd0, SET_C.cols, 1'b0, SET_C.rows});
+      expect_reg(SIZE, {18'd0, SET_C.cols, 1'b0, SET_C.rows},
+                 $sformatf("write in the first cycle after a register port reset, round %0d", round));
+      expect_reg(SWEEP_LIMIT, {24'd0, DEFAULTS.limit}, "register port reset before a write");
+    end
+    idle_cycles(20);
 
     // Start while the core is in reset
     run_cycles = 120;
@@ -826,44 +1041,81 @@ module svd_crossing_tb;
     expect_reg(STATUS, 32'h0000_0040, "after the core reset");
     run_job(SET_B, "after a start refused in core reset");
 
-    // Core reset with the host idle: the held word is cleared although no transfer opens the gate
-    write_settings(SET_A);
-    start_write(EXPECT_ACCEPT, SET_A);
-    idle_cycles(60);
-    core_rst_n = 1'b0;
-    #(40.0);
-    core_rst_n = 1'b1;
-    wait (u_regs.core_in_reset === 1'b1);
-    wait (u_regs.core_in_reset === 1'b0);
-    @(negedge cfg_clk);
-    expect_reg(STATUS, 32'h0000_0000, "first read after a core reset");
+    // Core reset with the host idle, in a job and after one. From the release of core_in_reset
+    // until a valid word arrives STATUS reads busy alone, and no read shows the old job again.
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2 == 0) begin
+        write_settings(SET_A);
+        start_write(EXPECT_ACCEPT, SET_A);
+        idle_cycles(60);
+      end else begin
+        run_job(SET_B, "before a core reset after a job");
+        #(real'(next_noise() % 20000) / 1000.0);
+      end
+      core_rst_n = 1'b0;
+      #(40.0);
+      core_rst_n = 1'b1;
+      wait (u_regs.core_in_reset === 1'b0);
+      @(negedge cfg_clk);
+      expect_reg(STATUS, 32'h0000_0001, $sformatf("first read after a core reset, round %0d", round));
+      for (int index = 0; index < 20; index++) begin
+        read_reg(STATUS, data);
+        if (data[7:1] !== 7'd0) begin
+          fail($sformatf("read %0d after a core reset, round %0d: status %h", index, round, data[7:0]));
+        end
+      end
+      expect_reg(STATUS, 32'h0000_0000, $sformatf("after a core reset, round %0d", round));
+      expect_reg(SWEEP_COUNT, 32'h0000_0000, $sformatf("after a core reset, round %0d", round));
+    end
     run_job(SET_A, "after a core reset with an idle host");
+
+    // Core reset pulses far below the minimum length, landing while the core offers a word. The
+    // word must hold after the reset drops status_req (checked above), and STATUS must settle
+    // to an idle core.
+    run_cycles = 6;
+    unload_cycles = 3;
+    for (int round = 0; round < 24; round++) begin
+      run_job(SET_C, "before a short core reset");
+      @(posedge status_req);
+      #(real'(next_noise() % 4000) / 1000.0);
+      core_rst_n = 1'b0;
+      #(0.2 + real'(next_noise() % 2500) / 1000.0);
+      core_rst_n = 1'b1;
+      idle_cycles(50);
+      wait_idle("short core reset");
+      expect_reg(STATUS, 32'h0000_0000, $sformatf("after a short core reset, round %0d", round));
+    end
+    run_cycles = 120;
+    unload_cycles = 12;
+    run_job(SET_A, "after the short core resets");
 
     // Each reset alone in each cycle of the start handshake, then both together
     run_cycles = 120;
     for (int length_index = 0; length_index < 2; length_index++) begin
-      real length;
-      length = (length_index == 0) ? min_reset_ns : 40.0;
+      real cfg_length;
+      real core_length;
+      cfg_length = (length_index == 0) ? min_cfg_reset_ns : 40.0;
+      core_length = (length_index == 0) ? min_core_reset_ns : 40.0;
       for (int cycle = -1; cycle < 44; cycle++) begin
         phase = real'(next_noise() % 2000) / 1000.0;
-        reset_in_handshake(1'b0, 1'b1, 2.0 * cycle + phase, length, (cycle % 2 == 0) ? SET_A : SET_B,
-                           1'b0, $sformatf("core reset %0.1f ns at cycle %0d", length, cycle));
+        reset_in_handshake(1'b0, 1'b1, 2.0 * cycle + phase, core_length, (cycle % 2 == 0) ? SET_A : SET_B,
+                           1'b0, $sformatf("core reset %0.1f ns at cycle %0d", core_length, cycle));
         // A register port reset before the sampling edge would hold the start write itself
         if (cycle >= 0) begin
           phase = real'(next_noise() % 2000) / 1000.0;
-          reset_in_handshake(1'b1, 1'b0, 2.0 * cycle + phase, length, (cycle % 2 == 0) ? SET_B : SET_A,
-                             1'b0, $sformatf("cfg reset %0.1f ns at cycle %0d", length, cycle));
+          reset_in_handshake(1'b1, 1'b0, 2.0 * cycle + phase, cfg_length, (cycle % 2 == 0) ? SET_B : SET_A,
+                             1'b0, $sformatf("cfg reset %0.1f ns at cycle %0d", cfg_length, cycle));
           phase = real'(next_noise() % 2000) / 1000.0;
           run_cycles = 400;
-          reset_in_handshake(1'b1, 1'b0, 2.0 * cycle + phase, length, SET_A, 1'b1,
-                             $sformatf("cfg reset %0.1f ns at cycle %0d, then start", length, cycle));
+          reset_in_handshake(1'b1, 1'b0, 2.0 * cycle + phase, cfg_length, SET_A, 1'b1,
+                             $sformatf("cfg reset %0.1f ns at cycle %0d, then start", cfg_length, cycle));
           run_cycles = 120;
         end
       end
       for (int cycle = 0; cycle < 44; cycle += 5) begin
         phase = real'(next_noise() % 2000) / 1000.0;
-        reset_in_handshake(1'b1, 1'b1, 2.0 * cycle + phase, length, SET_A, 1'b0,
-                           $sformatf("both resets %0.1f ns at cycle %0d", length, cycle));
+        reset_in_handshake(1'b1, 1'b1, 2.0 * cycle + phase, (cfg_length > core_length) ? cfg_length : core_length,
+                           SET_A, 1'b0, $sformatf("both resets at cycle %0d", cycle));
       end
     end
 
@@ -871,6 +1123,8 @@ module svd_crossing_tb;
     $display("start writes accepted %0d, jobs started %0d", starts_accepted, jobs_started);
     $display("pending start %0.1f to %0.1f ns, status word every %0.1f to %0.1f ns",
              pending_shortest, pending_longest, word_shortest, word_longest);
+    $display("first valid word %0.1f to %0.1f ns after cfg_rst_n rises, %0.1f to %0.1f ns after core_rst_n rises",
+             cfg_valid_shortest, cfg_valid_longest, core_valid_shortest, core_valid_longest);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
