@@ -789,9 +789,9 @@ module svd_engine_tb;
   endtask
 
   // After a core reset: the register port shows the core idle, a pending
-  // start is withdrawn, and no job starts without a new start write.
-  // Until a fresh status word arrives after the core is seen leaving reset,
-  // busy reads 1; done stays 0 throughout.
+  // start is withdrawn, and no job starts without a new start write. Until
+  // a fresh status word arrives after the core is seen leaving reset, busy
+  // reads 1, and done stays 0 throughout.
   task automatic check_after_core_reset(input string what, input bit refused_required, output bit refused);
     logic [31:0] status;
     int reads;
