@@ -90,7 +90,7 @@ Micro-architecture
      - Contents
    * - ``u_core_reset``, ``u_cfg_reset``
      - ``reset_sync``
-     - Two synchronizer flops and one sampling flop per domain
+     - Two synchronizer flops and two sampling flops per domain
    * - ``u_regs``
      - ``svd_regs``
      - Register file, start request, status capture (``cfg_clk``)
