@@ -25,7 +25,10 @@ flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # DFFHQx4 is the only rising flop with a Q pin and it has no scan twin, so
 # flops must come out as DFFHQN, which the layout swaps for SDFH. Flops are
 # LVT only. Scan flops and clock gates come from that swap and the RTL alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DFFL* DH* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+# The estimate rates the RVT full adder far faster than it is at the slow
+# input slews of a placed multiplier tree, so that cell is barred too.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DFFL* DH* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+              FAx1_ASAP7_75t_R}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -44,6 +47,15 @@ set_design_rules -same_polarity
 # The functional mode, with the signoff helper for the port budgets.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# MARGIN AND LAYOUT ESTIMATE
+# Synthesis aims SYNTH_MARGIN inside the 21 ps uncertainty of the core clock,
+# since placed paths come out longer than the estimate. The clock tree stays
+# out of the estimate, because placement times ideal clocks and the port
+# budgets follow the mean clock arrival. With the tree in, the outputs behind
+# the reset register missed by far and the whole clock was relaxed (FLOW-042).
+set_clock_uncertainty -setup [expr {21 + $::env(SYNTH_MARGIN)}] [get_clocks core_clk]
+set_layout_estimate -figures {latency 0 hand_over 0 leak_price 0.2}
+
 # BUILD
 set options {}
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
@@ -52,6 +64,8 @@ if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
 synthesize -effort $::env(SYNTH_EFFORT) {*}$options
 
 # RESULTS
+# The reports time the netlist against the real constraints.
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 write_netlist $out_dir/$top.v
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt

@@ -5,6 +5,7 @@ TOOLS_MK := 1
 SYNTH_EXE ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_EFFORT ?= high
+SYNTH_MARGIN ?= 60
 SYNTH_STAGES ?=
 SYNTH_VERSION = $(shell $(SYNTH_EXE) --version 2>&1)
 
@@ -12,7 +13,7 @@ SYNTH_VERSION = $(shell $(SYNTH_EXE) --version 2>&1)
 define run_synthesis
 	mkdir -p $(4)
 	env FLOW_HOME=$(FLOW_HOME) SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_SDC=$(3) SYNTH_OUT_DIR=$(4) \
-	    SYNTH_THREADS=$(5) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(SYNTH_STAGES) \
+	    SYNTH_THREADS=$(5) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN=$(SYNTH_MARGIN) SYNTH_STAGES=$(SYNTH_STAGES) \
 	    $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(4)/synth.log
 endef
