@@ -1,0 +1,1 @@
+s/^\( *localparam int ADD_STAGES\) = 3;/\1 = 4;/
