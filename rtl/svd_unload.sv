@@ -187,6 +187,7 @@ module svd_unload (
       tail_q <= '0;
       count_q <= '0;
       output_valid_q <= 1'b0;
+      output_last_q <= 1'b0;
     end else begin
       if (push) begin
         tail_q <= tail_q + 2'd1;
@@ -197,6 +198,7 @@ module svd_unload (
       count_q <= count_q + 3'(push) - 3'(output_free && from_buffer);
       if (output_free) begin
         output_valid_q <= from_buffer || capture_valid_q;
+        output_last_q <= (from_buffer || capture_valid_q) && candidate[128];
       end
     end
   end
@@ -208,7 +210,6 @@ module svd_unload (
       buffer_q[tail_q] <= {capture_last_q, capture_data_q};
     end
     if (output_free) begin
-      output_last_q <= candidate[128];
       output_data_q <= candidate[127:0];
     end
   end
@@ -232,7 +233,7 @@ module svd_unload (
 
   assign last_taken = pop && output_last_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count_q == 3'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count_q == 3'(DEPTH)))
     else $error("unload buffer overflow");
 
 endmodule
