@@ -158,13 +158,13 @@ module svd_accumulator #(
   // CHECKS
   // A tree register may only be written once the tree has read the previous pair's sum.
   property tree_not_overwritten;
-    @(posedge clk) disable iff (!rst_n || clear)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || clear)
       (tree_write & tree_full & ~tree_release) == '0;
   endproperty
   assert property (tree_not_overwritten);
 
   property one_write_per_register;
-    @(posedge clk) disable iff (!rst_n || clear)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || clear)
       ((tree_from_input & tree_from_sum) == '0) && ((slot_from_input & slot_from_sum) == '0);
   endproperty
   assert property (one_write_per_register);

@@ -212,7 +212,7 @@ module svd_angle #(
 
   // CHECKS
   property start_when_ready;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       pair_start |-> pair_ready && pair_words != 6'd0 && pair_words <= 6'd32;
   endproperty
   assert property (start_when_ready);
@@ -237,19 +237,19 @@ module svd_angle #(
   end
 
   property one_input_per_accumulator;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       acc_claims_double == '0 && lane_acc_unknown == '0;
   endproperty
   assert property (one_input_per_accumulator);
 
   property angle_taken_when_valid;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       angle_taken |-> angle_valid;
   endproperty
   assert property (angle_taken_when_valid);
 
   property sigma_taken_when_valid;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       sigma_taken |-> sigma_valid;
   endproperty
   assert property (sigma_taken_when_valid);

@@ -183,7 +183,7 @@ module svd_column_store (
   // ACCESS CHECKS
   // Two requests to one macro in a cycle would lose one of them.
   for (genvar m = 0; m < MACROS; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      $countones({read_hit[m], write_hit0[m], write_hit1[m], identity_hit[m]}) <= 1)
       else $error("macro %0d read and written, or written twice, in one cycle", m);
   end

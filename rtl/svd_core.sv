@@ -428,7 +428,7 @@ module svd_core #(
                              issue_tag[w][4:0]};
     assign word_write = {1'b1, lane_tag_out[w][7], lane_tag_out[w][5], lane_tag_out[w][4:0]};
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      rotate_write_valid[w] |-> $past(first_row_read, WORD_LATENCY) == word_write)
       else $error("lane %0d: rotated word not written %0d edges after its first read", w,
                   WORD_LATENCY);

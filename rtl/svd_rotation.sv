@@ -567,13 +567,13 @@ module svd_rotation #(
 
   // CHECKS
   property root_start_when_idle;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       root_start |-> !root_busy;
   endproperty
   assert property (root_start_when_idle);
 
   property quot_start_when_idle;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       quot_start |-> !quot_busy;
   endproperty
   assert property (quot_start_when_idle);

@@ -564,13 +564,13 @@ module svd_sequencer #(
   assign angle_taken = lane_angle_load[0];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) sigma_taken |-> state_q == SIGMA || state_q == NORM
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sigma_taken |-> state_q == SIGMA || state_q == NORM
                    || state_q == SELECT)
     else $error("singular value taken outside the final pass");
 
   // The first op of a norm pass (alpha of word 0 in lane 0) must have been
   // issued together with pair_start, in a cycle with pair_ready.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    s0_tag0 == norm_tag(ACC_ALPHA, 3'd0, 1'b1, s0_tag0[1])
                    |-> $past(pair_start && pair_ready))
     else $error("norm pass started without pair_ready");

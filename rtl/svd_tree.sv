@@ -387,7 +387,7 @@ module svd_tree #(
 
   // CHECKS
   property no_push_when_full;
-    @(posedge clk) disable iff (!rst_n || clear)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || clear)
       pair_start |-> (queue_count != 2'd2) || complete;
   endproperty
   assert property (no_push_when_full);

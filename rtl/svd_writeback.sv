@@ -55,7 +55,7 @@ module svd_writeback #(
 
     assign lane_busy[w] = in_flight_q[w] != '0;
 
-    assert property (@(posedge clk) disable iff (!rst_n) leaving |-> in_flight_q[w] != '0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) leaving |-> in_flight_q[w] != '0)
       else $error("lane %0d gave a result that was never issued", w);
   end
 
