@@ -106,11 +106,13 @@ module reset_xcheck_tb;
   // STIMULUS
   // Every data input stays unknown for the whole run, and no valid or
   // request is raised. scan_en is held low as in functional mode.
+  // Both reset pins are low from power-up. An unknown reset pin is no state
+  // the chip can have, and behavioural flops take an unknown reset as a release.
   initial begin
     int failures;
 
-    core_rst_n = 1'bx;
-    cfg_rst_n = 1'bx;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
     load_valid = 1'b0;
     load_data = 'x;
     load_last = 1'bx;
@@ -122,9 +124,6 @@ module reset_xcheck_tb;
     scan_en = 1'b0;
     scan_in = 'x;
 
-    #(CFG_PERIOD_NS * 2);
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
     #(RESET_NS);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
