@@ -13,6 +13,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# Synthesis bars the RVT full adder, whose x1 output is far too slow on the
+# wires of a placed multiplier tree. The flow's list comes on the command
+# line, so the cell is added to it here.
+override DONT_USE_CELLS += FAx1_ASAP7_75t_R
 
 # CORNERS
 # Repair sees setup at SS and hold at FF. The SRAM has one typical view,
@@ -35,6 +39,7 @@ export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN); print m, m, $(DIE_WI
 export MACRO_HALO_CHANNEL = 1.0
 export MACRO_HALO_SOUTH = 2.0
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
@@ -45,3 +50,6 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
 export SKIP_REPORT_METRICS = 1
+# Setup is repaired once more on the legal placement, where the wires are
+# known.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
