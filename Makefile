@@ -4,7 +4,7 @@ CONFIG := signoff/svd_engine.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
--include tools/verify.mk
+include tools/verify.mk
 -include scripts/checks.mk
 
 .PHONY: all test model-test cases-check unit bench function early slack-gate signoff clean-signoff

@@ -58,10 +58,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=special",
+      "+test=sizes",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=illegal",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets",
+      "+test=both_resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
