@@ -24,6 +24,7 @@ cases-check:
 	$(PYTHON) tests/divsqrt_vectors.py
 	$(PYTHON) tests/fp_unit_vectors.py
 	$(PYTHON) tests/lane_vectors.py
+	$(PYTHON) tests/angle_vectors.py
 	diff -r build/cases/committed tests/cases
 
 # FUNCTION
