@@ -22,6 +22,17 @@ module fp_add #(
     $error("fp_add supports STAGES 3 to 5");
   end
 
+  function automatic logic [5:0] lowest_one(logic [52:0] value);
+    logic [5:0] place;
+    place = 6'd52;
+    for (int i = 52; i >= 0; i--) begin
+      if (value[i]) begin
+        place = 6'(i);
+      end
+    end
+    return place;
+  endfunction
+
   function automatic logic [5:0] leading_zeros(logic [FRAME:0] value);
     logic [5:0] count;
     count = 6'(FRAME + 1);
@@ -39,6 +50,8 @@ module fp_add #(
     logic [52:0]    smaller;
     logic [EXP-1:0] exponent;       // of the larger operand
     logic [EXP-1:0] distance;       // exponent difference
+    logic [5:0]     lowest;         // lowest one of the smaller significand
+    logic           smaller_zero;
     logic           sign;
     logic           subtract;
     logic           nan;
@@ -88,6 +101,7 @@ module fp_add #(
   logic           inf_a, inf_b;
   logic           nan_a, nan_b;
   logic [52:0]    sig_a, sig_b;
+  logic [5:0]     lowest_a, lowest_b;
 
   assign {sign_a, exp_a, frac_a} = a;
   assign {sign_b, exp_b, frac_b} = b;
@@ -102,12 +116,17 @@ module fp_add #(
   // Subnormal inputs count as zero
   assign sig_a = zero_a ? '0 : {1'b1, frac_a};
   assign sig_b = zero_b ? '0 : {1'b1, frac_b};
+  assign lowest_a = lowest_one({1'b1, frac_a});
+  assign lowest_b = lowest_one({1'b1, frac_b});
 
   // STAGE A1: ORDER BY MAGNITUDE
   pick_t pick_d, pick_q;
   logic  a_larger;
 
-  assign a_larger = {exp_a, sig_a[51:0]} >= {exp_b, sig_b[51:0]};
+  // The order is taken on the raw words, so it does not wait for the zero
+  // test. Subnormal fractions then take part, which only picks between two
+  // zero significands.
+  assign a_larger = a[EXP+51:0] >= b[EXP+51:0];
 
   always_comb begin
     if (a_larger) begin
@@ -115,12 +134,16 @@ module fp_add #(
       pick_d.smaller = sig_b;
       pick_d.exponent = exp_a;
       pick_d.distance = exp_a - exp_b;
+      pick_d.lowest = lowest_b;
+      pick_d.smaller_zero = zero_b;
       pick_d.sign = sign_a;
     end else begin
       pick_d.larger = sig_b;
       pick_d.smaller = sig_a;
       pick_d.exponent = exp_b;
       pick_d.distance = exp_b - exp_a;
+      pick_d.lowest = lowest_a;
+      pick_d.smaller_zero = zero_a;
       pick_d.sign = sign_b;
     end
     pick_d.subtract = sign_a ^ sign_b;
@@ -145,7 +168,10 @@ module fp_add #(
 
   assign shift = pick_q.distance > EXP'(MAX_SHIFT) ? 6'(MAX_SHIFT) : pick_q.distance[5:0];
   assign smaller_frame = {pick_q.smaller, 3'b000};
-  assign sticky = |(smaller_frame & ~({FRAME{1'b1}} << shift));
+
+  // A one is shifted out exactly when the lowest one of the frame lies below
+  // the shift, which a compare of the counts shows before the shifter ends.
+  assign sticky = ~pick_q.smaller_zero & (7'(pick_q.lowest) + 7'd3 < 7'(shift));
 
   always_comb begin
     align_d.larger = pick_q.larger;

@@ -300,11 +300,17 @@ module fp_mul #(
   row_set_t         final_rows;
   logic [WIDTH-1:0] sum_row, carry_row;
   logic [53:0]      low_sum;
+  logic [50:0]      low_nonzero;
 
   assign final_rows = compress(split_source, SPLIT_LEVEL, LEVELS);
   assign sum_row = final_rows[0];
   assign carry_row = final_rows[1];
   assign low_sum = {1'b0, sum_row[52:0]} + {1'b0, carry_row[52:0]};
+
+  // The low 51 bits of the sum are zero exactly when every bit of sum XOR
+  // carry equals the OR of the bit pair below it, so the sticky bit skips
+  // the carry chain.
+  assign low_nonzero = sum_row[50:0] ^ carry_row[50:0] ^ {sum_row[49:0] | carry_row[49:0], 1'b0};
 
   always_comb begin
     high_d.sum = sum_row[105:53];
@@ -312,7 +318,7 @@ module fp_mul #(
     high_d.carry_in = low_sum[53];
     high_d.bit52 = low_sum[52];
     high_d.bit51 = low_sum[51];
-    high_d.sticky = |low_sum[50:0];
+    high_d.sticky = |low_nonzero;
     high_d.side = split_side;
   end
 

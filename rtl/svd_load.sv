@@ -35,10 +35,18 @@ module svd_load (
   localparam logic [63:0] ONE = 64'h3FF0_0000_0000_0000;
 
   // Subnormals become zero with their sign, every NaN the canonical NaN.
-  function automatic logic [63:0] condition(logic [63:0] x);
-    if (x[62:52] == 11'h000) begin
+  function automatic logic flushed(logic [63:0] x);
+    return x[62:52] == 11'h000;
+  endfunction
+
+  function automatic logic not_a_number(logic [63:0] x);
+    return x[62:52] == 11'h7FF && x[51:0] != '0;
+  endfunction
+
+  function automatic logic [63:0] condition(logic [63:0] x, logic flush, logic nan);
+    if (flush) begin
       condition = {x[63], 63'd0};
-    end else if (x[62:52] == 11'h7FF && x[51:0] != '0) begin
+    end else if (nan) begin
       condition = CANONICAL_NAN;
     end else begin
       condition = x;
@@ -63,6 +71,8 @@ module svd_load (
   logic [4:0]   beat_column_q;
   logic [4:0]   beat_word_q;
   logic [127:0] beat_data_q;
+  logic [1:0]   beat_flush_q;   // per half, low half in bit 0
+  logic [1:0]   beat_nan_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,9 +105,13 @@ module svd_load (
 
   // The port is registered every cycle, so load_valid drives only the
   // counters and not the 129 data flops. A beat is kept when beat_valid_q
-  // shows it was taken.
+  // shows it was taken. The class of each element is found from the port,
+  // so that the write data leaves the beat register through a single gate
+  // on its way to the twelve macros.
   always_ff @(posedge clk) begin
     beat_data_q <= load_data;
+    beat_flush_q <= {flushed(load_data[127:64]), flushed(load_data[63:0])};
+    beat_nan_q <= {not_a_number(load_data[127:64]), not_a_number(load_data[63:0])};
     beat_last_q <= load_last;
     beat_final_q <= accept_final;
     beat_column_q <= accept_column_q;
@@ -109,7 +123,8 @@ module svd_load (
   assign write_parity = beat_column_q[0];
   assign write_region = {1'b0, beat_column_q[4]};
   assign write_address = {beat_column_q[3:1], beat_word_q};
-  assign write_data = {condition(beat_data_q[127:64]), condition(beat_data_q[63:0])};
+  assign write_data = {condition(beat_data_q[127:64], beat_flush_q[1], beat_nan_q[1]),
+                       condition(beat_data_q[63:0], beat_flush_q[0], beat_nan_q[0])};
 
   // IDENTITY
   // V column 2q has 1.0 in row 2q (word q, low half) and column 2q+1 in
