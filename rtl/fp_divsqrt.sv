@@ -70,13 +70,17 @@ module fp_divsqrt #(parameter int EXP = 13) (
   logic [WIDTH-1:0] operand_a;
   logic [WIDTH-1:0] operand_b;
   logic             root;                   // square root in progress
+  logic [5:0]       root_copy;              // equal to root, one copy for each group of selects
 
   // Loaded in every idle cycle to keep the start input off the operand enables.
+  // The operation selects some 700 multiplexers on the recurrence, so its
+  // register is copied and each copy drives one group of them.
   always_ff @(posedge clk) begin
     if (!busy) begin
       operand_a <= a;
       operand_b <= b;
       root <= sqrt_op;
+      root_copy <= {6{sqrt_op}};
     end
   end
 
@@ -271,7 +275,7 @@ module fp_divsqrt #(parameter int EXP = 13) (
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      addend_first[c] = root ? root_first[c] : divisor_first[c];
+      addend_first[c] = root_copy[c / 3] ? root_first[c] : divisor_first[c];
     end
   end
 
@@ -353,7 +357,7 @@ module fp_divsqrt #(parameter int EXP = 13) (
       .digit     (divisor_guess[c])
     );
 
-    assign digit_guess[c] = root ? root_guess[c] : divisor_guess[c];
+    assign digit_guess[c] = root_copy[2] ? root_guess[c] : divisor_guess[c];
   end
 
   always_comb begin
@@ -376,14 +380,17 @@ module fp_divsqrt #(parameter int EXP = 13) (
   logic        root_minus_kept;
 
   always_comb begin
-    if (root) begin
+    if (root_copy[3]) begin
       addend_second[PLUS_ONE] = ~(middle_quotient | position_second);
       addend_second[PLUS_TWO] = ~((middle_quotient | (position_second << 1)) << 1);
-      addend_second[MINUS_ONE] = middle_quotient_minus | position_second | (position_second << 1) | (position_second << 2);
-      addend_second[MINUS_TWO] = (middle_quotient_minus | (position_second << 1) | (position_second << 2)) << 1;
     end else begin
       addend_second[PLUS_ONE] = ~divisor_one;
       addend_second[PLUS_TWO] = ~divisor_two;
+    end
+    if (root_copy[4]) begin
+      addend_second[MINUS_ONE] = middle_quotient_minus | position_second | (position_second << 1) | (position_second << 2);
+      addend_second[MINUS_TWO] = (middle_quotient_minus | (position_second << 1) | (position_second << 2)) << 1;
+    end else begin
       addend_second[MINUS_ONE] = divisor_one;
       addend_second[MINUS_TWO] = divisor_two;
     end
@@ -502,7 +509,7 @@ module fp_divsqrt #(parameter int EXP = 13) (
     logic [52:0]    rounded;
     logic [EXP+1:0] biased;
     logic [1:0]     flags;
-    if (root) begin
+    if (root_copy[5]) begin
       {normalized, kept, round_bit} = {1'b1, value[60:8], value[7]};
     end else if (value[59]) begin
       {normalized, kept, round_bit} = {1'b1, value[59:7], value[6]};
