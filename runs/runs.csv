@@ -1,0 +1,8 @@
+run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pct,note
+closure-r1,24c8743,place,-311.6,-228.1,-14.0,0.099,-,15771,111490,6.9,starting point on the 289 x 170 die; synthesis misses its estimate by 98 ps
+closure-s1,ad787c4,place,-366.3,-165.1,-16.4,0.100,-,15959,114709,7.2,synthesis margin and estimate settings; placement swaps late cells to RVT
+closure-t1,-,place,-102.0,-10.7,-13.9,0.099,-,15290,109739,14.7,old synthesis settings with the scan_en setup exception and the adder bar in the layout (trial)
+closure-s3,-,place,-119.4,-1.8,-13.9,0.100,-,15265,108638,12.0,new synthesis settings with the scan_en setup exception and no repair after placement (trial)
+closure-p1,ec08658,place,15.5,0.0,-11.3,0.100,-,15209,109183,12.9,scan_en setup exception and setup repair after placement
+closure-q1,7c56905,place,18.6,0.0,-6.1,0.099,-,15323,111022,13.6,sticky bits and load element class off the long chains
+closure-final,5469e6d,place,21.7,0.0,-11.3,0.099,-,15160,107803,12.9,square-root flag copied in fp_divsqrt; stage slack, fanout and SLVT checks pass
