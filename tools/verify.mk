@@ -41,8 +41,14 @@ unit-svd_angle:
 	$(call unit_run,svd_angle,svd_angle_tb,$(filter-out rtl/svd_engine.sv rtl/svd_core.sv,$(RTL_FILES)) $(UNIT_CELLS) tb/unit/svd_angle_tb.sv,)
 unit-svd_crossing:
 	$(call unit_run,svd_crossing,svd_crossing_tb,rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/svd_regs.sv rtl/svd_link.sv $(UNIT_CELLS) tb/unit/svd_crossing_tb.sv,+seed=3)
-unit-svd_core_%:
-	$(call unit_run,svd_core_$*,svd_core_tb,$(filter-out rtl/svd_engine.sv,$(RTL_FILES)) $(UNIT_CELLS) tb/unit/svd_core_tb.sv,+case=$* +load_gap=3 +unload_stall=3 +jobs=2)
+# Phony targets take no pattern rule, so each core case is written out.
+core_unit = $(call unit_run,svd_core_$(1),svd_core_tb,$(filter-out rtl/svd_engine.sv,$(RTL_FILES)) $(UNIT_CELLS) tb/unit/svd_core_tb.sv,+case=$(1) +load_gap=3 +unload_stall=3 +jobs=2)
+unit-svd_core_min:
+	$(call core_unit,min)
+unit-svd_core_special:
+	$(call core_unit,special)
+unit-svd_core_rand2:
+	$(call core_unit,rand2)
 
 # TOP-LEVEL TESTBENCH IN THE SIMULATOR
 # The sign-off command runs the same runs in its own simulator; this target
