@@ -7,7 +7,7 @@ include flow/flow.mk
 include tools/verify.mk
 -include scripts/checks.mk
 
-.PHONY: all test model-test cases-check unit bench function early slack-gate signoff clean-signoff
+.PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault signoff
 
 all: place
 
@@ -40,8 +40,16 @@ early: $(RESULTS)/3_place.def
 slack-gate: $(REPORTS)/3_place_timing.rpt
 	$(PYTHON) scripts/slack_gate.py $(REPORTS)/3_place_summary.txt signoff/pending
 
+# The gate is seen to fail on a summary with a negative slack and no pending row.
+slack-gate-fault:
+	mkdir -p build/integ
+	printf 'setup WNS at SS   -5.0 ps\n' > build/integ/fault_summary.txt
+	: > build/integ/fault_pending
+	if $(PYTHON) scripts/slack_gate.py build/integ/fault_summary.txt build/integ/fault_pending; then \
+	    echo "slack gate: fault not caught"; exit 1; else echo "slack gate: fault caught"; fi
+
 # CI
-test: model-test cases-check unit function place early check-floorplan check-floorplan-fault slack-gate eqcheck
+test: model-test cases-check unit function place early check-floorplan check-floorplan-fault slack-gate slack-gate-fault eqcheck
 
 # FULL SIGN-OFF
 signoff:
