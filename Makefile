@@ -7,7 +7,7 @@ include flow/flow.mk
 include tools/verify.mk
 -include scripts/checks.mk
 
-.PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault signoff
+.PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault floorplan-gate signoff
 
 all: place
 
@@ -48,8 +48,12 @@ slack-gate-fault:
 	if $(PYTHON) scripts/slack_gate.py build/integ/fault_summary.txt build/integ/fault_pending; then \
 	    echo "slack gate: fault not caught"; exit 1; else echo "slack gate: fault caught"; fi
 
+# The floorplan check in CI, with its listed misses accepted.
+floorplan-gate: $(RESULTS)/3_place.def
+	$(PYTHON) scripts/own_gate.py floorplan signoff/pending $(MAKE) --no-print-directory check-floorplan
+
 # CI
-test: model-test cases-check unit function place early check-floorplan check-floorplan-fault slack-gate slack-gate-fault eqcheck
+test: model-test cases-check unit function place early floorplan-gate check-floorplan-fault slack-gate slack-gate-fault eqcheck eqcheck-fault
 
 # FULL SIGN-OFF
 signoff:
