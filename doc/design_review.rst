@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work began, by work
      - Status and settings race the start crossing. A status read one or two cycles after a start write shows busy 0 and done 1, and a size write lands while the core samples the settings.
      - serious
      - A start write sets a pending state that reads as busy, clears done and refuses configuration writes. The status word crosses as a whole behind a handshake.
-     - Bench run ``test=regs``: status read and configuration write in every cycle after a start write.
+     - Bench run ``test=registers``: status read and configuration write in every cycle after a start write.
    * - R4
      - A reset of one domain alone starts a job nobody asked for. After a finished job the start toggle stays at 1, and a core reset makes the core see it again.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work began, by work
      - After a restart the status can show the previous job's done. If an old status word is in flight when the core takes the start, a read after pending clears returns busy 0 and done 1, and configuration writes are accepted while the core runs.
      - serious
      - The start acknowledge travels inside the status word, and the start stays pending until a word showing the acknowledge and then one showing it withdrawn have arrived.
-     - Bench run ``test=regs``: status read in every ``cfg_clk`` cycle after a second start, at several clock phases.
+     - Bench run ``test=registers``: status read in every ``cfg_clk`` cycle after a second start, at several clock phases.
    * - S2
      - A register port reset changes the settings while the core samples them. The request falls and the settings reset on the same edge, inside the 709 ps crossing window.
      - serious
