@@ -110,7 +110,9 @@ Micro-architecture
      - ``svd_angle``
      - Three accumulators, the shared tree adder and the rotation unit
 
-The sizing parameter is ``LANES``. The architects accept 1 or 2. Only 2 is built, and ``svd_core`` refuses any other value at elaboration.
+The sizing parameter is ``LANES``. The architects accept 1 or 2. The first synthesis of the whole engine at ``LANES`` = 2 gave 93,704 cells (16,286 registers) against the planned 82,000, and one lane was planned at about 55,000, so 2 is the nearer value and is kept. The closure build of commit 5469e6d synthesizes to 92,258 cells and places 107,803 with taps and repair (``runs/closure-final.rst``). Only 2 is built, and ``svd_core`` refuses any other value at elaboration.
+
+The lane latency was fixed at 11 at the first synthesis, with the multiplier at four stages and the adder at three. The angle latency of the rotation unit is 98 cycles from the last norm input to ``c`` and ``s``, and the divide and square-root units take 16 cycles.
 
 Column store
 ~~~~~~~~~~~~
