@@ -1,11 +1,14 @@
-include = "signoff/svd_engine.limits.toml"
+include = ["signoff/svd_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/svd_engine/results/asap7/svd_engine/base/6_final"
+
 [files]
 synth = "build/svd_engine/synth/svd_engine.v"
-def = "build/svd_engine/results/asap7/svd_engine/base/6_final.def"
-gds = "build/svd_engine/results/asap7/svd_engine/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
