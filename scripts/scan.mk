@@ -39,6 +39,7 @@ scan_run = env SIM_COMMAND='$(call sim_command,scan_shift_tb,$(SCAN_THREADS))' \
 .PHONY: check-scan check-scan-fault
 
 check-scan: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN_BUILD)
 	@failed=""; for delay in $(SCAN_CFG_DELAYS); do \
 	    $(call scan_run,shift_cfg$$delay,$$delay,); status=$$?; \
 	    cat $(SCAN_BUILD)/shift_cfg$$delay.rpt 2>/dev/null || tail -20 $(SCAN_BUILD)/shift_cfg$$delay.out; \
@@ -56,6 +57,7 @@ SCAN_FAULT_CHAIN ?= 5
 SCAN_FAULT_FLOP ?= 100
 
 check-scan-fault: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN_BUILD)
 	@$(call scan_run,fault_si,0,--move-si $(SCAN_FAULT_CHAIN):$(SCAN_FAULT_FLOP)); status=$$?; \
 	report=$(SCAN_BUILD)/fault_si.rpt; grep -E '^(fault|FAIL|checked)' $$report || tail -20 $(SCAN_BUILD)/fault_si.out; \
 	if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $$report)" -eq 1 ] \
