@@ -50,7 +50,9 @@ def net_loads(instances):
     return loads
 
 
-def next_scan_flops(loads, net, depth=6):
+# Repair can put a string of inverters on a long scan wire (six at one
+# scan_in port after the clock tree), so the search goes well past that.
+def next_scan_flops(loads, net, depth=64):
     found = []
     frontier = [net]
     for _ in range(depth):
