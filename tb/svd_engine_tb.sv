@@ -912,6 +912,10 @@ module svd_engine_tb;
     run_case("range_small");
     run_case("range_mixed");
     run_case("range_norm");
+    run_case("norm_overflow");
+    run_case("tolerance_edge");
+    for (int index = 0; index < 7; index++)
+      run_case($sformatf("sticky_tie%0d", index));
   endtask
 
   task automatic test_sizes();
