@@ -7,3 +7,4 @@ closure-p1,ec08658,place,15.5,0.0,-11.3,0.100,-,15209,109183,12.9,scan_en setup 
 closure-q1,7c56905,place,18.6,0.0,-6.1,0.099,-,15323,111022,13.6,sticky bits and load element class off the long chains
 closure-final,5469e6d,place,21.7,0.0,-11.3,0.099,-,15160,107803,12.9,square-root flag copied in fp_divsqrt; stage slack, fanout and SLVT checks pass
 integ-place,427443c,place,21.7,0.0,-11.3,0.099,-,15160,107803,12.9,integration build on the 289 x 170 outline; early sign-off and the equivalence check of the placed scan netlist pass
+ir-first,4630d30,route,-,-,-,-,-,-,-,-,static IR at TT on the first routed layout: VDD 1.97% and VSS 1.51% against 3%
