@@ -17,7 +17,7 @@ The block is **not signed off**. The figures below come from commit 427443c (run
 | SLVT at most 25% of cells | 12.9% | runs/integ-place.rst |
 | Utilization 62% of the free area | 57.3% at placement (open) | runs/integ-place.rst |
 | About 82,000 cells | 92,258 synthesized, 107,803 placed with taps and repair | runs/closure-final.rst |
-| Static IR drop at most 3% per rail | not measured yet | |
+| Static IR drop at most 3% per rail | 1.97% on VDD, 1.51% on VSS, on the first routed layout of commit 4630d30 (estimate: typical SRAM view) | runs/ir-first.rst |
 | Sign-off (`signoff run`) | lock, design, bench (12 runs) and mutants pass; `--early` passes on the placed DEF | `make function`, `make early` |
 
 What is open is listed in `signoff/pending`.
