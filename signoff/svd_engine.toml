@@ -54,3 +54,23 @@ reason = "held from before start_req rises until the acknowledge, and three cfg 
 scheme = "qualified"
 from = ["u_link.status_word"]
 reason = "held while status_req is up and 8 core cycles after it falls; captured on the enable from u_regs.u_status_req_sync"
+
+[[coverage.exclude]]
+module = "svd_sequencer"
+text = ["default: begin"]
+reason = "state_q holds one of the six state_t codes from reset on, so the two unused codes of the state case never occur"
+
+[[coverage.exclude]]
+module = "svd_regs"
+text = ["default: begin"]
+reason = "start_state holds one of its three codes from reset on, so the unused fourth code never occurs"
+
+[[coverage.exclude]]
+module = "svd_regs"
+text = ["core_acked && !status_held[WORD_START_TAKEN]"]
+reason = "a start request reaches the core only after a status word showed it idle, and only the register port starts jobs, so the core never acknowledges a request as not taken"
+
+[[coverage.exclude]]
+module = "svd_angle"
+text = ["norm_valid[l] && norm_valid[k]"]
+reason = "feeds only the one_input_per_accumulator assertion, and the norm schedule never sends both lanes to one accumulator in a cycle"
