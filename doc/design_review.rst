@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -77,5 +77,35 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - No scaling. The test and the angle use the extended format, in which these values are normal.
      - Case ``range_mixed`` bit for bit against the model, and the model's own check of its singular values against a double-precision SVD.
+   * - C1
+     - After a register port reset the status reads zero, so a start written in the first cycle is accepted while the core still runs the previous job, and a stale acknowledge in the status word completes it.
+     - serious
+     - A status-valid flag cleared by either reset, busy read as 1 until a fresh word arrives, and a one-bit start tag echoed with the acknowledge. A request that reaches a busy core is acknowledged as not taken.
+     - Crossing unit bench (fails on the earlier RTL, passes now). Bench run ``test=cfg_reset``: a start in the first cycle after the reset.
+   * - C2
+     - At small ``m`` back-to-back norm passes overrun the tree registers, the shared tree adder and the two divide and square-root units (m = 8, n = 32, final pass).
+     - serious
+     - ``svd_angle`` raises ``pair_ready`` only when nothing it holds can be overwritten, and an assertion checks that no tree register is overwritten before it is read.
+     - Unit bench of ``svd_angle`` at every pass length from 1 to 32 words. Bench runs at every even m in the random and size cases.
+   * - C3
+     - A settings reset delayed by three cycles also releases three cycles late, so a write in the first cycle after the release is lost.
+     - minor
+     - The delayed reset asserts late and releases with the sampled reset.
+     - Bench run ``test=cfg_reset``: a write in the first cycle after the release is read back.
+   * - C4
+     - In a core reset the status send register may change 2 ns after the request falls, while the register side can still capture it for 4.75 ns.
+     - minor
+     - The send register holds for 8 core cycles after the request falls.
+     - Crossing unit bench with core resets in every cycle of the status handshake.
+   * - C5
+     - The single sampling flop after the reset synchronizer samples an asynchronous fall and can go metastable into the whole domain's reset.
+     - minor
+     - Two sampling flops after the synchronizer pair.
+     - Crossings check of the sign-off command (reset scheme). Four-state reset check.
+   * - C6
+     - A copy built as ``1.0 * x + 0.0 * y`` changes -0 to +0 and gives a NaN for an infinite ``y``.
+     - minor
+     - Both operands of the second multiplier are constants in a copy.
+     - Case ``special`` (signed zeros, infinity) bit for bit.
 
 The review also worked through and found sound the rotation formulas and their signs, the norm schedule (48 cycles at 64 rows, the two results of a cycle to different accumulators, at least nine cycles between inputs to one slot), one read per macro per cycle for a pair, the outline arithmetic, the pin counts on both edges, the macro read, stream and register port budgets, the crossing bound of 709 ps, and the sweep budget.
