@@ -20,7 +20,13 @@ The block is **not signed off**. The figures below come from commit 427443c (run
 | Static IR drop at most 3% per rail | 1.97% on VDD, 1.51% on VSS, on the first routed layout of commit 4630d30 (estimate: typical SRAM view) | runs/ir-first.rst |
 | Sign-off (`signoff run`) | lock, design, bench (12 runs) and mutants pass; `--early` passes on the placed DEF | `make function`, `make early` |
 
-What is open is listed in `signoff/pending`.
+Open:
+
+- Clock tree, routing and GDS are being brought into the flow. A first routed trial of the current RTL came out clean of router DRC but 338 ps short of setup at SS, against +21.7 ps at placement, so the routed layout is not yet part of `make test`.
+- No whole `signoff run` has been made, so slack with extracted parasitics, the clock, electrical, crossing, structure, gate-level, DRC and LVS checks have not been judged.
+- The outline is not frozen: utilization is 57.3% at placement against 62% (`signoff/pending`).
+- Four mutants survive that no port-level test can reach ([doc/verification.rst](doc/verification.rst)).
+- The RTL assertions fire when the design starts from random flop values before its first reset, so the reset runs start from zero flop values.
 
 ## Using it
 
