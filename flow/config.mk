@@ -50,6 +50,37 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
 export SKIP_REPORT_METRICS = 1
+# The scan chains are stitched by location after global placement, so that
+# repair and legalization see their wires.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Setup is repaired once more on the legal placement, where the wires are
 # known.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# CLOCK TREE
+# The tree is built at the slow corner with its skew bounded, so that the
+# registers on port paths stay near the mean arrival. Timing is repaired in
+# the hook once the constraints are read again with the tree. The flow has
+# unset SDC_FILE by then, so the hook reads TREE_SDC_FILE.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+# Leaf clusters of at most 20 um keep the leaf wires short. Against the
+# default clusters, extracted setup on register paths went from -2.4 to
+# +6.5 ps and the global route's overflow from 142 to 10 tracks.
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -sink_clustering_max_diameter 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/svd_engine_func.sdc)
+export HOLD_SLACK_MARGIN = 10
+# Repair aims past zero, since the extracted wires come out slower than the
+# estimates of the tree and global route steps.
+export SETUP_SLACK_MARGIN = 10
+# The routed tree runs on M2 to M7, most of it on M3 and M4.
+export CLOCK_WIRE_LAYERS ?= M4 M3
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# FINISHING
+# The platform gives M8 and M9 no resistance, and the grid's drop analysis
+# stops on them.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -2,6 +2,7 @@ include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
+PYTHON ?= python3
 
 TOP := svd_engine
 DESIGN_BUILD ?= build/$(TOP)
@@ -9,6 +10,7 @@ SYNTH_DIR := $(DESIGN_BUILD)/synth
 STAMPS := $(DESIGN_BUILD)/stamps
 RESULTS := $(DESIGN_BUILD)/results/asap7/$(TOP)/base
 REPORTS := $(DESIGN_BUILD)/reports/asap7/$(TOP)/base
+LOGS := $(DESIGN_BUILD)/logs/asap7/$(TOP)/base
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
@@ -21,7 +23,8 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(DESIGN_BUILD)) \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+    SCAN_CHAINS=$(abspath $(RESULTS))/scan_chains.txt
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes: each stamp
@@ -34,17 +37,22 @@ define stamp
 endef
 
 FLOORPLAN_FILES := flow/memory_row.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/keepout.tcl \
-    flow/floorplan_post.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
+    flow/floorplan_pre.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CHANNEL_WIDTH LAYOUT_DONT_USE FLOW_THREADS
+PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_SETTINGS := LAYOUT_DONT_USE FLOW_THREADS
+CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl
+CLOCK_WIRE_LAYERS ?= M4 M3
+GRT_FILES := flow/grt_pre.tcl
+FINAL_FILES := flow/final_pre.tcl flow/write_def.tcl
 show_settings = printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))')
 
 # Settings in flow/config.mk go by stage: everything above its PLACEMENT
 # section belongs to the floorplan, and each later section to its own stage.
 config_before = awk '/^\# $(1)$$/ { exit } { print }' flow/config.mk
-config_section = awk '/^\# [A-Z]+$$/ { on = ($$0 == "\# $(1)") } on' flow/config.mk
+config_section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(1)") } on' flow/config.mk
 
-.PHONY: synth floorplan place power-sources check-floorplan check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts grt route final power-sources check-floorplan check-floorplan-fault FORCE
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -78,7 +86,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(REPORTS)/3_place_timing.rpt
 
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,cat $(STAMPS)/floorplan.sha; $(call config_section,PLACEMENT); \
+	$(call stamp,cat $(STAMPS)/floorplan.sha; sha256sum $(PLACE_FILES); $(call config_section,PLACEMENT); \
 	    $(call show_settings,$(PLACE_SETTINGS)))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
@@ -91,6 +99,87 @@ $(REPORTS)/3_place_timing.rpt: $(RESULTS)/3_place.odb flow/report_timing.tcl $(S
 	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< REPORT=$@ \
 	    $(call run_pnr_script,flow/report_timing.tcl,$(FLOW_THREADS))
 	cat $(REPORTS)/3_place_summary.txt
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_cts_clock.rpt
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,cat $(STAMPS)/place.sha; sha256sum $(CTS_FILES); $(call config_section,CLOCK TREE); \
+	    $(call show_settings,CLOCK_WIRE_LAYERS CTS_ARGS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# clock_report: database, report, parasitics (empty for the placement estimate)
+define clock_report
+	rm -f $(2)
+	for corner in slow fast; do \
+	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(1) REPORT=$(2) CORNER=$$corner SPEF=$(3) CLOCK_WIRE_LAYERS='$(CLOCK_WIRE_LAYERS)' \
+	        $(call run_pnr_script,flow/report_clock.tcl,$(FLOW_THREADS)) > $(2:.rpt=_$$corner.log) 2>&1 \
+	        || { tail -20 $(2:.rpt=_$$corner.log); exit 1; }; \
+	done
+	cat $(2)
+endef
+
+$(REPORTS)/4_cts_clock.rpt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/read_corners.tcl $(SDC_FILES)
+	$(call clock_report,$<,$@,)
+
+# GLOBAL ROUTE
+# The router stops on overflow, so detailed routing starts only from a
+# global route without it.
+grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_grt.png
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,cat $(STAMPS)/cts.sha; sha256sum $(GRT_FILES); $(call config_section,GLOBAL ROUTE))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+# DETAILED ROUTE, ANTENNAS AND FILLER CELLS
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,cat $(STAMPS)/grt.sha; $(call config_section,DETAILED ROUTE))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL REPORT AND GDS
+# The flow writes its DEF without routing obstructions and streams the GDS
+# from it. The DEF is then written again from the database, with the
+# keep-out's obstructions, which the floorplan check and the chip read.
+final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/6_final_summary.txt $(REPORTS)/4_cts_clock.rpt \
+    $(REPORTS)/6_final_clock.rpt
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,cat $(STAMPS)/route.sha; sha256sum $(FINAL_FILES); $(call config_section,FINISHING))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	$(ORFS) do-final
+	$(ORFS) do-gds
+	env DESIGN_ODB=$@ DESIGN_DEF=$(RESULTS)/6_final.def $(call run_pnr_script,flow/write_def.tcl,$(FLOW_THREADS))
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb ;
+
+$(REPORTS)/6_final_summary.txt: $(RESULTS)/6_final.odb flow/report_final.tcl flow/read_corners.tcl $(SDC_FILES)
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SUMMARY=$@ SPEF=$(RESULTS)/6_final.spef \
+	    GRT_CONGESTION=$(REPORTS)/congestion_post_recover_power.rpt DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	    $(call run_pnr_script,flow/report_final.tcl,$(FLOW_THREADS)) > $(@:.txt=.log) 2>&1 \
+	    || { tail -20 $(@:.txt=.log); exit 1; }
+	cat $@
+
+$(REPORTS)/6_final_clock.rpt: $(REPORTS)/6_final_summary.txt flow/report_clock.tcl
+	$(call clock_report,$(RESULTS)/6_final.odb,$@,$(RESULTS)/6_final.spef)
+
+# LAYOUT DEF AND PICTURE OF THE LATER STAGES
+LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+$(RESULTS)/4_cts.def $(RESULTS)/5_1_grt.def $(RESULTS)/5_route.def: $(RESULTS)/%.def: $(RESULTS)/%.odb
+	env DESIGN_ODB=$< DESIGN_DEF=$@ $(call run_pnr_script,flow/write_def.tcl,$(FLOW_THREADS))
+
+$(REPORTS)/%.png: $(RESULTS)/%.def scripts/layout_image.py
+	$(PYTHON) scripts/layout_image.py $< $@ $(LAYOUT_LEFS)
 
 # POWER SOURCES
 # The bumps' feed points for signoff's [power] table, from the floorplan's grid.

@@ -19,12 +19,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
 # M8 is twice as dense over the memory row, which draws about 2 W/mm2 from
-# the SRAMs alone, as over the logic band.
+# the SRAMs alone, as over the logic band. Straps there are 1.5 um wide, since
+# M8 wider than 1 um needs 1 um of spacing along a run of 1.8 um or more.
 set band_straps [expr {int(floor(($band_top - $core_bottom - 2.0 - 6.6) / 10.0)) + 1}]
 set row_offset [expr {$macro_bottom - $core_bottom + 0.5}]
 set row_straps [expr {int(floor(($core_top - $macro_bottom - 0.5 - 4.1) / 5.0)) + 1}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -number_of_straps $band_straps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset $row_offset -number_of_straps $row_straps
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $row_offset -number_of_straps $row_straps
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -8,16 +8,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# The reset synchronizers stay off the chains: their first stages have an
-# asynchronous reset and no scan twin, and their output flop is left plain too.
-set reset_synchronizers {u_core_reset u_cfg_reset}
-
+# The release flops of the reset synchronizers have an asynchronous reset and
+# no scan twin, so they stay plain and off the chains. The sampling flops
+# behind them are swapped like any other.
 set swapped 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
-        continue
-    }
-    if {[lindex [split [string map {\\ {}} [$inst getName]] ./] 0] in $reset_synchronizers} {
         continue
     }
     set scan_master [$db findMaster SDFHx${drive}_$flavour]
