@@ -237,7 +237,7 @@ The clocks are asynchronous. Every crossing is a synchronized level or data qual
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` of 709 ps and ``set_false_path -hold``. There are no clock groups and no false paths between the clocks.
 
-Each domain has a synchronous reset from its own ``reset_sync``: two flops with asynchronous assertion and synchronous release, then two sampling flops, so that the assertion is synchronized too and every flop, port mask and clock gate enable in the domain sees a reset that changes on its own edge. The synchronizer flops are the only flops off the scan chains. Every clock gate is open while its domain is in reset and while ``scan_en`` is high. The minimum length of each reset is in the interface note.
+Each domain has a synchronous reset from its own ``reset_sync``: two flops with asynchronous assertion and synchronous release, then two sampling flops, so that the assertion is synchronized too and every flop, port mask and clock gate enable in the domain sees a reset that changes on its own edge. The two release flops of each ``reset_sync`` are the only flops off the scan chains (see Scan). Every clock gate is open while its domain is in reset and while ``scan_en`` is high. The minimum length of each reset is in the interface note.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and every port has 30% of the period.
 
@@ -262,6 +262,30 @@ The outline is a rectangle of about 1.7 to 1, fixed at RTL freeze so that the ce
 * Both streams have their pins on the north edge over the channels. The register port, ``done`` and the scan pins are on the west edge above the keep-out.
 * Signals route on M1 to M7. M8 and M9 carry the chip's power. The grid has M1 and M2 rails, M5 and M6 straps, and M7 to M9 straps, denser over the memory row.
 * For static IR the chip's bumps are 16 um pads on a 50 um grid for each rail, each feeding the M9 straps under its pad. Each macro draws 4 mW. The drop must stay within 3% of the supply on each rail.
+
+Scan
+----
+
+Every flop of the netlist but four is a scan flop on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. The layout swaps each ``DFFHQN`` for the ``SDFH`` of the same drive and Vt after the floorplan, with ``SE`` on ``scan_en``, and stitches ``SI`` by location after the first global placement. The chains are cut from regions of the placement and run in bands through each region, so a chain's wire stays short.
+
+* The chains differ in length by one flop at most (1,019 or 1,020 of 16,307 scan flops).
+* ``SDFH`` has only ``QN``, so every flop inverts the shifted bit, and a chain of odd length returns its input inverted.
+* The 152 ``cfg_clk`` flops open one chain, and ``core_clk`` flops near them fill it behind a lockup latch (``DLLx1_ASAP7_75t_L``). The latch takes the clock of the last ``cfg_clk`` flop and is open while that clock is low, so it holds the bit that the rising ``cfg_clk`` edge launched through the high phase, and the first ``core_clk`` flop can take it up to half a ``cfg_clk`` period late. This is the only crossing on a chain.
+* No chain ends on the first stage of a ``sync_2ff`` (``u_link.u_start_sync``, ``u_link.u_status_ack_sync``, ``u_regs.u_status_req_sync``, ``u_regs.u_core_reset_sync``) or on a sampling flop of a ``reset_sync``, so no port is driven by a flop that can go metastable.
+* ``scan_out[k]`` is the AND of the chain's last ``QN`` with ``scan_en``, so it stays low in functional mode as in the RTL, where the port is tied low.
+* ``scan_en`` drives the ``SE`` pins and the 16 output gates through a buffer tree.
+
+Only these flops are left off the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Reason
+   * - ``u_core_reset.release_stage[1:0]``, ``u_cfg_reset.release_stage[1:0]``
+     - Asynchronous reset (``DFFASRHQNx1``). The library has no scan flop with an asynchronous reset, and a mux in front of them would put test logic in the reset path. The reset pins must stay released while shifting.
+
+The stitch writes ``scan_chains.txt`` beside the layout results (``results/asap7/svd_engine/base`` in the design build), one line a chain: ``chain K length N inverted P lockup L``, with ``P`` 1 where ``scan_out[K]`` is the complement of the bit shifted in and ``L`` 1 on the chain with the lockup latch. Lines starting with ``#`` are comments.
 
 Sign-off
 --------
