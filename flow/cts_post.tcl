@@ -80,6 +80,68 @@ foreach entry $::sram_clocks {
         [$best getName] [expr {$best_gap / double($dbu)}]]
 }
 
+# PORT REGISTERS
+# The core_clk registers on port paths must stay within 5% of the period of
+# the mean clock arrival. Those that share a leaf with other registers get a
+# buffer of their own beside them, driven from the leaf buffer's input. The
+# shorter wire takes out most of the 20 to 50 ps by which extraction found
+# them later than the tree's estimate, at the far ends of leaves in the
+# channels. The register port's budget on cfg_clk is 100 ps, and its
+# registers keep their leaves.
+set port_registers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(scan_|cfg_|core_clk|core_rst_n)} [get_full_name $port]]} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells -trace_arcs enabled]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells -trace_arcs enabled]
+    }
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+            dict set port_registers [$inst getName] $inst
+        }
+    }
+}
+set by_leaf {}
+dict for {name inst} $port_registers {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match clknet_* [$net getName]]} {
+        dict lappend by_leaf [$net getName] $inst
+    }
+}
+set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set moved 0
+set buffers 0
+dict for {leaf_name insts} $by_leaf {
+    set leaf [$block findNet $leaf_name]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $insts] >= [llength [$leaf getITerms]] - 1} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer ${leaf_name}_port_buffer]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    set net [odb::dbNet_create $block ${leaf_name}_port_clock]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach inst $insts {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+        incr moved
+    }
+    $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+    incr buffers
+}
+puts "clock tree: $moved registers on port paths moved to $buffers leaf buffers of their own"
+
 # The tree stays as built: repair may otherwise size its buffers for setup
 # and pull registers on port paths away from the mean arrival.
 foreach inst [$block getInsts] {
