@@ -11,4 +11,5 @@ ir-first,4630d30,route,-,-,-,-,-,-,-,-,static IR at TT on the first routed layou
 backend-b3,-,route,-432.1,-8.6,8.5,1276,31,15627,107866,15.3,first routed trial; M8 straps 0.9 um apart break the spacing rule; core_clk WNS -60.6 ps; overflow in tracks over the adjusted capacity
 backend-b4,-,route,-337.9,-4.8,8.1,142,0,15592,107380,15.7,M8 straps of 1.5 um with 1 um gaps and a smaller M6 reserve; core_clk WNS -2.4 ps; the scan_in crossings set the WNS
 backend-b7,-,route,-240.9,-2.7,9.4,10,0,15472,106390,17.3,leaf clusters of 20 um; core_clk WNS +6.5 ps
-backend-final,6e7ee9c,route,-228.8,-2.6,1.7,8,0,15482,106441,17.4,committed flow to GDS; core_clk WNS +6.1 ps; the scan_in crossings set the WNS; port registers 48 ps off the mean at SS
+backend-b9,6e7ee9c,route,-228.8,-2.6,1.7,8,0,15482,106441,17.4,first committed flow to GDS; core_clk WNS +6.1 ps; the scan_in crossings set the WNS; port registers 48 ps off the mean at SS
+backend-final,e213ecf,route,-249.7,-2.7,9.4,32,0,15531,107052,17.4,port registers on leaf buffers of their own and 33.3 ps off the mean at SS; core_clk WNS +7.0 ps; the scan_in crossings set the WNS
