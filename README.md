@@ -9,7 +9,9 @@ The block is **not signed off**. The figures below come from commit 427443c (run
 | Target (specification) | Measured | Source |
 |---|---|---|
 | core_clk 709 ps at SS, setup | +21.7 ps WNS after placement, ideal clocks | runs/integ-place.rst |
-| Hold at FF | -11.3 ps after placement, not yet repaired (no clock tree) | runs/integ-place.rst |
+| Hold at FF | +9.4 ps after routing | runs/backend-final.rst |
+| Setup after routing, flow's own extraction | +7.0 ps on core_clk register paths; -249.7 ps overall, on scan_in paths (open) | runs/backend-final.rst |
+| Router DRC | 0 violations | runs/backend-final.rst |
 | One 64 x 16 sweep within 18,500 cycles | 17,305 cycles (`FIGURE sweep_cycles`, final pass included) | `+test=workload` |
 | Lane latency fixed, at most 12 | 11 in both lanes | `make check-lane-latency`, RTL assertion |
 | Arithmetic stage slack 0 to 105 ps | +24.5 to +84.8 ps after placement | runs/closure-final.rst |
@@ -22,7 +24,7 @@ The block is **not signed off**. The figures below come from commit 427443c (run
 
 Open:
 
-- Clock tree, routing and GDS are being brought into the flow. A first routed trial of the current RTL came out clean of router DRC but 338 ps short of setup at SS, against +21.7 ps at placement, so the routed layout is not yet part of `make test`.
+- `make final` stitches 16 scan chains, builds the clock tree, routes, fills and writes the GDS. The routed block meets setup and hold on register paths, but the scan_in paths miss setup in func mode, because a 600 ps cfg_clk input delay meets the 709 ps crossing bound (`signoff/pending`: flow_setup_slack). CI still stops at placement.
 - No whole `signoff run` has been made, so slack with extracted parasitics, the clock, electrical, crossing, structure, gate-level, DRC and LVS checks have not been judged.
 - The outline is not frozen: utilization is 57.3% at placement against 62% (`signoff/pending`).
 - Four mutants survive that no port-level test can reach ([doc/verification.rst](doc/verification.rst)).
