@@ -3,7 +3,11 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without the driving cell, which the
+# view writer would add to every arc, so that the chip adds its own drivers.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # DERATES

@@ -39,14 +39,27 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_in
 set_output_delay {*}$cfg_outside -max 1000 $cfg_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_out
 
-# scan ports, on both clocks at 30% of each period
-set scan_in_ports [get_ports {scan_en scan_in[*]}]
+# scan ports
+# Each scan port is timed on the clock of the chain flops next to it, at 30%
+# of that clock's period. The layout's scan stitch puts every cfg_clk flop at
+# the start of chain 11, so scan_in[11] feeds cfg_clk flops and every other
+# scan_in feeds core_clk flops. Every chain, chain 11 too behind its lockup
+# latch, ends on a core_clk flop, so every scan_out is on core_clk. scan_en
+# goes to both domains and is on core_clk: its paths into cfg_clk flops keep
+# the crossing bound of the common constraints.
+set cfg_chain 11
+set core_scan_names {scan_en}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain != $cfg_chain} {
+        lappend core_scan_names "scan_in\[$chain\]"
+    }
+}
+set core_scan_in [get_ports $core_scan_names]
+set cfg_scan_in [get_ports "scan_in\[$cfg_chain\]"]
 set scan_out_ports [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max [expr {0.3 * 709}] $scan_in_ports
-set_input_delay {*}$core_outside -min 0 $scan_in_ports
-set_input_delay {*}$cfg_outside -max [expr {0.3 * 2000}] -add_delay $scan_in_ports
-set_input_delay {*}$cfg_outside -min 0 -add_delay $scan_in_ports
+set_input_delay {*}$core_outside -max [expr {0.3 * 709}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$cfg_outside -max [expr {0.3 * 2000}] $cfg_scan_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$core_outside -max [expr {0.3 * 709}] $scan_out_ports
 set_output_delay {*}$core_outside -min 0 $scan_out_ports
-set_output_delay {*}$cfg_outside -max [expr {0.3 * 2000}] -add_delay $scan_out_ports
-set_output_delay {*}$cfg_outside -min 0 -add_delay $scan_out_ports

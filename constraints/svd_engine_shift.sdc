@@ -32,14 +32,22 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_in
 set_output_delay {*}$cfg_outside -max $port_delay $cfg_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_out
 
-# scan ports, on both clocks
-set scan_in_ports [get_ports {scan_en scan_in[*]}]
+# scan ports
+# As in functional mode: scan_in[11] feeds the cfg_clk flops at the start of
+# its chain, every other scan port is on core_clk.
+set cfg_chain 11
+set core_scan_names {scan_en}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain != $cfg_chain} {
+        lappend core_scan_names "scan_in\[$chain\]"
+    }
+}
+set core_scan_in [get_ports $core_scan_names]
+set cfg_scan_in [get_ports "scan_in\[$cfg_chain\]"]
 set scan_out_ports [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max $port_delay $scan_in_ports
-set_input_delay {*}$core_outside -min 0 $scan_in_ports
-set_input_delay {*}$cfg_outside -max $port_delay -add_delay $scan_in_ports
-set_input_delay {*}$cfg_outside -min 0 -add_delay $scan_in_ports
+set_input_delay {*}$core_outside -max $port_delay $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$cfg_outside -max $port_delay $cfg_scan_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$core_outside -max $port_delay $scan_out_ports
 set_output_delay {*}$core_outside -min 0 $scan_out_ports
-set_output_delay {*}$cfg_outside -max $port_delay -add_delay $scan_out_ports
-set_output_delay {*}$cfg_outside -min 0 -add_delay $scan_out_ports

@@ -201,14 +201,14 @@ set core_rest [lmap flop [lrange $by_distance $fill_count end] {lrange $flop 0 2
 
 # GROUPS
 # Chains are numbered from south to north by the mean height of their flops,
-# the order of the scan pins on the west edge.
-set groups [list [list mixed $cfg_flops $fill_flops]]
-foreach group [bisect $core_rest [lrange $sizes 1 end]] {
-    lappend groups [list core $group {}]
-}
-set groups [lsort -real -index 0 [lmap group $groups {
-    list [mean_y [concat [lindex $group 1] [lindex $group 2]]] {*}$group
+# the order of the scan pins on the west edge, except that the chain with the
+# cfg_clk flops is always chain 11: the constraints time scan_in[11] on
+# cfg_clk and every other scan port on core_clk.
+set cfg_chain 11
+set core_groups [lsort -real -index 0 [lmap group [bisect $core_rest [lrange $sizes 1 end]] {
+    list [mean_y $group] core $group {}
 }]]
+set groups [linsert $core_groups $cfg_chain [list 0 mixed $cfg_flops $fill_flops]]
 
 # STITCH
 set dbu [$block getDbUnitsPerMicron]
