@@ -39,7 +39,7 @@ endef
 FLOORPLAN_FILES := flow/memory_row.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/keepout.tcl \
     flow/floorplan_pre.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CHANNEL_WIDTH LAYOUT_DONT_USE FLOW_THREADS
-PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl
 PLACE_SETTINGS := LAYOUT_DONT_USE FLOW_THREADS
 CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl
 CLOCK_WIRE_LAYERS ?= M4 M3
@@ -189,12 +189,15 @@ power-sources: $(RESULTS)/2_floorplan.def
 	cat $(DESIGN_BUILD)/power_sources.toml
 
 # FLOORPLAN CHECK
-# The check runs on the placed DEF. check-floorplan-fault moves one cell into
-# the keep-out and passes only if the check then fails on the keep-out.
-check-floorplan: $(RESULTS)/3_place.def
+# The check runs on the routed DEF unless told otherwise.
+# check-floorplan-fault moves one cell into the keep-out and passes only if
+# the check then fails on the keep-out.
+FLOORPLAN_CHECK_DEF ?= $(RESULTS)/6_final.def
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
 	env FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl
 
-check-floorplan-fault: $(RESULTS)/3_place.def
+check-floorplan-fault: $(FLOORPLAN_CHECK_DEF)
 	mkdir -p $(DESIGN_BUILD)/check
 	awk '!done && / \+ PLACED \( / { sub(/\( [0-9]+ [0-9]+ \)/, "( 10000 10000 )"); done = 1 } { print }' \
 	    $< > $(DESIGN_BUILD)/check/keepout_fault.def
@@ -203,3 +206,48 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	    status=$$?; grep -A2 '^FAIL keep-out' $(DESIGN_BUILD)/check/keepout_fault.log; \
 	    if [ $$status -eq 1 ] && grep -q '^FAIL keep-out' $(DESIGN_BUILD)/check/keepout_fault.log; then \
 	        echo "keep-out fault: caught"; else echo "keep-out fault: not caught (exit $$status)"; exit 1; fi
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty at SS and FF, netlist, extracted parasitics and the
+# constraints by mode, from the routed layout, with the per-stage slack and
+# fanout reports of the same layout.
+VIEWS := $(DESIGN_BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef) \
+    $(addprefix $(VIEWS)/,$(notdir $(SDC_FILES)) stage_slack.rpt fanout.rpt)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/$(TOP).spef: $(RESULTS)/6_final.odb
+	mkdir -p $(@D) && cp $(RESULTS)/6_final.spef $@
+
+$(VIEWS)/$(TOP).v: $(RESULTS)/6_final.odb tools/write_netlist.tcl
+	mkdir -p $(@D)
+	env DESIGN_ODB=$< DESIGN_NETLIST=$@ $(call run_pnr_script,tools/write_netlist.tcl,$(FLOW_THREADS))
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib &: $(RESULTS)/6_final.odb flow/views.tcl flow/read_corners.tcl $(SDC_FILES)
+	mkdir -p $(@D)
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=slow \
+	    VIEW_LIB=$(VIEWS)/$(TOP)_slow.lib VIEW_LEF=$(VIEWS)/$(TOP).lef \
+	    $(call run_pnr_script,flow/views.tcl,$(FLOW_THREADS)) > $(VIEWS)/views_slow.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
+
+$(VIEWS)/$(TOP)_fast.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/read_corners.tcl $(SDC_FILES)
+	mkdir -p $(@D)
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=fast VIEW_LIB=$@ \
+	    $(call run_pnr_script,flow/views.tcl,$(FLOW_THREADS)) > $(VIEWS)/views_fast.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
+
+$(addprefix $(VIEWS)/,$(notdir $(SDC_FILES))): $(VIEWS)/%: constraints/%
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/stage_slack.rpt: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-stage-slack CHECK_ODB=$< CHECKS_BUILD=$(VIEWS)/checks
+	cp $(VIEWS)/checks/$(@F) $@
+
+$(VIEWS)/fanout.rpt: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-fanout CHECK_ODB=$< CHECKS_BUILD=$(VIEWS)/checks
+	cp $(VIEWS)/checks/$(@F) $@

@@ -43,18 +43,12 @@ if {$channel_width < 8.0 || $channel_width > 12.0} {
     error "register channels of $channel_width um are outside 8 to 12 um: the memory row no longer fits this die"
 }
 
-# What the channels leave of the core width goes in seven equal gaps, between
-# the pairs and at both ends, while a gap stays under two halos and so holds
-# no row. On a wider die the pairs abut and both ends take half each, which
-# gives rows of a useful width there.
+# The pairs abut, and what the channels leave of the core width goes to both
+# ends in equal parts. Gaps between the pairs would be narrower than two halos
+# and hold no row.
 set spare_width [expr {$free_width - 6 * $channel_width}]
-if {$spare_width / 7.0 < 2 * $halo_channel} {
-    set pair_gap [expr {floor($spare_width / 7.0 * $dbu) / $dbu}]
-    set end_gap $pair_gap
-} else {
-    set pair_gap 0.0
-    set end_gap [expr {floor($spare_width / 2.0 * $dbu) / $dbu}]
-}
+set pair_gap 0.0
+set end_gap [expr {floor($spare_width / 2.0 * $dbu) / $dbu}]
 set macro_bottom [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
 
 # West edge of each macro, west to east, and the span of each channel

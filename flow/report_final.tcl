@@ -58,6 +58,27 @@ foreach {- tracks} [regexp -all -inline {congestion:(\d+)} [read $congestion]] {
 }
 close $congestion
 
+# CONNECTIVITY
+# Signal nets with two or more pins and no wire, and supply pins of cells
+# that are left without a net.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+
 # SUMMARY
 set summary [open $summary_file w]
 puts $summary "setup WNS at SS          [format %.1f [worst_slack -max -corner slow]] ps"
@@ -76,6 +97,8 @@ foreach {check corner} {setup slow hold fast} {
 }
 puts $summary "router DRC violations    $violations"
 puts $summary "global route overflow    $overflow"
+puts $summary "unrouted nets            $unrouted"
+puts $summary "open supply pins         $open_supply"
 puts $summary "cells                    $cells"
 puts $summary "cell area                [format %.0f [expr {$cell_area / $dbu / $dbu}]] um2"
 puts $summary "utilization of rows      [format %.1f [expr {100.0 * $cell_area / $row_area}]] %"
