@@ -6,8 +6,10 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include tools/verify.mk
 -include scripts/checks.mk
+-include scripts/scan.mk
 
-.PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault floorplan-gate signoff
+.PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault route-gate route-gate-fault \
+    floorplan-gate signoff
 
 all: place
 
@@ -28,9 +30,9 @@ cases-check:
 	diff -r build/cases/committed tests/cases
 
 # FUNCTION
-# The sign-off command's function checks, each in a folder of its own.
+# The sign-off command's function checks, in a folder of their own.
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
 early: $(RESULTS)/3_place.def
@@ -48,13 +50,39 @@ slack-gate-fault:
 	if $(PYTHON) scripts/slack_gate.py build/integ/fault_summary.txt build/integ/fault_pending; then \
 	    echo "slack gate: fault not caught"; exit 1; else echo "slack gate: fault caught"; fi
 
-# The floorplan check in CI, with its listed misses accepted.
-floorplan-gate: $(RESULTS)/3_place.def
+# Negative slack, router violations, unrouted nets and open supply pins
+# after routing fail unless signoff/pending lists them.
+route-gate: $(REPORTS)/6_final_summary.txt
+	$(PYTHON) scripts/slack_gate.py $< signoff/pending --routed
+
+# The routed gate is seen to fail on a summary with router violations.
+route-gate-fault: $(REPORTS)/6_final_summary.txt
+	mkdir -p build/integ
+	sed 's/^router DRC violations .*/router DRC violations    3/' $< > build/integ/fault_route_summary.txt
+	if $(PYTHON) scripts/slack_gate.py build/integ/fault_route_summary.txt signoff/pending --routed; then \
+	    echo "route gate: fault not caught"; exit 1; else echo "route gate: fault caught"; fi
+
+# The floorplan check on the routed layout, with its listed misses accepted.
+floorplan-gate: $(FLOORPLAN_CHECK_DEF)
 	$(PYTHON) scripts/own_gate.py floorplan signoff/pending $(MAKE) --no-print-directory check-floorplan
 
 # CI
-test: model-test cases-check unit function place early floorplan-gate check-floorplan-fault slack-gate slack-gate-fault eqcheck eqcheck-fault
+# The flow runs at full size through detailed routing, and the checks read
+# its routed layout and last netlist.
+test: model-test cases-check unit function place early slack-gate slack-gate-fault final route-gate route-gate-fault \
+    floorplan-gate check-floorplan-fault check-scan check-scan-fault eqcheck eqcheck-fault
 
 # FULL SIGN-OFF
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/svd_engine
+# The layout is rebuilt to GDS where its inputs changed, then the sign-off
+# command runs, then the project's own checks on the routed layout. Every
+# part runs even when an earlier one fails.
+SIGNOFF_OWN := own-checks check-floorplan check-scan
+SIGNOFF_OWN_SETTINGS := CHECK_ODB=$(RESULTS)/6_final.odb CHECK_DEF=$(RESULTS)/6_final.def
+
+signoff: final
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/svd_engine || failed="$$failed signoff"; \
+	for target in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$target $(SIGNOFF_OWN_SETTINGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff: all passed"

@@ -55,6 +55,43 @@ proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
 }
 
+# True when a routed wire has a segment or via in the box.
+set wire_path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
+proc wire_in_box {wire x1 y1 x2 y2} {
+    global wire_path_itr wire_path wire_path_shape
+    $wire_path_itr begin $wire
+    while {[$wire_path_itr getNextPath $wire_path]} {
+        while {[$wire_path_itr getNextShape $wire_path_shape]} {
+            if {[overlaps [$wire_path_shape cget -shape] $x1 $y1 $x2 $y2]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The first metal layer outside the list that a routed wire has a segment on,
+# or an empty string. A via beyond the list also lands on a segment there.
+proc wire_layer_outside {wire layers} {
+    global wire_path_itr wire_path wire_path_shape
+    $wire_path_itr begin $wire
+    while {[$wire_path_itr getNextPath $wire_path]} {
+        while {[$wire_path_itr getNextShape $wire_path_shape]} {
+            set shape [$wire_path_shape cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {[string match M* $layer] && $layer ni $layers} {
+                return $layer
+            }
+        }
+    }
+    return ""
+}
+
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
@@ -95,13 +132,8 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[overlaps $shape 0 0 $keep_x2 $keep_y2]} {
-                lappend problems "signal wire of [$net getName]"
-                break
-            }
-        }
+    if {$wire ne "NULL" && [wire_in_box $wire 0 0 $keep_x2 $keep_y2]} {
+        lappend problems "signal wire of [$net getName]"
     }
 }
 foreach bterm [$block getBTerms] {
@@ -139,7 +171,8 @@ verdict "keep-out empty and closed" $problems
 
 # UTILIZATION
 # Standard cells and taps over the core less the macros with their halos and
-# the keep-out, counted once where they overlap.
+# the keep-out, counted once where they overlap. Filler cells of a routed
+# layout only take up the space left, so they are not counted.
 set halo_x [expr {round([dict get $settings MACRO_HALO_CHANNEL] * $dbu)}]
 set halo_y [expr {round([dict get $settings MACRO_HALO_SOUTH] * $dbu)}]
 set closed [list [list [$core xMin] [$core yMin] $keep_x2 $keep_y2]]
@@ -151,7 +184,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         lappend closed [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
                             [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-    } else {
+    } elseif {[[$inst getMaster] getType] ne "CORE_SPACER" && ![string match FILLER* [[$inst getMaster] getName]]} {
         set cell_area [expr {$cell_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
     }
 }
@@ -296,12 +329,9 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            set layer [[$shape getTechLayer] getName]
-            if {[string match M* $layer] && $layer ni $signal_layers} {
-                lappend problems "[$net getName] is routed on $layer"
-                break
-            }
+        set layer [wire_layer_outside $wire $signal_layers]
+        if {$layer ne ""} {
+            lappend problems "[$net getName] is routed on $layer"
         }
     }
 }

@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_11"]
+reason = "lockup latch of scan chain 11, open while cfg_clk is low, between its cfg_clk flops and its core_clk flops"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
