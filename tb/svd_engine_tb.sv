@@ -1298,7 +1298,7 @@ module svd_engine_tb;
       load_data = random_data();
       load_last = random_bit();
       unload_ready = random_bit();
-      scan_en = random_bit();
+      // scan_en stays low, as in functional mode, while scan_in changes.
       scan_in = 16'(random_word());
     end
   endtask
