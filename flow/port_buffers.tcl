@@ -3,7 +3,8 @@
 # not take out: setup repair had removed the buffer of an input port, and the
 # scan stitch drives each scan_out from a gate. Clock ports keep their tree.
 set block [ord::get_db_block]
-set port_buffer_cell [get_lib_cells BUFx4f_ASAP7_75t_R]
+set port_buffer_name BUFx4f_ASAP7_75t_R
+set port_buffer_cell [lindex [get_lib_cells $port_buffer_name] 0]
 set added 0
 set kept 0
 foreach bterm [$block getBTerms] {
@@ -14,8 +15,8 @@ foreach bterm [$block getBTerms] {
     set iterms [$net getITerms]
     if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $iterms 0] getInst]
-        if {[[$buffer getMaster] getName] ne [get_name $port_buffer_cell]} {
-            $buffer swapMaster [[ord::get_db] findMaster [get_name $port_buffer_cell]]
+        if {[[$buffer getMaster] getName] ne $port_buffer_name} {
+            $buffer swapMaster [[ord::get_db] findMaster $port_buffer_name]
         }
         incr kept
     } else {
