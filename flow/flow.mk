@@ -141,8 +141,24 @@ route: $(RESULTS)/5_route.odb
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,cat $(STAMPS)/grt.sha; $(call config_section,DETAILED ROUTE))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# PORT REGISTER CLOCK ECO
+# On the routed database, the leaf buffers of the core_clk registers on port
+# paths are driven from other tree nets where extraction finds them far from
+# the mean arrival. The result takes the place of the flow's 5_route.odb.
+ECO_FILES := flow/eco_port_clock.tcl flow/read_corners.tcl
+
+$(STAMPS)/eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,cat $(STAMPS)/route.sha; sha256sum $(ECO_FILES) $(SDC_FILES))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	mkdir -p $(DESIGN_BUILD)/eco
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/5_3_fillcell.odb ECO_ODB=$@ ECO_DIR=$(DESIGN_BUILD)/eco \
+	    ECO_DRC=$(REPORTS)/5_route_drc.rpt $(call run_pnr_script,flow/eco_port_clock.tcl,$(FLOW_THREADS)) \
+	    > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	grep -E 'port clock ECO: .*(before|after)$$' $(LOGS)/5_4_eco.log
 
 # FINAL REPORT AND GDS
 # The flow writes its DEF without routing obstructions and streams the GDS
@@ -152,7 +168,7 @@ final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/6_final_summary.
     $(REPORTS)/6_final_clock.rpt
 
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,cat $(STAMPS)/route.sha; sha256sum $(FINAL_FILES); $(call config_section,FINISHING))
+	$(call stamp,cat $(STAMPS)/eco.sha; sha256sum $(FINAL_FILES); $(call config_section,FINISHING))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-final

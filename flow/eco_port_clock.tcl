@@ -1,0 +1,243 @@
+# PORT REGISTER CLOCK ECO
+# Runs on the routed database. The tree's estimate put the core_clk
+# registers on port paths within the 35 ps that sign-off allows of the mean
+# arrival, but extraction after routing found whole leaves in the channels up
+# to 75 ps late. Each leaf buffer that clocks such registers alone, and is
+# more than 15 ps off after extraction, tries being driven from nearby nets
+# of the register tree, and keeps the best. Only connections change, so no
+# cell moves, and the changed nets are routed again.
+source [file join [file dirname [info script]] read_corners.tcl]
+read_corners slow
+read_db $::env(DESIGN_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/setRC.tcl
+
+set clock_tree_built 1
+read_sdc constraints/svd_engine_func.sdc
+set_propagated_clock [all_clocks]
+
+proc extract {name} {
+    global platform
+    set spef [file join $::env(ECO_DIR) $name.spef]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# REGISTERS ON PORT PATHS
+# As the clock report counts them: scan, clock and reset ports are left out.
+set port_registers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(scan_|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} [get_full_name $port]]} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells -trace_arcs enabled]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells -trace_arcs enabled]
+    }
+    foreach cell $cells {
+        dict set port_registers [get_full_name $cell] 1
+    }
+}
+
+# REGISTER TREE
+# Nets of the ungated core_clk tree, from the port down through buffers.
+set tree_nets {}
+set queue [list [[$block findBTerm core_clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    dict set tree_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+}
+
+# OFFSETS
+# Mean arrival over every core_clk register, and the leaf buffers whose
+# registers are all on port paths.
+proc offsets {} {
+    global port_registers tree_nets block
+    set times {}
+    set groups {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(ICG|fakeram)} [get_property $cell ref_name]]} {
+            continue
+        }
+        set time [mid_arrival $pin]
+        lappend times $time
+        if {[dict exists $port_registers [get_full_name $cell]]} {
+            set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+            dict lappend groups [$net getName] $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set result [dict create mean $mean]
+    dict for {name group_times} $groups {
+        set net [$block findNet $name]
+        set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]
+        if {$sinks != [llength $group_times] || ![dict exists $tree_nets $name]} {
+            dict set result other $name [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times] - $mean}]
+            continue
+        }
+        dict set result leaves $name [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times] - $mean}]
+    }
+    return $result
+}
+
+proc farthest {result} {
+    set worst 0.0
+    foreach kind {leaves other} {
+        if {[dict exists $result $kind]} {
+            foreach offset [dict values [dict get $result $kind]] {
+                set worst [expr {max($worst, abs($offset))}]
+            }
+        }
+    }
+    return $worst
+}
+
+# MOVES
+proc move_input {buffer net} {
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setDoNotTouch $kept
+}
+
+# The given nets are routed again and the layout extracted anew.
+proc reroute {nets name} {
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+    extract $name
+}
+
+# CANDIDATES
+# Register tree nets within 60 um of the leaf buffer, other than the leaves
+# that may move, ordered by the arrival that they would give: the net's
+# arrival at its driver's output plus the leaf buffer's own delay as routed.
+# The wire to a new net makes the real arrival later and the net's other
+# loads slower, so the best few are tried in the layout.
+proc candidates {result name count} {
+    global block tree_nets dbu
+    set mean [dict get $result mean]
+    set offset [dict get $result leaves $name]
+    set buffer [driver_of [$block findNet $name]]
+    set input_net [[$buffer findITerm A] getNet]
+    set input_pin [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
+    set buffer_delay [expr {$mean + $offset - [mid_arrival $input_pin]}]
+    lassign [centre $buffer] bx by
+    set ranked {}
+    dict for {candidate_name candidate} $tree_nets {
+        if {[dict exists $result leaves $candidate_name] || $candidate eq $input_net} {
+            continue
+        }
+        set driver [driver_of $candidate]
+        if {$driver eq "" || $driver eq $buffer} {
+            continue
+        }
+        lassign [centre $driver] dx dy
+        if {(abs($dx - $bx) + abs($dy - $by)) / double($dbu) > 60.0} {
+            continue
+        }
+        set output_pin [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+        set predicted [expr {[mid_arrival $output_pin] + $buffer_delay - $mean}]
+        lappend ranked [list [expr {abs($predicted)}] $candidate]
+    }
+    return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 $count-1] {lindex $entry 1}]
+}
+
+# TRIALS
+# The leaves more than 15 ps off are taken worst first. Each tries its
+# candidates in the layout and keeps the one that brings it nearest the
+# mean without taking any other port register farther out than the worst
+# one was, or else goes back to its own net.
+extract trial0
+set result [offsets]
+set trial 0
+puts [format "port clock ECO: registers on port paths up to %.1f ps from the mean before" [farthest $result]]
+set bad [lsort -real -decreasing -index 1 [lmap {name offset} [dict get $result leaves] {
+    expr {abs($offset) > 15.0 ? [list $name [expr {abs($offset)}]] : [continue]}
+}]]
+foreach entry $bad {
+    set name [lindex $entry 0]
+    set offset [dict get $result leaves $name]
+    if {abs($offset) <= 15.0} {
+        continue
+    }
+    set limit [farthest $result]
+    set buffer [driver_of [$block findNet $name]]
+    set home [[$buffer findITerm A] getNet]
+    set current $home
+    set best $home
+    set best_offset $offset
+    set best_result $result
+    foreach candidate [candidates $result $name 4] {
+        move_input $buffer $candidate
+        reroute [list $current $candidate] trial[incr trial]
+        set current $candidate
+        set trial_result [offsets]
+        set trial_offset [dict get $trial_result leaves $name]
+        set others_result $trial_result
+        dict set others_result leaves [dict remove [dict get $trial_result leaves] $name]
+        set others [farthest $others_result]
+        puts [format "port clock ECO: %s from %s: %+.1f ps, the others up to %.1f ps" \
+            $name [$candidate getName] $trial_offset $others]
+        if {abs($trial_offset) < abs($best_offset) - 3.0 && $others <= $limit} {
+            set best $candidate
+            set best_offset $trial_offset
+            set best_result $trial_result
+        }
+    }
+    if {$current ne $best} {
+        move_input $buffer $best
+        reroute [list $current $best] trial[incr trial]
+        set best_result [offsets]
+    }
+    set result $best_result
+    puts [format "port clock ECO: %s kept on %s at %+.1f ps" $name [$best getName] [dict get $result leaves $name]]
+}
+puts [format "port clock ECO: %d trials, registers on port paths up to %.1f ps from the mean after" $trial [farthest $result]]
+foreach kind {leaves other} {
+    if {[dict exists $result $kind]} {
+        dict for {name offset} [dict get $result $kind] {
+            puts [format "port clock ECO: %-40s %+6.1f ps" $name $offset]
+        }
+    }
+}
+write_db $::env(ECO_ODB)
