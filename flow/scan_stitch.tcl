@@ -16,7 +16,7 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 
 # No chain may end on a synchronizer's first flop, or the crossing check sees
 # scan_out fed from a flop that can go metastable.
-set sync_first_stages {*first_stage* *sample_stage*}
+set ::sync_first_stages {*first_stage* *sample_stage*}
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -144,6 +144,20 @@ proc mean_y {flops} {
     return [expr {$sum / [llength $flops]}]
 }
 
+# Moves the last flop of an order forward, one place at a time, until it is
+# no synchronizer's first or sampling stage.
+proc end_off_synchronizers {order chain} {
+    for {set tries 0} {[llength [lmap pattern $::sync_first_stages {
+        expr {[string match $pattern [[lindex $order end 0] getName]] ? 1 : [continue]}
+    }]]} {incr tries} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        if {$tries > 4} {
+            error "chain $chain ends on synchronizer flops only"
+        }
+    }
+    return $order
+}
+
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -221,18 +235,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_box [$scan_in getBBox]
     set pin_point [list [$in_box xMin] [$in_box yMin]]
 
-    set order [serpentine $first_part $pin_point]
+    # The cfg_clk part ends at the lockup latch, so it may not end on a
+    # synchronizer's first stage either.
+    set order [end_off_synchronizers [serpentine $first_part $pin_point] $chain]
     set lockup_after -1
     if {$kind eq "mixed"} {
         set lockup_after [expr {[llength $order] - 1}]
         lappend order {*}[serpentine $second_part [lrange [lindex $order end] 1 2]]
-    }
-    for {set tries 0} {[string match [lindex $sync_first_stages 0] [[lindex $order end 0] getName]] || \
-                        [string match [lindex $sync_first_stages 1] [[lindex $order end 0] getName]]} {incr tries} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-        if {$tries > 4} {
-            error "chain $chain ends on synchronizer flops only"
-        }
+        set order [end_off_synchronizers $order $chain]
     }
 
     # scan_in buffer beside the pin
