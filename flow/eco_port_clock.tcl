@@ -7,7 +7,7 @@
 # of the register tree, and keeps the best. Only connections change, so no
 # cell moves, and the changed nets are routed again.
 source [file join [file dirname [info script]] read_corners.tcl]
-read_corners slow
+read_corners {slow fast}
 read_db $::env(DESIGN_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,16 +18,20 @@ set clock_tree_built 1
 read_sdc constraints/svd_engine_func.sdc
 set_propagated_clock [all_clocks]
 
+# Each extraction overwrites the one before: a SPEF of the block is 110 MB.
 proc extract {name} {
     global platform
-    set spef [file join $::env(ECO_DIR) $name.spef]
+    set spef [file join $::env(ECO_DIR) eco.spef]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
+# Clock arrival at SS, the latest of the corners
 proc mid_arrival {pin} {
-    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+    get_property $pin arrival_max_rise
 }
 
 proc driver_of {net} {
@@ -185,12 +189,19 @@ proc candidates {result name count} {
 # TRIALS
 # The leaves more than 15 ps off are taken worst first. Each tries its
 # candidates in the layout and keeps the one that brings it nearest the
-# mean without taking any other port register farther out than the worst
-# one was, or else goes back to its own net.
+# mean, or else goes back to its own net. A trial may not take any other
+# port register farther out than the worst one was (with 2 ps for the
+# noise of routing again) unless all stay within 30 ps, nor setup at SS
+# below zero or below where it stood. Moving a port leaf earlier had broken
+# setup on inputs that hold repair had lengthened for the late leaf. Hold
+# at FF may fall by up to 20 ps, which the repair below takes back.
 extract trial0
 set result [offsets]
 set trial 0
-puts [format "port clock ECO: registers on port paths up to %.1f ps from the mean before" [farthest $result]]
+set setup_floor [expr {min(0.0, [worst_slack -max -corner slow])}]
+set hold_floor [expr {min(0.0, [worst_slack -min -corner fast]) - 20.0}]
+puts [format "port clock ECO: registers on port paths up to %.1f ps from the mean before, setup %.1f ps, hold %.1f ps" \
+    [farthest $result] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 set bad [lsort -real -decreasing -index 1 [lmap {name offset} [dict get $result leaves] {
     expr {abs($offset) > 15.0 ? [list $name [expr {abs($offset)}]] : [continue]}
 }]]
@@ -216,9 +227,12 @@ foreach entry $bad {
         set others_result $trial_result
         dict set others_result leaves [dict remove [dict get $trial_result leaves] $name]
         set others [farthest $others_result]
-        puts [format "port clock ECO: %s from %s: %+.1f ps, the others up to %.1f ps" \
-            $name [$candidate getName] $trial_offset $others]
-        if {abs($trial_offset) < abs($best_offset) - 3.0 && $others <= $limit} {
+        set setup [worst_slack -max -corner slow]
+        set hold [worst_slack -min -corner fast]
+        puts [format "port clock ECO: %s from %s: %+.1f ps, the others up to %.1f ps, setup %.1f ps, hold %.1f ps" \
+            $name [$candidate getName] $trial_offset $others $setup $hold]
+        if {abs($trial_offset) < abs($best_offset) - 3.0 && $others <= max($limit + 2.0, 30.0) &&
+            $setup >= $setup_floor && $hold >= $hold_floor} {
             set best $candidate
             set best_offset $trial_offset
             set best_result $trial_result
@@ -232,7 +246,53 @@ foreach entry $bad {
     set result $best_result
     puts [format "port clock ECO: %s kept on %s at %+.1f ps" $name [$best getName] [dict get $result leaves $name]]
 }
-puts [format "port clock ECO: %d trials, registers on port paths up to %.1f ps from the mean after" $trial [farthest $result]]
+# REPAIR
+# Where hold at FF or setup at SS is below zero, both are repaired on the
+# extracted wires. New cells go into the space of filler cells, and the tree
+# stays as it is. Nets whose pins changed or moved lose their wires and are
+# routed again.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+        }]]
+    }
+    return $signatures
+}
+if {[worst_slack -min -corner fast] < 0.0 || [worst_slack -max -corner slow] < 0.0} {
+    set fillers [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
+    }]
+    set filler_masters [lsort -unique $fillers]
+    set before_repair [net_signatures]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup_margin 5 -hold_margin 5 -skip_last_gasp -skip_cell_moves -verbose
+    detailed_placement
+    filler_placement $filler_masters
+    set after_repair [net_signatures]
+    set rerouted 0
+    dict for {name signature} $after_repair {
+        if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $signature} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+    extract hold
+    set result [offsets]
+    puts "port clock ECO: timing repair, $rerouted nets routed again"
+}
+puts [format "port clock ECO: %d trials, registers on port paths up to %.1f ps from the mean after, setup %.1f ps, hold %.1f ps" \
+    $trial [farthest $result] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 foreach kind {leaves other} {
     if {[dict exists $result $kind]} {
         dict for {name offset} [dict get $result $kind] {

@@ -158,7 +158,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/5_3_fillcell.odb ECO_ODB=$@ ECO_DIR=$(DESIGN_BUILD)/eco \
 	    ECO_DRC=$(REPORTS)/5_route_drc.rpt $(call run_pnr_script,flow/eco_port_clock.tcl,$(FLOW_THREADS)) \
 	    > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
-	grep -E 'port clock ECO: .*(before|after)$$' $(LOGS)/5_4_eco.log
+	grep -E 'port clock ECO: .*(before|after),' $(LOGS)/5_4_eco.log
 
 # FINAL REPORT AND GDS
 # The flow writes its DEF without routing obstructions and streams the GDS
