@@ -6,7 +6,7 @@ Integration notes
 Outline and pins
 ----------------
 
-* The outline is 289 x 170 um at present (``flow/config.mk``). It is fixed at RTL freeze from the routed cell area, so it can still change by a few micrometres.
+* The outline is 285.3 x 167.8 um (47,873 um2), fixed at RTL freeze from the routed cell area (``flow/config.mk``, derived in the specification).
 * The south-west corner, one fifth of the width by one third of the height, is left open on every layer for the chip's thermal and process monitor and its analog route to the top. The abstract shows no obstruction there.
 * The load and unload streams, ``core_clk`` and ``core_rst_n`` have their pins on the north edge. The register port, ``done``, ``cfg_clk``, ``cfg_rst_n`` and the scan pins are on the west edge above the keep-out.
 * Signals use M1 to M7. M8 and M9 belong to the chip's power grid and cross the block freely.

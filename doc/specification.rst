@@ -256,6 +256,32 @@ Floorplan
 
 The outline is a rectangle of about 1.7 to 1, fixed at RTL freeze so that the cells take 62% of the area left free by the macros, their halos and the keep-out.
 
+Outline
+~~~~~~~
+
+The RTL was frozen at commit 5469e6d. The outline comes from the routed layout of that RTL on the trial outline of 289 x 170 um, whose standard cells and taps (scan, clock tree and repair included, filler left out) covered 15,741 um2. At 62% they need 25,389 um2 of free area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rule
+     - Area (um2)
+   * - Core
+     - Die less 1.08 um on each side, 283.14 x 165.64 um
+     - 46,899
+   * - Keep-out
+     - A fifth of the die wide and a third tall at the south-west corner, inside the core
+     - 3,070
+   * - Memory row
+     - 12 macros of 16.72 x 84 um, halos of 1 um on the channel sides and 2 um on the south side, pairs abutting, 12 um register channels
+     - 18,506
+   * - Free area
+     - Core less keep-out and memory row
+     - 25,323
+
+The memory row does not depend on the height, and on its width only through the two rows at its ends, so the free area grows with the die's area at a fixed aspect. At 1.7 to 1 it reaches the 25,389 um2 needed at 285.3 x 167.8 um (47,873 um2). The width leaves the register channels at their full 12 um, and 4.3 um of rows beyond the halos at each end of the row. The utilization measured on each routed layout is in the run records.
+
 * A keep-out at the south-west corner, one fifth of the width by one third of the height, holds the chip's thermal and process monitor. It takes no cell, row, signal or power shape on any layer.
 * The twelve macros stand upright along the north edge (R0 and MY only, since their pins lie on M4 on one vertical edge), as six facing pairs with a register channel between the two macros of a pair. From west to east: V set 0, A set 0 half 0, A set 0 half 1, A set 1 half 0, A set 1 half 1, V set 1. A script places a tap at both ends of every channel row, since those rows are shorter than the flow's tap spacing.
 * The lanes sit at the centre of the logic band below the macros, the accumulators and the rotation unit west of them, and the sequencer, register port and synchronizers above the keep-out near the west pins.
@@ -270,7 +296,8 @@ Every flop of the netlist but four is a scan flop on one of 16 chains, ``scan_in
 
 * The chains differ in length by one flop at most (1,019 or 1,020 of 16,307 scan flops).
 * ``SDFH`` has only ``QN``, so every flop inverts the shifted bit, and a chain of odd length returns its input inverted.
-* The 152 ``cfg_clk`` flops open one chain, and ``core_clk`` flops near them fill it behind a lockup latch (``DLLx1_ASAP7_75t_L``). The latch takes the clock of the last ``cfg_clk`` flop and is open while that clock is low, so it holds the bit that the rising ``cfg_clk`` edge launched through the high phase, and the first ``core_clk`` flop can take it up to half a ``cfg_clk`` period late. This is the only crossing on a chain.
+* The 152 ``cfg_clk`` flops open chain 11, since the constraints time ``scan_in[11]`` on ``cfg_clk`` and every other scan port on ``core_clk``. Chains are otherwise numbered from south to north, the order of their pins.
+* The ``cfg_clk`` flops open their chain, and ``core_clk`` flops near them fill it behind a lockup latch (``DLLx1_ASAP7_75t_L``). The latch takes the clock of the last ``cfg_clk`` flop and is open while that clock is low, so it holds the bit that the rising ``cfg_clk`` edge launched through the high phase, and the first ``core_clk`` flop can take it up to half a ``cfg_clk`` period late. This is the only crossing on a chain.
 * No chain ends on the first stage of a ``sync_2ff`` (``u_link.u_start_sync``, ``u_link.u_status_ack_sync``, ``u_regs.u_status_req_sync``, ``u_regs.u_core_reset_sync``) or on a sampling flop of a ``reset_sync``, so no port is driven by a flop that can go metastable.
 * ``scan_out[k]`` is the AND of the chain's last ``QN`` with ``scan_en``, so it stays low in functional mode as in the RTL, where the port is tied low.
 * ``scan_en`` drives the ``SE`` pins and the 16 output gates through a buffer tree.
@@ -289,5 +316,7 @@ The stitch writes ``scan_chains.txt`` beside the layout results (``results/asap7
 
 Sign-off
 --------
+
+The RTL is frozen at commit 5469e6d. A later RTL change needs a reason from a report, a review or a failing test, which its commit gives.
 
 The block is one flat level, ``svd_engine``, so the sign-off command's own timing is its flat timing and no hierarchical timing check is written. The command runs from ``make signoff``, followed by the project's own checks of what it does not measure.

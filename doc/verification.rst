@@ -98,3 +98,4 @@ Weaknesses
 * Mutants 29 and 102 rest on the schedule argument above and on the size sweep, not on a proof. A change to the norm schedule, the pick order of the tree or the sequencer's angle take can make them reachable, and the sweep should then be repeated.
 * The tie cases check the lane adders. The accumulator and tree adders see ties only as random data gives them, and their exact sums were chosen so that no tie arises there.
 * The extra cases add about 0.3 s to ``+test=special``. The twelve runs took 14.3 s together in the bench check of this work, against 11.2 s before, on a shared machine.
+* Until commit 81dd770 the testbench drove ``scan_en`` at random along with the other inputs, also through the resets of ``both_resets``. The RTL ignores the scan ports, so every RTL run passed, but the first gate-level run of the routed netlist in sign-off failed ``both_resets``: a high ``scan_en`` shifts the reset synchronizers' sampling flops, which are on the chains. The interface holds ``scan_en`` low in functional mode, and the testbench now keeps it low while ``scan_in`` still changes at random. Scan shift itself is tested by the scan shift simulation of the routed netlist, not by this testbench.
