@@ -90,6 +90,8 @@ proc offsets {} {
     global port_registers tree_nets block
     set times {}
     set groups {}
+    set leaf_times {}
+    set root_leaves {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[regexp {^(ICG|fakeram)} [get_property $cell ref_name]]} {
@@ -112,8 +114,61 @@ proc offsets {} {
             continue
         }
         dict set result leaves $name [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times] - $mean}]
+        dict set leaf_times $name $group_times
+    }
+
+    # A pure leaf moves with the highest net above it whose whole subtree
+    # clocks port registers alone, so that sibling leaves move together.
+    set ::purity {}
+    set root_times {}
+    if {[dict exists $result leaves]} {
+        dict for {name offset} [dict get $result leaves] {
+            set root $name
+            while 1 {
+                set input [[[driver_of [$block findNet $root]] findITerm A] getNet]
+                set upper [driver_of $input]
+                if {$upper eq "" || ![regexp {^(BUF|HB)} [[$upper getMaster] getName]] || ![pure_net $input]} {
+                    break
+                }
+                set root [$input getName]
+            }
+            dict lappend root_leaves $root $name
+            dict lappend root_times $root {*}[dict get $leaf_times $name]
+        }
+        dict for {root times} $root_times {
+            dict set result roots $root [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            dict set result under $root [dict get $root_leaves $root]
+        }
     }
     return $result
+}
+
+# True when every clock pin below the net belongs to a register on a port path
+proc pure_net {net} {
+    global port_registers
+    set name [$net getName]
+    if {[dict exists $::purity $name]} {
+        return [dict get $::purity $name]
+    }
+    set pure 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            set pure [expr {$output ne "NULL" && [pure_net $output]}]
+        } else {
+            set pure [expr {[[$iterm getMTerm] getName] eq "CLK" &&
+                            [dict exists $port_registers [string map {\\ ""} [$inst getName]]]}]
+        }
+        if {!$pure} {
+            break
+        }
+    }
+    dict set ::purity $name $pure
+    return $pure
 }
 
 proc farthest {result} {
@@ -152,15 +207,15 @@ proc reroute {nets name} {
 }
 
 # CANDIDATES
-# Register tree nets within 60 um of the leaf buffer, other than the leaves
-# that may move, ordered by the arrival that they would give: the net's
+# Register tree nets within 60 um of the buffer, other than those that
+# clock port registers alone and so may move, ordered by the arrival that they would give: the net's
 # arrival at its driver's output plus the leaf buffer's own delay as routed.
 # The wire to a new net makes the real arrival later and the net's other
 # loads slower, so the best few are tried in the layout.
 proc candidates {result name count} {
     global block tree_nets dbu
     set mean [dict get $result mean]
-    set offset [dict get $result leaves $name]
+    set offset [dict get $result roots $name]
     set buffer [driver_of [$block findNet $name]]
     set input_net [[$buffer findITerm A] getNet]
     set input_pin [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
@@ -168,7 +223,7 @@ proc candidates {result name count} {
     lassign [centre $buffer] bx by
     set ranked {}
     dict for {candidate_name candidate} $tree_nets {
-        if {[dict exists $result leaves $candidate_name] || $candidate eq $input_net} {
+        if {$candidate eq $input_net || [pure_net $candidate]} {
             continue
         }
         set driver [driver_of $candidate]
@@ -187,50 +242,73 @@ proc candidates {result name count} {
 }
 
 # TRIALS
-# The leaves more than 15 ps off are taken worst first. Each tries its
+# The subtrees more than 15 ps off are taken worst first. Each tries its
 # candidates in the layout and keeps the one that brings it nearest the
 # mean, or else goes back to its own net. A trial may not take any other
-# port register farther out than the worst one was (with 2 ps for the
-# noise of routing again) unless all stay within 30 ps, nor setup at SS
-# below zero or below where it stood. Moving a port leaf earlier had broken
-# setup on inputs that hold repair had lengthened for the late leaf. Hold
-# at FF may fall by up to 20 ps, which the repair below takes back.
+# port register farther out than the worst one was (with 2 ps for the noise
+# of routing again) unless all stay within 30 ps. Setup at SS may fall by up
+# to 30 ps and hold at FF by up to 20 ps below zero or below where they
+# stood, which the repair below takes back: a port leaf that moves earlier
+# breaks setup on the inputs that hold repair had lengthened for it while it
+# was late, and such buffers can then go.
 extract trial0
 set result [offsets]
 set trial 0
-set setup_floor [expr {min(0.0, [worst_slack -max -corner slow])}]
+set setup_floor [expr {min(0.0, [worst_slack -max -corner slow]) - 30.0}]
 set hold_floor [expr {min(0.0, [worst_slack -min -corner fast]) - 20.0}]
 puts [format "port clock ECO: registers on port paths up to %.1f ps from the mean before, setup %.1f ps, hold %.1f ps" \
     [farthest $result] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-set bad [lsort -real -decreasing -index 1 [lmap {name offset} [dict get $result leaves] {
-    expr {abs($offset) > 15.0 ? [list $name [expr {abs($offset)}]] : [continue]}
+# Subtrees that hang from one net and are off the same way move together,
+# since moving one alone loads their common net and shifts the others.
+set units {}
+dict for {name offset} [dict get $result roots] {
+    if {abs($offset) > 15.0} {
+        set parent [[[driver_of [$block findNet $name]] findITerm A] getNet]
+        dict lappend units "[$parent getName] [expr {$offset > 0}]" $name
+    }
+}
+set units [lsort -real -decreasing -index 0 [lmap {key names} $units {
+    list [tcl::mathfunc::max {*}[lmap name $names {expr {abs([dict get $result roots $name])}}]] $names
 }]]
-foreach entry $bad {
-    set name [lindex $entry 0]
-    set offset [dict get $result leaves $name]
+proc unit_offset {result names} {
+    set worst 0.0
+    foreach name $names {
+        set offset [dict get $result roots $name]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+foreach entry $units {
+    set names [lindex $entry 1]
+    set offset [unit_offset $result $names]
     if {abs($offset) <= 15.0} {
         continue
     }
     set limit [farthest $result]
-    set buffer [driver_of [$block findNet $name]]
-    set home [[$buffer findITerm A] getNet]
+    set buffers [lmap name $names {driver_of [$block findNet $name]}]
+    set home [[[lindex $buffers 0] findITerm A] getNet]
     set current $home
     set best $home
     set best_offset $offset
     set best_result $result
-    foreach candidate [candidates $result $name 4] {
-        move_input $buffer $candidate
+    set under [concat {*}[lmap name $names {dict get $result under $name}]]
+    foreach candidate [candidates $result [lindex $names 0] 4] {
+        foreach buffer $buffers {
+            move_input $buffer $candidate
+        }
         reroute [list $current $candidate] trial[incr trial]
         set current $candidate
         set trial_result [offsets]
-        set trial_offset [dict get $trial_result leaves $name]
+        set trial_offset [unit_offset $trial_result $names]
         set others_result $trial_result
-        dict set others_result leaves [dict remove [dict get $trial_result leaves] $name]
+        dict set others_result leaves [dict remove [dict get $trial_result leaves] {*}$under]
         set others [farthest $others_result]
         set setup [worst_slack -max -corner slow]
         set hold [worst_slack -min -corner fast]
         puts [format "port clock ECO: %s from %s: %+.1f ps, the others up to %.1f ps, setup %.1f ps, hold %.1f ps" \
-            $name [$candidate getName] $trial_offset $others $setup $hold]
+            $names [$candidate getName] $trial_offset $others $setup $hold]
         if {abs($trial_offset) < abs($best_offset) - 3.0 && $others <= max($limit + 2.0, 30.0) &&
             $setup >= $setup_floor && $hold >= $hold_floor} {
             set best $candidate
@@ -239,13 +317,16 @@ foreach entry $bad {
         }
     }
     if {$current ne $best} {
-        move_input $buffer $best
+        foreach buffer $buffers {
+            move_input $buffer $best
+        }
         reroute [list $current $best] trial[incr trial]
         set best_result [offsets]
     }
     set result $best_result
-    puts [format "port clock ECO: %s kept on %s at %+.1f ps" $name [$best getName] [dict get $result leaves $name]]
+    puts [format "port clock ECO: %s kept on %s at %+.1f ps" $names [$best getName] [unit_offset $result $names]]
 }
+
 # REPAIR
 # Where hold at FF or setup at SS is below zero, both are repaired on the
 # extracted wires. New cells go into the space of filler cells, and the tree
