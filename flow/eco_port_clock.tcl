@@ -328,8 +328,9 @@ foreach entry $units {
 }
 
 # REPAIR
-# Where hold at FF or setup at SS is below zero, both are repaired on the
-# extracted wires. New cells go into the space of filler cells, and the tree
+# Where hold at FF is below zero or setup at SS below 10 ps, both are
+# repaired on the extracted wires, setup with 15 ps in hand: the metal fill
+# that follows took 8 ps of setup from the ECO's own figure. New cells go into the space of filler cells, and the tree
 # stays as it is. Nets whose pins changed or moved lose their wires and are
 # routed again.
 proc net_signatures {} {
@@ -344,7 +345,7 @@ proc net_signatures {} {
     }
     return $signatures
 }
-if {[worst_slack -min -corner fast] < 0.0 || [worst_slack -max -corner slow] < 0.0} {
+if {[worst_slack -min -corner fast] < 0.0 || [worst_slack -max -corner slow] < 10.0} {
     set fillers [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
     }]
@@ -352,7 +353,7 @@ if {[worst_slack -min -corner fast] < 0.0 || [worst_slack -max -corner slow] < 0
     set before_repair [net_signatures]
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup_margin 5 -hold_margin 5 -skip_last_gasp -skip_cell_moves -verbose
+    repair_timing -setup_margin 15 -hold_margin 5 -skip_last_gasp -skip_cell_moves -verbose
     detailed_placement
     filler_placement $filler_masters
     set after_repair [net_signatures]
