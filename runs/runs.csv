@@ -13,3 +13,10 @@ backend-b4,-,route,-337.9,-4.8,8.1,142,0,15592,107380,15.7,M8 straps of 1.5 um w
 backend-b7,-,route,-240.9,-2.7,9.4,10,0,15472,106390,17.3,leaf clusters of 20 um; core_clk WNS +6.5 ps
 backend-b9,6e7ee9c,route,-228.8,-2.6,1.7,8,0,15482,106441,17.4,first committed flow to GDS; core_clk WNS +6.1 ps; the scan_in crossings set the WNS; port registers 48 ps off the mean at SS
 backend-final,e213ecf,route,-249.7,-2.7,9.4,32,0,15531,107052,17.4,port registers on leaf buffers of their own and 33.3 ps off the mean at SS; core_clk WNS +7.0 ps; the scan_in crossings set the WNS
+main1,a80f1f1,route,-35.6,-3.26,6.6,311,0,15880,110730,16.2,scan ports on their chains' clocks on the 289 x 170 trial outline; 5215 hold buffers at global route after a late lane clock gate; first whole sign-off run (signoff-first)
+outline1,-,route,2.6,0.0,6.3,147,0,15773,109739,16.6,derived outline 285.3 x 167.8; 62.3% of the free area; port registers 69.7 ps off the mean at SS
+outline2,-,route,1.4,0.0,-0.9,193,0,15578,106918,17.2,port leaves balanced in the tree hook by the estimate; 75.0 ps after routing; dropped
+main2,6083ddf,route,3.7,0.0,9.5,65,0,15586,107012,17.0,port buffers kept; 20% slew and capacitance margins; port registers 60.8 ps off the mean at SS
+main3,2dda4cb,route,-16.8,-0.017,-7.8,65,0,15586,107012,17.0,port clock ECO without timing limits; port registers 21.2 ps; an earlier port leaf broke setup and hold
+main4,-,route,2.0,0.0,-0.0,65,0,15586,107012,17.0,ECO holding setup and hold at zero; one late leaf could not move; port registers 60.0 ps
+main5,-,route,-2.3,-0.002,9.9,65,0,15605,107339,16.9,ECO letting hold fall 20 ps and repairing it after; port registers 23.8 ps at SS and 18.6 ps at FF
