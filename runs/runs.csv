@@ -20,3 +20,4 @@ main2,6083ddf,route,3.7,0.0,9.5,65,0,15586,107012,17.0,port buffers kept; 20% sl
 main3,2dda4cb,route,-16.8,-0.017,-7.8,65,0,15586,107012,17.0,port clock ECO without timing limits; port registers 21.2 ps; an earlier port leaf broke setup and hold
 main4,-,route,2.0,0.0,-0.0,65,0,15586,107012,17.0,ECO holding setup and hold at zero; one late leaf could not move; port registers 60.0 ps
 main5,-,route,-2.3,-0.002,9.9,65,0,15605,107339,16.9,ECO letting hold fall 20 ps and repairing it after; port registers 23.8 ps at SS and 18.6 ps at FF
+main6,44325d6,route,-3.2,-0.005,5.4,247,0,15749,109319,15.5,derived outline with the lockup fix and the ECO moving sibling port leaves together; port registers 25.9 ps at SS in sign-off; sign-off fails slack alone at -0.7 ps (signoff-full)

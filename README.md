@@ -2,39 +2,37 @@
 
 `svd_engine` computes the singular value decomposition of a matrix of up to 64 rows by 32 columns by one-sided Jacobi (Hestenes) rotations in IEEE binary64. It is one flat hard macro on ASAP7 with twelve `fakeram_256x128` SRAMs, two rotation lanes, three accumulators and a rotation unit, closed for 709 ps (1.41 GHz) at the SS corner. A 128-bit load stream fills the matrix, a register port on its own 500 MHz clock starts a job, and a 128-bit unload stream returns the rotated columns, the right vectors and the singular values.
 
-![placed layout](runs/integ-place.png)
+![routed layout](runs/signoff-full.png)
 
-The block is **not signed off**. The figures below come from commit 427443c (run `integ-place`, placement) and the testbench runs of the same RTL. Clock tree, routing, GDS and a whole sign-off run have not been done yet.
+The block is **not signed off**: the whole sign-off run passes every check but slack, which misses setup by 0.7 ps on one load stream input at SS. The figures below come from commit 44325d6 (build `main6`, run record [runs/signoff-full.rst](runs/signoff-full.rst)) and its whole `signoff run`, unless the source says otherwise. The RTL is frozen at commit 5469e6d, and the outline of 285.3 x 167.8 um is derived from it in the specification.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core_clk 709 ps at SS, setup | +21.7 ps WNS after placement, ideal clocks | runs/integ-place.rst |
-| Hold at FF | +9.4 ps after routing | runs/backend-final.rst |
-| Setup after routing, flow's own extraction | +7.0 ps on core_clk register paths; -249.7 ps overall, on scan_in paths (open) | runs/backend-final.rst |
-| Router DRC | 0 violations | runs/backend-final.rst |
-| One 64 x 16 sweep within 18,500 cycles | 17,305 cycles (`FIGURE sweep_cycles`, final pass included) | `+test=workload` |
+| core_clk 709 ps at SS, setup | -0.7 ps on `load_data[95]`, 1 of 34,283 endpoints (open); +92.7 ps at TT | sign-off slack |
+| Hold at FF | +4.8 ps | sign-off slack |
+| Registers on port paths within 35.45 ps of the mean clock arrival | 25.9 ps at SS, 23.6 ps at FF | sign-off clocks |
+| One 64 x 16 sweep within 18,500 cycles | 17,305 cycles (`FIGURE sweep_cycles`, final pass included) | sign-off goals |
 | Lane latency fixed, at most 12 | 11 in both lanes | `make check-lane-latency`, RTL assertion |
-| Arithmetic stage slack 0 to 105 ps | +24.5 to +84.8 ps after placement | runs/closure-final.rst |
-| Register fanout at most 24 | 24 after placement | runs/closure-final.rst |
-| SLVT at most 25% of cells | 12.9% | runs/integ-place.rst |
-| Utilization 62% of the free area | 57.3% at placement (open) | runs/integ-place.rst |
-| About 82,000 cells | 92,258 synthesized, 107,803 placed with taps and repair | runs/closure-final.rst |
-| Static IR drop at most 3% per rail | 1.97% on VDD, 1.51% on VSS, on the first routed layout of commit 4630d30 (estimate: typical SRAM view) | runs/ir-first.rst |
-| Sign-off (`signoff run`) | lock, design, bench (12 runs) and mutants pass; `--early` passes on the placed DEF | `make function`, `make early` |
+| Arithmetic stage slack 0 to 105 ps | +6.6 to +53.9 ps at SS, extracted | stage slack report |
+| Register fanout at most 24 | 21 | fanout report |
+| SLVT at most 25% of cells | 15.5% | `make check-vt` |
+| Utilization 62% of the free area | 63.0% (15,957 of 25,323 um2) | `make check-floorplan` |
+| About 82,000 cells | 92,246 synthesized, 109,319 routed with taps, scan, tree and repair | sign-off size, final summary |
+| Static IR drop at most 3% per rail | 1.73% on VDD, 1.70% on VSS (estimate: typical SRAM view) | sign-off ir |
+| Router DRC, DRC and LVS | 0 router violations; DRC and LVS pass | sign-off drc, lvs |
 
 Open:
 
-- `make final` stitches 16 scan chains, builds the clock tree, routes, fills and writes the GDS. The routed block meets setup and hold on register paths, but the scan_in paths miss setup in func mode, because a 600 ps cfg_clk input delay meets the 709 ps crossing bound (`signoff/pending`: flow_setup_slack). CI still stops at placement.
-- No whole `signoff run` has been made, so slack with extracted parasitics, the clock, electrical, crossing, structure, gate-level, DRC and LVS checks have not been judged.
-- The outline is not frozen: utilization is 57.3% at placement against 62% (`signoff/pending`).
+- Setup at SS misses by 0.7 ps on one input of the load stream (`signoff/pending`: flow_setup_slack). The port clock ECO now repairs setup with 15 ps in hand; its result has not yet been through a whole sign-off run.
 - Four mutants survive that no port-level test can reach ([doc/verification.rst](doc/verification.rst)).
 - The RTL assertions fire when the design starts from random flop values before its first reset, so the reset runs start from zero flop values.
+- The layout program adds cells of the barred `*xp*` sizes ([tools/README.rst](tools/README.rst)).
 
 ## Using it
 
-`make test` is the test command and what CI runs (`.ci/run`): the model's checks, the generated files against their generators, the unit testbenches, sign-off's function checks (lock, design, bench, mutants), synthesis and placement at full size, `signoff run --early` on the placed DEF, the floorplan check, the slack gate and the equivalence check of the placed netlist against the RTL. `make signoff` runs the whole sign-off.
+`make test` is the test command and what CI runs (`.ci/run`): the model's checks, the generated files against their generators, the unit testbenches, sign-off's function checks (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and the port clock ECO, `signoff run --early` on the placed DEF, the gates on placed and routed slack, router violations, unrouted nets and open supply pins, the floorplan check on the routed DEF, the scan shift simulation through all 16 chains, and the equivalence check of the routed netlist against the RTL. Each of these own checks is also run once on a bad input and must fail. `make signoff` rebuilds the block to GDS, runs the whole `signoff run` and then the project's own checks. `make views` writes the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC, stage slack and fanout reports) into `build/svd_engine/views`.
 
-The project needs the ASAP7 platform of OpenROAD-flow-scripts, the `signoff` command, Verilator, OpenROAD, Python 3 with numpy and the KLayout module, and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` holds every result and is not committed.
+The project needs the ASAP7 platform of OpenROAD-flow-scripts, the `signoff` command (the project's sign-off), Verilator, OpenROAD, Python 3 with numpy and the KLayout module, and the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` holds every result and is not committed.
 
 ## Documents
 
@@ -42,4 +40,6 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts, the `signoff` com
 - [doc/interface.rst](doc/interface.rst): ports, registers, streams and resets
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan and what covers each
 - [tests/README.rst](tests/README.rst): the testbench runs and the case files
-- [runs/](runs/): the run table and a record of each run that decided something
+- [doc/integration.rst](doc/integration.rst): what the chip needs to place, power, clock and time the block
+- [doc/verification.rst](doc/verification.rst): mutants, coverage and known weaknesses of the tests
+- [runs/](runs/): the run table, the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something
