@@ -6,15 +6,17 @@ include tools/checks_tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-RESULTS ?= build/svd_engine/results/asap7/svd_engine/base
-SCAN_BUILD := build/scansim
+DESIGN_BUILD ?= build/svd_engine
+RESULTS ?= $(DESIGN_BUILD)/results/asap7/svd_engine/base
+SCAN_BUILD := $(DESIGN_BUILD)/scansim
 SCAN_THREADS ?= 4
 
 # NETLIST AND CHAIN FILE
-# The latest stage that the layout has reached, written as Verilog from its
-# database without tap, fill and decap cells.
-SCAN_STAGES := 3_place 4_cts 5_route 6_final
-SCAN_STAGE ?= $(or $(lastword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage)))),3_place)
+# The routed netlist, written as Verilog from its database without tap, fill
+# and decap cells. SCAN_STAGE=3_place (or 4_cts, 5_route) checks an earlier
+# stage. The stage is fixed here rather than taken from what the build folder
+# holds, since make expands a prerequisite before the flow has run.
+SCAN_STAGE ?= 6_final
 SCAN_NETLIST ?= $(SCAN_BUILD)/netlist/$(SCAN_STAGE).v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 
