@@ -67,8 +67,10 @@ $(NETLIST): $(STAMPS)/synth.sha
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.def
 
+# The netlist is hashed from its content alone, without its path, so that the
+# same build under another folder name keeps its stages.
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,sha256sum $(NETLIST) $(SDC_FILES) $(FLOORPLAN_FILES); $(call config_before,PLACEMENT); \
+	$(call stamp,sha256sum < $(NETLIST); sha256sum $(SDC_FILES) $(FLOORPLAN_FILES); $(call config_before,PLACEMENT); \
 	    $(call show_settings,$(FLOORPLAN_SETTINGS)); echo '$(PNR_VERSION)')
 
 # The flow reads the functional constraints with scan_en free, so that shift
