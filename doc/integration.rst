@@ -32,4 +32,4 @@ The port budgets are those of the specification's limits. Port delays count from
 Hand-off views
 --------------
 
-The block is handed over with its GDS, an abstract LEF, Liberty at SS and FF, the netlist, the SPEF and the SDC of each mode, together with the per-stage slack report and the fanout report. ``make views`` writes them from the routed database into ``views/`` of the design build. Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice. The abstract closes every layer in use over the die except the keep-out. The views come from a layout that misses setup by 0.7 ps at SS on one input (see the README), so they are not signed off.
+The block is handed over with its GDS, an abstract LEF, Liberty at SS and FF, the netlist, the SPEF and the SDC of each mode, together with the per-stage slack report and the fanout report. ``make views`` writes them from the routed database into ``views/`` of the design build. Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice. The abstract closes every layer in use over the die except the keep-out. The views come from the signed-off layout named in the README; the worst setup slack at SS is 0.5 ps, on the path from ``load_data[95]``, so the chip has to keep to the input budgets of the specification's limits with no margin beyond them.

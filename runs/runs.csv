@@ -21,3 +21,4 @@ main3,2dda4cb,route,-16.8,-0.017,-7.8,65,0,15586,107012,17.0,port clock ECO with
 main4,-,route,2.0,0.0,-0.0,65,0,15586,107012,17.0,ECO holding setup and hold at zero; one late leaf could not move; port registers 60.0 ps
 main5,-,route,-2.3,-0.002,9.9,65,0,15605,107339,16.9,ECO letting hold fall 20 ps and repairing it after; port registers 23.8 ps at SS and 18.6 ps at FF
 main6,44325d6,route,-3.2,-0.005,5.4,247,0,15749,109319,15.5,derived outline with the lockup fix and the ECO moving sibling port leaves together; port registers 25.9 ps at SS in sign-off; sign-off fails slack alone at -0.7 ps (signoff-full)
+main9,9134905,route,1.7,0.0,5.4,247,0,15749,109318,15.5,port clock ECO repairing setup with 15 ps in hand; port registers 25.8 ps at SS in sign-off; whole sign-off passes with setup +0.5 ps at SS and hold +4.8 ps at FF (signoff-final)

@@ -92,3 +92,6 @@ Equivalence (``eqcheck``)     6_final.v equivalent to the RTL, 40 s
 ``make views`` wrote the GDS, the abstract, Liberty at SS and FF (each in
 its own session), the netlist, the SPEF, the three SDC files and the stage
 slack and fanout reports into ``build/main6/views`` in 50 s.
+
+The next build, main9, with that margin, passed the whole run
+(signoff-final).
