@@ -40,6 +40,13 @@ The flow's summary (``6_final_summary.txt``)::
     utilization of rows      62.4 %
     SLVT share               15.5 % (16908 cells)
 
+The overflow is counted against the adjusted capacity (the platform's 25%
+reserve on M3, M5 and M7, 10% on M2 and M4, none on M6): the global router
+reported 230 gcell edges over it by 247 tracks, and 0 edges short of free
+tracks. Detailed routing was started from that state, not from zero
+overflow, and ended with 0 violations; the congestion is highest near
+(126.5, 133.4) um, under the memory row.
+
 The port clock ECO's log (``5_4_eco.log``)::
 
     port clock ECO: registers on port paths up to 65.9 ps from the mean before, setup -8.0 ps, hold 9.5 ps
@@ -86,8 +93,11 @@ What the run leaves thin or unjudged:
 * Setup at SS holds by 0.5 ps, on the same load stream input that missed
   by 0.7 ps in signoff-full. Any later change to the layout needs a whole
   run again.
-* The deck ran on 99 of the die's 493 windows, drawn by the command; the
-  other windows were not checked in this run.
+* The deck ran on 99 of the die's 493 windows, drawn by the command. Four
+  more draws on the same layout, ``signoff run signoff/svd_engine.toml
+  --only drc --seed N -j 4`` for N from 2 to 5 (about 19 minutes each, run
+  side by side), passed as well; how many windows the five draws left out
+  was not counted.
 * Paths through the SRAMs, their power and their part of the IR drop rest
   on the macro's typical views.
 

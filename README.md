@@ -19,12 +19,12 @@ The block is **signed off**: the whole `signoff run` ends in SIGNOFF PASS, in bo
 | Utilization 62% of the free area | 63.0% (15,957 of 25,323 um2) | `make check-floorplan` |
 | About 82,000 cells | 92,246 synthesized, 109,318 routed with taps, scan, tree and repair | sign-off size, final summary |
 | Static IR drop at most 3% per rail | 1.73% on VDD, 1.70% on VSS (estimate: typical SRAM view) | sign-off ir |
-| Router DRC, DRC and LVS | 0 router violations; DRC (on 99 of 493 windows, drawn by the command) and LVS pass | sign-off drc, lvs |
+| Router DRC, DRC and LVS | 0 router violations; DRC (on 99 of 493 windows a draw, in five draws) and LVS pass | sign-off drc, lvs |
 
 Open:
 
 - Setup at SS holds by 0.5 ps only, on one input of the load stream; any change to the layout needs a whole sign-off run again.
-- The sign-off DRC deck ran on 99 of the die's 493 windows; the others were not checked.
+- The sign-off DRC deck runs on 99 of the die's 493 windows a draw. The whole run's draw and four more (`signoff run --only drc --seed 2` to `5`) passed; how many windows the five draws left out was not counted.
 - Four mutants survive that no port-level test can reach ([doc/verification.rst](doc/verification.rst)).
 - The RTL assertions fire when the design starts from random flop values before its first reset, so the reset runs start from zero flop values.
 - The layout program adds cells of the barred `*xp*` sizes ([tools/README.rst](tools/README.rst)).
