@@ -117,3 +117,10 @@ Equivalence (``eqcheck``)     6_final.v equivalent to the RTL, 44 s
 ============================  ========================================================
 
 ``make views`` wrote the hand-off views from this build in 35 s.
+
+``make signoff`` on a fresh clone of commit c4caad3, with an empty build
+folder and an empty HOME, rebuilt the block from synthesis to GDS with a
+``6_final_summary.txt`` identical to the one above, ended the whole run in
+SIGNOFF PASS (28 passed; lock was not applicable in that clone), passed
+every own check, and took 35 minutes. ``.ci/run`` on a fresh clone of
+commit 78a452c passed in 24 minutes.
