@@ -71,3 +71,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_sweep_cycles"       # FIGURE sweep_cycles of the workload run: one 64 x 16 sweep at two lanes
 max = 18500
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 285.3 x 167.8 um, cells at 62% of the free area
+max = 47874
