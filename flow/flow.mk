@@ -229,11 +229,14 @@ check-floorplan-fault: $(FLOORPLAN_CHECK_DEF)
 # GDS, abstract, Liberty at SS and FF, netlist, extracted parasitics and the
 # constraints by mode, from the routed layout, with the per-stage slack and
 # fanout reports of the same layout.
-VIEWS := $(DESIGN_BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef) \
-    $(addprefix $(VIEWS)/,$(notdir $(SDC_FILES)) stage_slack.rpt fanout.rpt)
+VIEWS ?= $(DESIGN_BUILD)/views
+VIEW_MODES := func shift
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef) $(VIEW_SDC) \
+    $(addprefix $(VIEWS)/,stage_slack.rpt fanout.rpt liberty_ports.rpt)
 
-.PHONY: views
+.PHONY: views views-commit check-views-sdc check-views-sdc-fault check-abstract check-abstract-fault
+
 views: $(VIEW_FILES)
 
 $(VIEWS)/$(TOP).gds: $(RESULTS)/6_final.gds
@@ -259,9 +262,6 @@ $(VIEWS)/$(TOP)_fast.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/read_corner
 	    $(call run_pnr_script,flow/views.tcl,$(FLOW_THREADS)) > $(VIEWS)/views_fast.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
 
-$(addprefix $(VIEWS)/,$(notdir $(SDC_FILES))): $(VIEWS)/%: constraints/%
-	mkdir -p $(@D) && cp $< $@
-
 $(VIEWS)/stage_slack.rpt: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-stage-slack CHECK_ODB=$< CHECKS_BUILD=$(VIEWS)/checks
 	cp $(VIEWS)/checks/$(@F) $@
@@ -269,3 +269,129 @@ $(VIEWS)/stage_slack.rpt: $(RESULTS)/6_final.odb
 $(VIEWS)/fanout.rpt: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-fanout CHECK_ODB=$< CHECKS_BUILD=$(VIEWS)/checks
 	cp $(VIEWS)/checks/$(@F) $@
+
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC is written with every value resolved, in two sessions: the
+# slow one keeps its -max port delays in a table, and the fast one writes the
+# file with its own -min ones.
+SDC_WORK := $(VIEWS)/sdc
+VIEW_SDC_INPUTS := $(RESULTS)/6_final.odb flow/handoff_sdc.tcl flow/read_corners.tcl $(SDC_FILES)
+
+# handoff_sdc: mode, corner, further settings
+define handoff_sdc
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=$(2) \
+	    SDC_SOURCE=constraints/$(TOP)_$(1).sdc HANDOFF_TABLE=$(SDC_WORK)/$(1)_$(2).table $(3) \
+	    $(call run_pnr_script,flow/handoff_sdc.tcl,$(FLOW_THREADS)) > $(SDC_WORK)/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(SDC_WORK)/$(1)_$(2).log; exit 1; }
+endef
+
+$(SDC_WORK)/%_slow.table: $(VIEW_SDC_INPUTS)
+	mkdir -p $(@D)
+	$(call handoff_sdc,$*,slow,)
+
+$(VIEWS)/$(TOP)_%.sdc: $(SDC_WORK)/%_slow.table $(VIEW_SDC_INPUTS)
+	$(call handoff_sdc,$*,fast,HANDOFF_SLOW_TABLE=$< HANDOFF_SDC=$@)
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(SDC_WORK)/$(mode)_slow.table)
+
+# The hand-off SDC is read back on the layout, and in a fresh session on the
+# hand-off netlist and parasitics. Worst setup at SS and hold at FF must equal
+# the layout's with the source constraints within 1 ps in each mode.
+# check-views-sdc-fault adds 2 ps to one input delay and passes only if the
+# check then fails. The netlist is timed by the layout program too, because
+# OpenSTA passes no clock edge through a clock gate whose scan enable is held
+# high, which leaves the registers behind the gates untimed in shift mode.
+VIEW_SDC_RUNS := $(foreach mode,$(VIEW_MODES),$(mode)_slow $(mode)_fast)
+run_mode = $(word 1,$(subst _, ,$*))
+run_corner = $(word 2,$(subst _, ,$*))
+
+# sdc_slack: corner, SDC, table, design settings
+define sdc_slack
+	env FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) SLACK_SDC=$(2) SLACK_TSV=$(3) $(4) \
+	    $(call run_pnr_script,flow/sdc_slack.tcl,$(FLOW_THREADS)) > $(3:.tsv=.log) 2>&1 \
+	    || { tail -20 $(3:.tsv=.log); exit 1; }
+endef
+layout_settings = DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef
+netlist_settings = DESIGN_NETLIST=$(VIEWS)/$(TOP).v DESIGN_TOP=$(TOP) SPEF=$(VIEWS)/$(TOP).spef
+view_settings = VIEW_LIBERTY=$< DESIGN_NETLIST=$(SDC_WORK)/view.v DESIGN_TOP=$(TOP)_view
+
+$(SDC_WORK)/%.source.tsv: $(RESULTS)/6_final.odb flow/sdc_slack.tcl flow/read_corners.tcl $(SDC_FILES)
+	mkdir -p $(@D)
+	$(call sdc_slack,$(run_corner),constraints/$(TOP)_$(run_mode).sdc,$@,$(layout_settings))
+
+$(SDC_WORK)/%.handoff.tsv: $(RESULTS)/6_final.odb flow/sdc_slack.tcl $(VIEW_SDC)
+	$(call sdc_slack,$(run_corner),$(VIEWS)/$(TOP)_$(run_mode).sdc,$@,$(layout_settings))
+
+$(SDC_WORK)/%.netlist.tsv: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef flow/sdc_slack.tcl $(VIEW_SDC)
+	$(call sdc_slack,$(run_corner),$(VIEWS)/$(TOP)_$(run_mode).sdc,$@,$(netlist_settings))
+
+check-views-sdc: $(foreach run,$(VIEW_SDC_RUNS),$(addprefix $(SDC_WORK)/$(run),.source.tsv .handoff.tsv .netlist.tsv))
+	$(PYTHON) scripts/handoff_slack.py $(addprefix $(SDC_WORK)/,$(VIEW_SDC_RUNS)) > $(VIEWS)/sdc_check.rpt; \
+	    status=$$?; cat $(VIEWS)/sdc_check.rpt; exit $$status
+
+SDC_FAULT := $(SDC_WORK)/fault
+check-views-sdc-fault: $(SDC_WORK)/func_slow.source.tsv $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef
+	mkdir -p $(SDC_FAULT)
+	awk '!done && /^set_input_delay .* -max / { match($$0, / -max [-0-9.]+/); \
+	    value = substr($$0, RSTART + 6, RLENGTH - 6) + 2; \
+	    $$0 = substr($$0, 1, RSTART + 5) sprintf("%.3f", value) substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
+	    $(VIEWS)/$(TOP)_func.sdc > $(SDC_FAULT)/$(TOP)_func.sdc
+	diff $(VIEWS)/$(TOP)_func.sdc $(SDC_FAULT)/$(TOP)_func.sdc || true
+	cp $< $(SDC_FAULT)/func_slow.source.tsv
+	$(call sdc_slack,slow,$(SDC_FAULT)/$(TOP)_func.sdc,$(SDC_FAULT)/func_slow.handoff.tsv,$(layout_settings))
+	$(call sdc_slack,slow,$(SDC_FAULT)/$(TOP)_func.sdc,$(SDC_FAULT)/func_slow.netlist.tsv,$(netlist_settings))
+	if $(PYTHON) scripts/handoff_slack.py $(SDC_FAULT)/func_slow > $(SDC_FAULT)/check.log; then \
+	    cat $(SDC_FAULT)/check.log; echo "hand-off SDC fault: not caught"; exit 1; fi
+	grep '^FAIL .* worst' $(SDC_FAULT)/check.log; echo "hand-off SDC fault: caught"
+
+# ABSTRACT READ-BACK
+# Every layer of the abstract must be open over the keep-out that the routed
+# DEF holds and closed elsewhere, and every pin must stand on its own edge and
+# layers. check-abstract-fault closes the keep-out on one layer of a copy and
+# passes only if the check then fails on the keep-out.
+check-abstract: $(VIEWS)/$(TOP).lef $(RESULTS)/6_final.def
+	$(PYTHON) scripts/check_abstract.py $^ > $(VIEWS)/abstract_check.rpt; \
+	    status=$$?; cat $(VIEWS)/abstract_check.rpt; exit $$status
+
+check-abstract-fault: $(VIEWS)/$(TOP).lef $(RESULTS)/6_final.def
+	mkdir -p $(VIEWS)/abstract_fault
+	awk '/^  SIZE / { width = $$2; height = $$4 } /^  OBS/ { obstruction = 1 } \
+	    obstruction && /^ *LAYER M2 ;/ { layer = 1 } \
+	    layer && /RECT/ && !done { print "     RECT  0 0 " width " " height " ;"; done = 1; next } { print }' \
+	    $< > $(VIEWS)/abstract_fault/$(TOP).lef
+	diff $< $(VIEWS)/abstract_fault/$(TOP).lef || true
+	$(PYTHON) scripts/check_abstract.py $(VIEWS)/abstract_fault/$(TOP).lef $(RESULTS)/6_final.def \
+	    > $(VIEWS)/abstract_fault/check.log; status=$$?; grep '^FAIL keep-out' $(VIEWS)/abstract_fault/check.log; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL keep-out' $(VIEWS)/abstract_fault/check.log; then \
+	        echo "abstract fault: caught"; else echo "abstract fault: not caught (exit $$status)"; exit 1; fi
+
+# LIBERTY AGAINST SIGN-OFF
+# Setup and hold arcs of a few ports of each interface from the Liberty views,
+# the slack that the views give when timed with the functional hand-off SDC,
+# and the slack of the same ports on the layout and in the last whole
+# sign-off run. Without that run's reports the sign-off column stays empty.
+SIGNOFF_TIMING ?= build/signoff/full5/timing/func
+LIBERTY_PORTS := load_data load_valid load_ready unload_data unload_ready unload_valid done \
+    cfg_req cfg_wdata cfg_rdata cfg_ack
+
+$(SDC_WORK)/view.v: $(VIEWS)/$(TOP)_slow.lib scripts/liberty_ports.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_ports.py --wrapper $< $@
+
+$(SDC_WORK)/func_%.views.tsv: $(VIEWS)/$(TOP)_%.lib $(SDC_WORK)/view.v $(VIEWS)/$(TOP)_func.sdc flow/sdc_slack.tcl
+	$(call sdc_slack,$*,$(VIEWS)/$(TOP)_func.sdc,$@,$(view_settings))
+
+$(VIEWS)/liberty_ports.rpt: $(addprefix $(SDC_WORK)/func_,slow.views.tsv fast.views.tsv slow.source.tsv fast.source.tsv) \
+    scripts/liberty_ports.py
+	$(PYTHON) scripts/liberty_ports.py --slow $(VIEWS)/$(TOP)_slow.lib --fast $(VIEWS)/$(TOP)_fast.lib \
+	    --sdc $(VIEWS)/$(TOP)_func.sdc --views $(wordlist 1,2,$^) --layout $(wordlist 3,4,$^) \
+	    --signoff $(SIGNOFF_TIMING) $(LIBERTY_PORTS) > $@
+	cat $@
+
+# COMMITTED VIEWS
+# The abstract and both Liberty views of the release are committed under
+# views/, each with a first line that names its generator. Sign-off's rebuilt
+# check compares them with the views just built.
+views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+	mkdir -p views
+	cp $^ views/

@@ -18,6 +18,18 @@ sdc = ["constraints/svd_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/svd_engine_shift.sdc"]
 
+[[rebuilt]]
+committed = "views/svd_engine.lef"
+built = "build/svd_engine/views/svd_engine.lef"
+
+[[rebuilt]]
+committed = "views/svd_engine_slow.lib"
+built = "build/svd_engine/views/svd_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/svd_engine_fast.lib"
+built = "build/svd_engine/views/svd_engine_fast.lib"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] read_corners.tcl]
+
+# DESIGN
+# A netlist around the block's timing view is read with that view and no
+# parasitics.
+set corner $::env(VIEW_CORNER)
+read_corners [list $corner]
+if {[info exists ::env(VIEW_LIBERTY)]} {
+    read_liberty $::env(VIEW_LIBERTY)
+}
+if {[info exists ::env(DESIGN_ODB)]} {
+    read_db $::env(DESIGN_ODB)
+} else {
+    read_verilog $::env(DESIGN_NETLIST)
+    link_design $::env(DESIGN_TOP)
+}
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+}
+
+# CONSTRAINTS
+# The tree is built, so the sign-off helper in the source constraints points
+# at its reference registers. The hand-off SDC does not read the variable.
+set clock_tree_built 1
+read_sdc $::env(SLACK_SDC)
+set_propagated_clock [all_clocks]
+
+# WORST SLACK
+# Setup at the slow corner and hold at the fast one, over the block and at
+# each port
+set side [dict get {slow max fast min} $corner]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+proc worst {paths} {
+    set slacks [lmap path $paths {get_property $path slack}]
+    if {![llength $slacks]} {
+        return none
+    }
+    format %.3f [tcl::mathfunc::min {*}$slacks]
+}
+
+set out [open $::env(SLACK_TSV) w]
+puts $out "worst\t$side\t[worst [find_timing_paths -path_delay $side -group_path_count 1]]"
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    puts $out "input\t$name\t[worst [find_timing_paths -from $port -path_delay $side -group_path_count 1]]"
+}
+foreach port [all_outputs] {
+    puts $out "output\t[get_full_name $port]\t[worst [find_timing_paths -to $port -path_delay $side -group_path_count 1]]"
+}
+close $out
