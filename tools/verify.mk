@@ -58,6 +58,79 @@ RUN ?= test=workload
 bench-run:
 	$(call unit_run,bench_$(subst =,_,$(RUN)),svd_engine_tb,$(RTL_FILES) $(UNIT_CELLS) tb/svd_engine_tb.sv,+$(RUN) +period_ns=0.709)
 
+# RESETS FROM A RANDOM START: Verilator, two states
+# The top-level bench's three reset runs, built with Verilator as sign-off
+# builds it, but started from random values: every flop, memory and bench
+# variable without a start value is drawn from the seed (--x-initial unique
+# and --x-assign unique at the build, +verilator+rand+reset+2 at the run).
+# Each run is repeated on RESET_SEEDS, which seed both the start values and
+# the bench's own stimulus (+seed). The bench holds each reset for the
+# interface's minimum of 40 ns. A run passes when it exits 0, prints
+# BENCH PASS and reports no error and no failed assertion.
+VERILATOR ?= verilator
+RESET_BUILD ?= build/verif_reset
+RESET_SEEDS ?= 1 2 3
+RESET_TESTS := core_reset cfg_reset both_resets
+RESET_BENCH_FILES := $(UNIT_CELLS) tb/svd_engine_tb.sv
+VERILATOR_BENCH_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    --output-groups 4 --output-split-cfuncs 1000 -j 4 --top-module svd_engine_tb -o bench \
+    -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
+
+# verilator_bench: build folder, RTL files
+define verilator_bench
+	@mkdir -p $(1)
+	@echo "building the bench in $(1)"
+	@$(VERILATOR) $(VERILATOR_BENCH_OPTIONS) --Mdir $(1)/obj $(2) $(RESET_BENCH_FILES) > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# random_start_runs: build folder. Every run is made, then the target fails
+# if any run failed.
+define random_start_runs
+	@failed=""; \
+	for seed in $(RESET_SEEDS); do for test in $(RESET_TESTS); do \
+	    log=$(1)/$$test.seed$$seed.log; \
+	    start=$$(date +%s%N); \
+	    $(1)/obj/bench +test=$$test +seed=$$seed +period_ns=0.709 +verilator+rand+reset+2 +verilator+seed+$$seed \
+	        > $$log 2>&1; status=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
+	        && ! grep -qE 'BENCH FAIL|^ERROR|%Error|Assertion failed' $$log; then \
+	        printf 'reset-random %s seed %s: pass (%s ms)\n' $$test $$seed $$ms; \
+	    else \
+	        printf 'reset-random %s seed %s: FAIL (exit %s, %s ms)\n' $$test $$seed $$status $$ms; \
+	        grep -m 5 -E 'BENCH FAIL|^ERROR|%Error|Assertion failed' $$log; failed="$$failed $$test/$$seed"; \
+	    fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "reset-random failed:$$failed"; exit 1; fi
+endef
+
+.PHONY: reset-random reset-random-fault
+reset-random: $(RESET_BUILD)/obj/bench
+	$(call random_start_runs,$(RESET_BUILD))
+
+$(RESET_BUILD)/obj/bench: $(RTL_FILES) $(RESET_BENCH_FILES) tools/verify.mk
+	$(call verilator_bench,$(RESET_BUILD),$(RTL_FILES))
+
+# The runs are seen to fail on a copy of the RTL whose assertions check from
+# time 0 again, as they did before they waited for the first reset: from a
+# random start one of them fires before the bench's first reset. Its own
+# build of the bench takes about eight minutes, so CI (test) leaves it out.
+RESET_FAULT_BUILD ?= build/verif_reset_fault
+reset-random-fault:
+	@rm -rf $(RESET_FAULT_BUILD)/rtl && mkdir -p $(RESET_FAULT_BUILD)/rtl
+	@cp $(RTL_FILES) $(RESET_FAULT_BUILD)/rtl/
+	@sed -i 's/ || !reset_seen//' $(RESET_FAULT_BUILD)/rtl/*.sv
+	@! grep -q '!reset_seen' $(RESET_FAULT_BUILD)/rtl/*.sv || { echo "reset-random-fault: edit not made"; exit 1; }
+	$(call verilator_bench,$(RESET_FAULT_BUILD),$(addprefix $(RESET_FAULT_BUILD)/,$(RTL_FILES)))
+	@if $(MAKE) --no-print-directory reset-random-runs RESET_RUNS_BUILD=$(RESET_FAULT_BUILD); then \
+	    echo "reset-random: fault not caught"; exit 1; else echo "reset-random: fault caught"; fi
+
+.PHONY: reset-random-runs
+reset-random-runs:
+	$(call random_start_runs,$(RESET_RUNS_BUILD))
+
 # EQUIVALENCE
 -include tools/eqcheck.mk
 
