@@ -69,7 +69,7 @@ floorplan-gate: $(FLOORPLAN_CHECK_DEF)
 # CI
 # The flow runs at full size through detailed routing, and the checks read
 # its routed layout and last netlist.
-test: model-test cases-check unit function place early slack-gate slack-gate-fault final route-gate route-gate-fault \
+test: model-test cases-check unit reset-random function place early slack-gate slack-gate-fault final route-gate route-gate-fault \
     floorplan-gate check-floorplan-fault check-scan check-scan-fault eqcheck eqcheck-fault
 
 # FULL SIGN-OFF

@@ -581,8 +581,22 @@ module fp_divsqrt #(parameter int EXP = 13) (
     return residual <= limit;
   endfunction
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   always_ff @(posedge clk) begin
-    if (busy && phase >= 5'd1 && phase <= 5'(LAST_STEP + 1)) begin
+    if (reset_seen && rst_n === 1'b1 && busy && phase >= 5'd1 && phase <= 5'(LAST_STEP + 1)) begin
       assert (residual_bounded()) else $fatal(1, "fp_divsqrt: residual out of bound in step %0d", phase);
     end
   end

@@ -155,16 +155,30 @@ module svd_accumulator #(
 
   assign tree_ready = tree_full | tree_write;
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // CHECKS
   // A tree register may only be written once the tree has read the previous pair's sum.
   property tree_not_overwritten;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || clear)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || clear)
       (tree_write & tree_full & ~tree_release) == '0;
   endproperty
   assert property (tree_not_overwritten);
 
   property one_write_per_register;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || clear)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || clear)
       ((tree_from_input & tree_from_sum) == '0) && ((slot_from_input & slot_from_sum) == '0);
   endproperty
   assert property (one_write_per_register);

@@ -210,9 +210,23 @@ module svd_angle #(
     end
   end
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // CHECKS
   property start_when_ready;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       pair_start |-> pair_ready && pair_words != 6'd0 && pair_words <= 6'd32;
   endproperty
   assert property (start_when_ready);
@@ -237,19 +251,19 @@ module svd_angle #(
   end
 
   property one_input_per_accumulator;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       acc_claims_double == '0 && lane_acc_unknown == '0;
   endproperty
   assert property (one_input_per_accumulator);
 
   property angle_taken_when_valid;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       angle_taken |-> angle_valid;
   endproperty
   assert property (angle_taken_when_valid);
 
   property sigma_taken_when_valid;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       sigma_taken |-> sigma_valid;
   endproperty
   assert property (sigma_taken_when_valid);

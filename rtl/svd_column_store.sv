@@ -180,10 +180,24 @@ module svd_column_store (
     end
   end
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // ACCESS CHECKS
   // Two requests to one macro in a cycle would lose one of them.
   for (genvar m = 0; m < MACROS; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                      $countones({read_hit[m], write_hit0[m], write_hit1[m], identity_hit[m]}) <= 1)
       else $error("macro %0d read and written, or written twice, in one cycle", m);
   end

@@ -415,6 +415,20 @@ module svd_core #(
 
   assign results_ready = done;
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // LANE LATENCY CHECK
   // Every rotated word must reach its target macro exactly WORD_LATENCY
   // edges after its source macro sampled the read of its first row. Reads
@@ -428,7 +442,7 @@ module svd_core #(
                              issue_tag[w][4:0]};
     assign word_write = {1'b1, lane_tag_out[w][7], lane_tag_out[w][5], lane_tag_out[w][4:0]};
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                      rotate_write_valid[w] |-> $past(first_row_read, WORD_LATENCY) == word_write)
       else $error("lane %0d: rotated word not written %0d edges after its first read", w,
                   WORD_LATENCY);

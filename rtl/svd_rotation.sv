@@ -565,17 +565,40 @@ module svd_rotation #(
     end
   end
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // CHECKS
   property root_start_when_idle;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       root_start |-> !root_busy;
   endproperty
   assert property (root_start_when_idle);
 
   property quot_start_when_idle;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       quot_start |-> !quot_busy;
   endproperty
   assert property (quot_start_when_idle);
+
+  // A quotient arrives together with the root, while the result registers are free, and is
+  // delivered in the cycle of its done pulse, so quot_seen never rises. Mutant 102 survives on
+  // this (doc/verification.rst); the check fails if the schedule lets a done pulse wait.
+  property quot_done_meets_free_result;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      quot_done |-> result_free && deliver;
+  endproperty
+  quot_done_check: assert property (quot_done_meets_free_result);
 
 endmodule

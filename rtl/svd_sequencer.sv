@@ -563,14 +563,28 @@ module svd_sequencer #(
   assign issue_tag[1] = s0_tag1;
   assign angle_taken = lane_angle_load[0];
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sigma_taken |-> state_q == SIGMA || state_q == NORM
-                   || state_q == SELECT)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                   sigma_taken |-> state_q == SIGMA || state_q == NORM || state_q == SELECT)
     else $error("singular value taken outside the final pass");
 
   // The first op of a norm pass (alpha of word 0 in lane 0) must have been
   // issued together with pair_start, in a cycle with pair_ready.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    s0_tag0 == norm_tag(ACC_ALPHA, 3'd0, 1'b1, s0_tag0[1])
                    |-> $past(pair_start && pair_ready))
     else $error("norm pass started without pair_ready");

@@ -385,11 +385,35 @@ module svd_tree #(
   assign norm_filled = complete;
   assign norm_bad = bad | ((|final_now) & (sum[62:52] == 11'h7ff));
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // CHECKS
   property no_push_when_full;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || clear)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || clear)
       pair_start |-> (queue_count != 2'd2) || complete;
   endproperty
   assert property (no_push_when_full);
+
+  // Beta's final add is picked in the cycle in which beta's second-level sum is one stage from
+  // the adder output, so it never waits behind a later pick and always takes that sum from the
+  // adder output. second_now then plays no part for beta, which is why mutant 29 survives
+  // (doc/verification.rst); this check fails if the pick order or the schedule changes that.
+  property beta_final_not_waiting;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || clear)
+      second_next[1] |-> pick_final[1];
+  endproperty
+  assert property (beta_final_not_waiting);
 
 endmodule

@@ -35,6 +35,20 @@ module svd_writeback #(
 
   localparam logic [1:0] REGION_V = 2'd2;
 
+  // FIRST RESET
+  // The checks wait for the domain's first reset, since the flops hold power-up values until
+  // then, and rest while rst_n is low. A reset counts once rst_n has been low for eight edges
+  // in a row: power-up values in reset_sync hold it low for four edges at most, and a reset of
+  // the interface's minimum length (40 ns) for more than fifty. Synthesis drops the assertion
+  // below with its action, and the two variables with it.
+  int unsigned reset_edges = 0;
+  bit          reset_seen = 1'b0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_seen = reset_seen || reset_edges >= 8;
+  end
+
   // OPS IN FLIGHT
   // Each lane's clock runs until its last tagged result has left, so that
   // a gated lane always shows an idle tag.
@@ -55,7 +69,8 @@ module svd_writeback #(
 
     assign lane_busy[w] = in_flight_q[w] != '0;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) leaving |-> in_flight_q[w] != '0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                     leaving |-> in_flight_q[w] != '0)
       else $error("lane %0d gave a result that was never issued", w);
   end
 

@@ -32,6 +32,7 @@ module svd_engine_tb;
   localparam real CFG_PERIOD_NS    = 2.0;
   localparam real CFG_SKEW_NS      = 0.25;
   localparam int  HANDSHAKE_CYCLES = 28;    // two status words 20 ns apart, with margin
+  localparam int  STATUS_CYCLES    = 28;    // the first two status transfers after a release, with margin
   localparam int  LOAD_WAIT        = 4000;
   localparam int  MASK_EDGES       = 3;     // the sampled reset falls two or three edges after the pin
   localparam int  MAX_PRINTED      = 25;
@@ -160,6 +161,12 @@ module svd_engine_tb;
     logic [63:0] tau;
     int          limit;
   } setting_t;
+
+  // status transfer sweeps
+  bit           sweep_polling    = 1'b0;
+  bit           sweep_new_state  = 1'b0;  // a read showed the core in or after its reset
+  bit           sweep_reset_seen = 1'b0;  // a read showed core_in_reset during the core reset
+  int           sweep_reads      = 0;
 
   // drivers
   bit           load_stop;
@@ -883,6 +890,165 @@ module svd_engine_tb;
     expect_reg(ADDR_TOL_HI, 32'd0, "TOL_HI after the register port reset");
   endtask
 
+  // STATUS TRANSFER SWEEPS
+  // The core sends a status word about every 20 ns behind a four-phase
+  // handshake, which the bench cannot see. A register port reset restarts
+  // it: the register port holds its acknowledge high in reset, and the core
+  // offers its next word once it sees the acknowledge fall after the
+  // release. Counted from the release of such a reset, cfg cycles 0 to
+  // STATUS_CYCLES - 1 hold the first two transfers whole, so a reset of
+  // either domain falling in each of these cycles meets every cycle of a
+  // transfer. The last job (min) has done and converged set and two sweeps,
+  // so a word that mixes it with the idle core's shows in one read.
+  localparam logic [7:0] VIEW_LAST_JOB = 8'h06;   // done, converged
+  localparam logic [7:0] VIEW_NO_WORD  = 8'h01;   // busy until a fresh word arrives
+  localparam logic [7:0] VIEW_IN_RESET = 8'h80;   // core_in_reset
+  localparam logic [7:0] VIEW_IDLE     = 8'h00;   // the core after its reset
+
+  // One STATUS read: config_error and start_refused are the register port's
+  // own and are left out. With core_states the core is reset in the sweep,
+  // and once a read has shown it in or after that reset, the last job's
+  // word must not come back.
+  function automatic void check_sweep_view(input string what, input logic [31:0] status, input bit core_states);
+    logic [7:0] view;
+    view = status[7:0] & 8'h9f;
+    if ($isunknown(status) || status[31:8] != 24'd0)
+      fail($sformatf("%s: STATUS %h has unknown or unused bits set", what, status));
+    else if (view == VIEW_LAST_JOB) begin
+      if (sweep_new_state)
+        fail($sformatf("%s: STATUS %h shows the last job after the core was seen in reset", what, status));
+    end else if (view == VIEW_IN_RESET && core_states) begin
+      sweep_new_state = 1'b1;
+      if (core_rst_n === 1'b0)
+        sweep_reset_seen = 1'b1;
+    end else if (view == VIEW_IDLE && core_states) begin
+      sweep_new_state = 1'b1;
+    end else if (view != VIEW_NO_WORD)
+      fail($sformatf("%s: STATUS %h is none of the states of the sweep (mixed status word)", what, status));
+  endfunction
+
+  // Reads STATUS and SWEEP_COUNT in turn while sweep_polling is set. The
+  // first request is raised at once, in the first cycle after a release.
+  task automatic poll_sweep_status(input string what, input bit core_states);
+    logic [31:0] data;
+    bit ok;
+    bit first;
+    first = 1'b1;
+    while (sweep_polling) begin
+      cfg_transfer(1'b0, ADDR_STATUS, 32'd0, data, ok, 1'b0, first);
+      if (first && !ok && cfg_rst_n === 1'b1)
+        fail($sformatf("%s: the request raised as the register port reset ended was not acknowledged", what));
+      first = 1'b0;
+      if (ok) begin
+        sweep_reads++;
+        check_sweep_view(what, data, core_states);
+      end
+      if (!sweep_polling)
+        break;
+      cfg_transfer(1'b0, ADDR_SWEEP_COUNT, 32'd0, data, ok);
+      if (ok && data !== 32'd0 && data !== {24'd0, case_status[15:8]})
+        fail($sformatf("%s: SWEEP_COUNT %0d, expected 0 or %0d", what, data, case_status[15:8]));
+    end
+  endtask
+
+  // The reference: a register port reset at a random point of a cfg cycle.
+  task automatic sweep_reference_reset();
+    cfg_tick();
+    #(random_offset(CFG_PERIOD_NS - 0.5));
+    pulse_cfg_reset(RESET_NS);
+  endtask
+
+  // Waits until a random point of cfg cycle k after the reference's release.
+  task automatic sweep_wait(input int k);
+    @(posedge cfg_clk);
+    repeat (k) @(posedge cfg_clk);
+    #(0.1 + random_offset(CFG_PERIOD_NS - 0.4));
+  endtask
+
+  // Core reset in each cycle of the status transfer. Each round first runs
+  // min to its end, so the core holds a finished job. STATUS must show the
+  // last job, no word, the core in reset or the idle core, in this order.
+  task automatic status_sweep_core_reset();
+    bit refused;
+    string what;
+    int max_reads;
+    max_reads = 0;
+    for (int k = 0; k < STATUS_CYCLES; k++) begin
+      what = $sformatf("core reset in status transfer cycle %0d", k);
+      run_case("min");
+      sweep_reference_reset();
+      sweep_new_state = 1'b0;
+      sweep_reset_seen = 1'b0;
+      sweep_reads = 0;
+      sweep_polling = 1'b1;
+      fork
+        poll_sweep_status(what, 1'b1);
+        begin
+          sweep_wait(k);
+          pulse_core_reset(RESET_NS, 1'b1);
+          sweep_polling = 1'b0;
+        end
+      join
+      if (!sweep_reset_seen)
+        fail($sformatf("%s: STATUS never showed core_in_reset during the core reset", what));
+      check_after_core_reset(what, 1'b0, refused);
+      if (sweep_reads > max_reads)
+        max_reads = sweep_reads;
+    end
+    $display("core reset in status transfer cycles 0 to %0d after a register port reset: up to %0d STATUS reads each",
+             STATUS_CYCLES - 1, max_reads);
+  endtask
+
+  // Register port reset in each cycle of the status transfer, with the last
+  // job done and the core left alone. After the release STATUS reads busy
+  // until a fresh word shows the last job again, within 20 ns of the
+  // internal release (four cfg edges after the pin).
+  task automatic status_sweep_cfg_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit ok;
+    bit fresh;
+    string what;
+    int reads;
+    run_case("min");
+    for (int k = 0; k < STATUS_CYCLES; k++) begin
+      what = $sformatf("register port reset in status transfer cycle %0d", k);
+      sweep_reference_reset();
+      sweep_new_state = 1'b0;
+      sweep_polling = 1'b1;
+      fork
+        poll_sweep_status(what, 1'b0);
+        begin
+          sweep_wait(k);
+          sweep_polling = 1'b0;
+          pulse_cfg_reset(RESET_NS);
+        end
+      join
+      cfg_transfer(1'b0, ADDR_SIZE, 32'd0, data, ok, 1'b0, 1'b1);
+      if (!ok)
+        fail($sformatf("%s: the request raised as the register port reset ended was not acknowledged", what));
+      else if (data !== SIZE_RESET)
+        fail($sformatf("%s: SIZE reads %h in the first transfer after the reset, expected %h", what, data, SIZE_RESET));
+      fresh = 1'b0;
+      reads = 0;
+      do begin
+        cfg_transfer(1'b0, ADDR_STATUS, 32'd0, status, ok);
+        reads++;
+        check_sweep_view(what, status, 1'b0);
+        if ((status[7:0] & 8'h9f) == VIEW_LAST_JOB)
+          fresh = 1'b1;
+        else if ($realtime - CFG_SKEW_NS - CFG_PERIOD_NS - cfg_release_ns > 20.0 + 4.0 * CFG_PERIOD_NS)
+          fail($sformatf("%s: STATUS %h %0.1f ns after the release, still without a fresh status word",
+                         what, status, $realtime - cfg_release_ns));
+      end while (!fresh && reads < 20);
+      expect_reg(ADDR_SWEEP_COUNT, {24'd0, case_status[15:8]}, $sformatf("%s, SWEEP_COUNT", what));
+      if (done !== 1'b1)
+        fail($sformatf("%s: done fell although only the register port was reset", what));
+    end
+    $display("register port reset in status transfer cycles 0 to %0d after a register port reset: last job shown again each time",
+             STATUS_CYCLES - 1);
+  endtask
+
   // TESTS
   task automatic test_workload();
     read_case("workload");
@@ -1184,6 +1350,9 @@ module svd_engine_tb;
     end
     $display("core reset in start handshake cycles -3 to %0d, start_refused: %s", HANDSHAKE_CYCLES - 1, outcome);
 
+    // In each cfg cycle of the status word transfer
+    status_sweep_core_reset();
+
     // start written while the core is in reset
     fork
       pulse_core_reset(RESET_NS, 1'b0);
@@ -1285,6 +1454,10 @@ module svd_engine_tb;
       core_wait(120);
     end
     $display("register port reset in start handshake cycles -3 to %0d, job ran: %s", HANDSHAKE_CYCLES - 1, outcome);
+
+    // In each cfg cycle of the status word transfer
+    status_sweep_cfg_reset();
+    core_wait(120);
 
     run_case("rand2");
   endtask

@@ -213,7 +213,8 @@ module fp_divsqrt_tb;
     latency_wide = u_wide.LATENCY;
     latency_narrow = u_narrow.LATENCY;
 
-    repeat (3) @(negedge clk);
+    // The units' assertions count a reset once rst_n has been low for eight edges.
+    repeat (10) @(negedge clk);
     if (busy_wide || busy_narrow || done_wide || done_narrow) begin
       fail("busy or done during reset");
     end
