@@ -20,16 +20,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# CLOCK CROSSINGS
-# core_clk and cfg_clk are asynchronous. Every crossing goes through a
-# synchronizer or a handshake whose data is held stable, so the data path is
-# bounded to one core_clk period and hold is not checked across the clocks.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# Hold between asynchronous clocks has no meaning, and the setup bound above stays.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously and released through a reset
 # synchronizer in their own domain, so the path from the pin is bounded like a

@@ -12,6 +12,16 @@ if {![info exists flow_scan_free]} {
 
 source [file join [file dirname [info script]] svd_engine_common.sdc]
 
+# CLOCK CROSSINGS
+# core_clk and cfg_clk are asynchronous. Every crossing goes through a
+# synchronizer or a handshake whose data is held stable, so the data path is
+# bounded to one core_clk period and hold is not checked across the clocks.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Hold between asynchronous clocks has no meaning, and the setup bound above stays.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -1,4 +1,8 @@
 # CLOCKS
+# The tester drives core_clk and cfg_clk from one shift clock with their
+# rising edges together, so the two clocks are timed as one synchronous pair
+# and chain 11 gets setup and hold from its cfg_clk flops through
+# scan_lockup_11 to its core_clk flops.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
@@ -8,6 +12,18 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] svd_engine_common.sdc]
+
+# FUNCTIONAL CROSSINGS
+# scan_en selects SI at every scan flop in this mode, so no D pin takes data.
+# Paths between the clocks into D pins are the functional crossings, and they
+# keep the bound of functional mode: one core_clk period and no hold check.
+set core_data [get_pins -of_objects [all_registers -cells -clock core_clk] -filter "lib_pin_name == D"]
+set cfg_data [get_pins -of_objects [all_registers -cells -clock cfg_clk] -filter "lib_pin_name == D"]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_data
+set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $cfg_data
+# Hold on the functional crossings has no meaning in shift, as in functional mode.
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_data
+set_false_path -hold -from [get_clocks core_clk] -to $cfg_data
 
 # PORT BUDGETS
 # Every port gets 30% of the 10 ns shift period.

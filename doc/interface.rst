@@ -247,3 +247,8 @@ Clock gates
 -----------
 
 The lanes, the accumulators, the rotation unit, the registers beside each SRAM pair and the register file have clock gates. Every gate is open while its domain is in reset, so the synchronous reset reaches the gated flops, and open while ``scan_en`` is high.
+
+Shift clocking
+--------------
+
+In shift mode one shift clock of 10 ns drives both ``core_clk`` and ``cfg_clk``, with their rising edges together at the pins. ``scan_en`` is held at 1 for the whole shift, so every scan flop takes its scan input and every clock gate is open. ``core_rst_n`` and ``cfg_rst_n`` are held high (released), because the release flops of the reset synchronizers are not on the chains. Each rising edge moves every chain one flop on, from ``scan_in[k]`` towards ``scan_out[k]``.
