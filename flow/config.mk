@@ -13,10 +13,6 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-# Synthesis bars the RVT full adder, whose x1 output is far too slow on the
-# wires of a placed multiplier tree. The flow's list comes on the command
-# line, so the cell is added to it here.
-override DONT_USE_CELLS += FAx1_ASAP7_75t_R
 
 # CORNERS
 # Repair sees setup at SS and hold at FF. The SRAM has one typical view,

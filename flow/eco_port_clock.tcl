@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 set clock_tree_built 1
 read_sdc constraints/svd_engine_func.sdc
@@ -27,6 +28,12 @@ proc extract {name} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the constraints pick when they are read. Picked before
+    # extraction, the pin left setup 9 ps better than sign-off reads it.
+    read_sdc constraints/svd_engine_func.sdc
+    set_propagated_clock [all_clocks]
 }
 
 # Clock arrival at SS, the latest of the corners
@@ -241,6 +248,64 @@ proc candidates {result name count} {
     return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 $count-1] {lindex $entry 1}]
 }
 
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+        }]]
+    }
+    return $signatures
+}
+
+# STALE HOLD BUFFERS
+# Hold buffers between a stream input and its first registers were sized
+# against the register clocks as the tree left them, and the moves below put
+# those clocks up to 70 ps earlier. The buffers are taken out first, and the
+# repair at the end pads hold again against the clocks as they then stand.
+# Port buffers stay.
+set stream_inputs [get_ports {load_valid load_data[*] load_last unload_ready}]
+set stale_buffers {}
+foreach port $stream_inputs {
+    set queue [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+                lappend stale_buffers [$inst getName]
+            } elseif {![regexp {^input[0-9]+$} [$inst getName]]} {
+                continue
+            }
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set fillers [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
+}]
+set filler_masters [lsort -unique $fillers]
+if {[llength $stale_buffers]} {
+    set before_removal [net_signatures]
+    remove_buffers {*}[lmap name $stale_buffers {get_cells $name}]
+    filler_placement $filler_masters
+    set changed {}
+    dict for {name signature} [net_signatures] {
+        if {![dict exists $before_removal $name] || [dict get $before_removal $name] ne $signature} {
+            lappend changed [$block findNet $name]
+        }
+    }
+    reroute $changed removal
+    puts [format "port clock ECO: %d hold buffers on stream inputs removed, setup %.1f ps, hold %.1f ps" \
+        [llength $stale_buffers] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
 # TRIALS
 # The subtrees more than 15 ps off are taken worst first. Each tries its
 # candidates in the layout and keeps the one that brings it nearest the
@@ -248,9 +313,7 @@ proc candidates {result name count} {
 # port register farther out than the worst one was (with 2 ps for the noise
 # of routing again) unless all stay within 30 ps. Setup at SS may fall by up
 # to 30 ps and hold at FF by up to 20 ps below zero or below where they
-# stood, which the repair below takes back: a port leaf that moves earlier
-# breaks setup on the inputs that hold repair had lengthened for it while it
-# was late, and such buffers can then go.
+# stood, which the repair below takes back.
 extract trial0
 set result [offsets]
 set trial 0
@@ -328,32 +391,18 @@ foreach entry $units {
 }
 
 # REPAIR
-# Where hold at FF is below zero or setup at SS below 10 ps, both are
-# repaired on the extracted wires, setup with 15 ps in hand: the metal fill
-# that follows took 8 ps of setup from the ECO's own figure. New cells go into the space of filler cells, and the tree
-# stays as it is. Nets whose pins changed or moved lose their wires and are
-# routed again.
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
-        }]]
-    }
-    return $signatures
-}
-if {[worst_slack -min -corner fast] < 0.0 || [worst_slack -max -corner slow] < 10.0} {
-    set fillers [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
-    }]
-    set filler_masters [lsort -unique $fillers]
+# Setup at SS and hold at FF are repaired on the extracted wires. New cells
+# go into the space of filler cells, and the tree stays as it is. Nets whose
+# pins changed or moved lose their wires and are routed again.
+set setup_margin 15
+set hold_margin 5
+
+
+if {[worst_slack -min -corner fast] < $hold_margin || [worst_slack -max -corner slow] < $setup_margin} {
     set before_repair [net_signatures]
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup_margin 15 -hold_margin 5 -skip_last_gasp -skip_cell_moves -verbose
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves -verbose
     detailed_placement
     filler_placement $filler_masters
     set after_repair [net_signatures]

@@ -16,10 +16,15 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SDC_FILES := constraints/svd_engine_func.sdc constraints/svd_engine_shift.sdc constraints/svd_engine_common.sdc
 
-# Cells the layout must not add. The platform's list is replaced on the
-# command line, since its config overwrites a design's. SDFH stays free so
-# that repair can size the scan flops.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*
+# Cells the layout must not add. The list goes on the command line, since
+# the platform's config overwrites a design's, and the stock flow passes only
+# command-line variables on to the make of each stage. The RVT full adder is
+# far too slow on the wires of a placed multiplier tree. The platform's bar
+# on the small *xp* and *x1p* sizes, which it sets to ease congestion, is
+# lifted: with it the layout took 3.7% more cell area and lost setup on the
+# SRAM read paths, and without it the router, sign-off's DRC and LVS and its
+# slew and capacitance checks pass (runs/closure-margin.rst).
+LAYOUT_DONT_USE := FAx1_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(DESIGN_BUILD)) \
@@ -158,6 +163,7 @@ $(STAMPS)/eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	mkdir -p $(DESIGN_BUILD)/eco
 	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/5_3_fillcell.odb ECO_ODB=$@ ECO_DIR=$(DESIGN_BUILD)/eco \
+	    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	    ECO_DRC=$(REPORTS)/5_route_drc.rpt $(call run_pnr_script,flow/eco_port_clock.tcl,$(FLOW_THREADS)) \
 	    > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
 	grep -E 'port clock ECO: .*(before|after),' $(LOGS)/5_4_eco.log
