@@ -50,8 +50,8 @@ slack-gate-fault:
 	if $(PYTHON) scripts/slack_gate.py build/integ/fault_summary.txt build/integ/fault_pending; then \
 	    echo "slack gate: fault not caught"; exit 1; else echo "slack gate: fault caught"; fi
 
-# Negative slack, router violations, unrouted nets and open supply pins
-# after routing fail unless signoff/pending lists them.
+# Negative slack, router violations, global route overflow, unrouted nets
+# and open supply pins after routing fail unless signoff/pending lists them.
 route-gate: $(REPORTS)/6_final_summary.txt
 	$(PYTHON) scripts/slack_gate.py $< signoff/pending --routed
 
@@ -73,13 +73,14 @@ test: model-test cases-check unit reset-random function place early slack-gate s
     floorplan-gate check-floorplan-fault check-scan check-scan-fault eqcheck eqcheck-fault
 
 # FULL SIGN-OFF
-# The layout is rebuilt to GDS where its inputs changed, then the sign-off
-# command runs, then the project's own checks on the routed layout. Every
-# part runs even when an earlier one fails.
-SIGNOFF_OWN := own-checks check-floorplan check-scan
+# The layout is rebuilt to GDS where its inputs changed and the hand-off
+# views are written from it, then the sign-off command runs, then the
+# project's own checks on the routed layout. Every part runs even when an
+# earlier one fails.
+SIGNOFF_OWN := own-checks check-floorplan check-scan check-abstract check-views-sdc
 SIGNOFF_OWN_SETTINGS := CHECK_ODB=$(RESULTS)/6_final.odb CHECK_DEF=$(RESULTS)/6_final.def
 
-signoff: final
+signoff: final views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/svd_engine || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_OWN); do \

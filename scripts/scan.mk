@@ -28,7 +28,9 @@ $(SCAN_BUILD)/netlist/%.v: $(RESULTS)/%.odb tools/write_netlist.tcl
 # SHIFT RUNS
 # Each run shifts every chain with cfg_clk in phase with core_clk, 3 ns
 # behind it and 3 ns ahead of it (7 ns behind). A crossing without a working
-# lockup latch loses a bit in one of the skewed runs.
+# lockup latch loses a bit in one of the skewed runs. Shift-mode timing
+# covers the first phase only, in which the tester drives both clocks from
+# one shift clock with their edges together.
 SCAN_CFG_DELAYS ?= 0 3000 7000
 SCAN_INPUTS = $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py tb/scan_shift_tb.sv tb/fakeram_256x128.sv
 

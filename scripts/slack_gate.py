@@ -12,6 +12,7 @@ COUNTS = {
     "router DRC violations": "flow_router_drc",
     "unrouted nets": "flow_unrouted_nets",
     "open supply pins": "flow_supply_pins",
+    "global route overflow": "flow_grt_overflow",
 }
 
 

@@ -306,6 +306,10 @@ module scan_shift_tb;
     // VERDICT
     $display("scan_shift: %0d shift cycles of %0.1f ns, longest chain %0d, cfg_clk %0d ps behind core_clk",
              cycles, PERIOD_NS, longest, cfg_delay_ps);
+    if (cfg_delay_ps == 0)
+      $display("scan_shift: edges together, the phase that shift-mode timing covers");
+    else
+      $display("scan_shift: edges apart, a phase that shift-mode timing does not cover");
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!check_chain(chain, cycles)) begin
