@@ -22,3 +22,7 @@ main4,-,route,2.0,0.0,-0.0,65,0,15586,107012,17.0,ECO holding setup and hold at 
 main5,-,route,-2.3,-0.002,9.9,65,0,15605,107339,16.9,ECO letting hold fall 20 ps and repairing it after; port registers 23.8 ps at SS and 18.6 ps at FF
 main6,44325d6,route,-3.2,-0.005,5.4,247,0,15749,109319,15.5,derived outline with the lockup fix and the ECO moving sibling port leaves together; port registers 25.9 ps at SS in sign-off; sign-off fails slack alone at -0.7 ps (signoff-full)
 main9,9134905,route,1.7,0.0,5.4,247,0,15749,109318,15.5,port clock ECO repairing setup with 15 ps in hand; port registers 25.8 ps at SS in sign-off; whole sign-off passes with setup +0.5 ps at SS and hold +4.8 ps at FF (signoff-final)
+main10a,-,route,4.8,0.0,11.8,118,0,16581,114163,18.0,do-not-use list in force and hold margin 15; ECO reads constraints after extraction and strips stream hold buffers after its moves; port registers 41.1 ps (closure-margin)
+main10b,-,route,-12.7,-0.024,6.2,36,0,16599,114200,17.8,M5 and M7 reserve 10%; second ECO pass; legalization with old cells locked; ECO hold margin 12; port registers 32.8 ps (closure-margin)
+main10c,-,route,-13.6,-0.027,7.0,36,0,16528,113262,18.0,legalization free again and ECO hold margin 5; port registers 32.7 ps (closure-margin)
+fb,77f0d96,route,4.4,0.0,9.7,171,0,15696,109777,15.6,small sizes kept on purpose; ECO strips stream hold buffers before its moves; port registers 26.8 ps; sign-off setup +6.8 ps and hold +9.3 ps (closure-margin)
