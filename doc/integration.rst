@@ -1,35 +1,565 @@
 Integration notes
 =================
 
-``svd_engine`` is delivered as one flat hard macro. These notes give what the chip needs to place, power, clock and time it. The port list and the protocols are in the interface note.
+``svd_engine`` is delivered as one flat hard macro with twelve ``fakeram_256x128`` SRAMs, and the chip places eight of them beside its matrix units. These notes give what the chip needs to place, route, power, clock, time and test each instance from the hand-off views alone. The ports and protocols are in *Interface of the SVD engine*, and the derivation of the outline, the budgets and the scan chains in *Specification of the SVD engine*.
+
+Every measured figure comes from build fb, made from commit 6898208, and its whole sign-off run, and each table says which of its reports the figures were read from. Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Outline and pins
 ----------------
 
-* The outline is 285.3 x 167.8 um (47,873 um2), fixed at RTL freeze from the routed cell area (``flow/config.mk``, derived in the specification).
-* The south-west corner, one fifth of the width by one third of the height, is left open on every layer for the chip's thermal and process monitor and its analog route to the top. The abstract shows no obstruction there.
-* The load and unload streams, ``core_clk`` and ``core_rst_n`` have their pins on the north edge. The register port, ``done``, ``cfg_clk``, ``cfg_rst_n`` and the scan pins are on the west edge above the keep-out.
-* Signals use M1 to M7. M8 and M9 belong to the chip's power grid and cross the block freely.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline (abstract LEF)
+     - 285.3 x 167.8 um
+   * - Die area (sign-off)
+     - 47,873 um2
+   * - Keep-out (routed DEF and abstract LEF)
+     - x 0 to 57.078, y 0 to 56.16, on every layer
+
+The streams face the fabric. Their pins and ``core_clk`` are on the north edge, so the north edge is turned towards the matrix units. The register port, ``done``, ``cfg_clk`` and the scan pins are on the west edge above the keep-out, where the chip's register bus and test controller reach them. The east and south edges have no pins.
+
+The pin positions below are read from the abstract (``views/svd_engine.lef``), as pin centres along the edge. Along each row the pins alternate between the two layers given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Position (um)
+   * - Load and unload streams
+     - ``load_*``, ``unload_*``
+     - north
+     - M5, M7
+     - x 24.156 to 261.136, in the six groups below
+   * - Core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - north
+     - M5, M7
+     - x 142.140 and 143.120
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - M4, M6
+     - y 57.276 to 63.900
+   * - Done
+     - ``done``
+     - west
+     - M6
+     - y 64.080
+   * - Register port clock and reset
+     - ``cfg_clk``, ``cfg_rst_n``
+     - west
+     - M4, M6
+     - y 64.332 and 64.528
+   * - Register port inputs
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - west
+     - M4, M6
+     - y 64.716 to 72.636
+   * - Register port outputs
+     - ``cfg_ack``, ``cfg_rdata``
+     - west
+     - M4, M6
+     - y 72.848 to 79.440
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     - the straps of the supply grid table
+
+The stream pins stand over the six register channels of the memory row, where the first and last registers of each bit sit. Each group holds the same bits of ``load_data`` and ``unload_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Data bits
+     - Handshake
+     - Position (um)
+   * - 0
+     - 0 to 21
+     -
+     - x 24.156 to 33.936
+   * - 1
+     - 22 to 42
+     -
+     - x 69.612 to 79.376
+   * - 2
+     - 43 to 63
+     - ``load_valid``, ``load_ready``, ``load_last``
+     - x 115.020 to 124.812
+   * - 3
+     - 64 to 84
+     - ``unload_valid``, ``unload_ready``, ``unload_last``
+     - x 160.476 to 170.268
+   * - 4
+     - 85 to 105
+     -
+     - x 205.932 to 215.696
+   * - 5
+     - 106 to 127
+     -
+     - x 251.340 to 261.136
+
+Routing over the block
+----------------------
+
+Signals inside the block use M1 to M7, and its supply grid uses M1 to M9. The abstract closes every layer over the whole outline except the keep-out (M1 to M9, Pad and the Vt layers), so the chip routes no signal and draws no supply shape of its own over the block. The keep-out is open on every layer for the chip's thermal and process monitor and its analog route to the top. No cell, row or shape of the block lies in it.
+
+Over the outline the block's own M8 and M9 straps stand in for the chip's mesh. The M9 straps are the block's supply pins. The chip's bumps land on them, and a chip M9 strap that is to meet them at the north or south edge must lie on one of their centre lines. The M8 straps are not pins and end short of the east and west edges, so the chip's M8 stops at the outline. The straps were read from the routed DEF (SPECIALNETS), and ``flow/pdn.tcl`` sets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Width (um)
+     - Centre lines (um)
+     - Extent (um)
+   * - M9, vertical
+     - VDD
+     - 1.6
+     - x = 8.08 + 10k, k = 0 to 27
+     - y 1.071 to 166.599, from y 57.16 for x up to 58.08
+   * - M9, vertical
+     - VSS
+     - 1.6
+     - x = 3.08 + 10k, k = 0 to 28
+     - y 1.071 to 166.599, from y 57.16 for x up to 53.08
+   * - M8, horizontal, logic band
+     - VDD
+     - 1.6
+     - y = 8.08 + 10k, k = 0 to 7
+     - x 2.896 to 284.24, from x 62.296 for y up to 48.08
+   * - M8, horizontal, logic band
+     - VSS
+     - 1.6
+     - y = 3.08 + 10k, k = 0 to 7
+     - x 1.808 to 283.88, from x 61.208 for y up to 53.08
+   * - M8, horizontal, memory row
+     - VDD
+     - 1.5
+     - y = 85.56 + 5k, k = 0 to 15
+     - x 2.896 to 284.202
+   * - M8, horizontal, memory row
+     - VSS
+     - 1.5
+     - y = 83.06 + 5k, k = 0 to 15
+     - x 1.808 to 283.88
+
+Note that the abstract closes the Pad layer too, so the bumps of the model below have to be placed over the block on purpose.
+
+Supply and IR drop
+------------------
+
+The block has one supply pair (VDD, VSS). Its IR figures assume the bump model of ``signoff/power_sources.toml``, which ``flow/bump_sources.tcl`` writes from the floorplan's M9 straps. Each rail has square pads of 16 um on a 50 um grid, and each pad feeds the M9 straps of its own net under it, at points every 2 um along each strap. The VSS grid passes through the block's south-west corner, and the VDD grid is shifted from it by 25 um in x and in y. The model leaves out the VSS pads centred on the west and south edges, which such a grid also holds. Extra pads can only lower a static drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres (um)
+     - Pads that feed the block
+     - Feed points
+   * - VDD
+     - x = 25 + 50i, y = 25 + 50j
+     - 17
+     - 306
+   * - VSS
+     - x = 50 + 50i, y = 50 + 50j
+     - 15
+     - 254
+
+The VDD pad at (25, 25) stands over the keep-out and feeds nothing. The figures hold only where every instance sees its pads in this phase, so each engine's south-west corner lies on a point of the chip's VSS bump grid. Engines side by side therefore stand a multiple of 50 um apart, at least 300 um in x and 200 um in y. An engine placed in another phase needs a new IR run with its own pad positions.
+
+The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build fb, from the sign-off report at the workload power of the section Power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop (estimate)
+     - Worst instance
+   * - VDD
+     - 1.69% (11.8 mV)
+     - ``clkbuf_6_6_0_core_clk`` at (115.56, 108.27)
+   * - VSS
+     - 1.65% (11.6 mV)
+     - ``clkbuf_7_6__f_core_clk`` at (115.56, 108)
+
+The chip's bumps, package and supply network are in series with the block's grid, so their drops add to the block's. The cells of an engine see the chip's drop at the pads plus the block's drop above. Of any drop budget that the chip sets for the engine's cells, what is left for everything up to the pads is that budget less the block's drop on the same rail, or less the 3% of the specification if the chip plans for a later layout. The chip's network carries the current of all eight engines. No dynamic drop was measured.
+
+Clocks
+------
+
+``core_clk`` (709 ps) and ``cfg_clk`` (2 ns) are asynchronous in functional mode. Every crossing inside the block is synchronized, so the chip needs no phase relation between them.
+
+The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build fb. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion delay
+     - Earliest to latest register
+     - Port register farthest from the mean
+     - Allowed (5% of the period)
+   * - ``core_clk``
+     - SS
+     - 375.8 ps
+     - 352.5 to 444.7 ps
+     - 25.8 ps
+     - 35.45 ps
+   * - ``core_clk``
+     - FF
+     - 216.4 ps
+     - 192.6 to 241.5 ps
+     - 24.1 ps
+     - 35.45 ps
+   * - ``cfg_clk``
+     - SS
+     - 205.0 ps
+     - 187.3 to 206.4 ps
+     - 1.0 ps
+     - 100 ps
+   * - ``cfg_clk``
+     - FF
+     - 111.8 ps
+     - 98.9 to 113.2 ps
+     - 1.9 ps
+     - 100 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure (sign-off, build fb)
+     - Value
+   * - Widest spread of the arrivals at all registers, any clock and corner
+     - 90.7 ps
+   * - Worst slew at a register clock pin, at TT (measured at TT only)
+     - 30.4 ps, limit 60 ps
+
+The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views, which give the earliest and the latest register. The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
+
+Shift mode
+~~~~~~~~~~
+
+For scan shift the tester drives ``core_clk`` and ``cfg_clk`` from one shift clock of 10 ns, with their rising edges together at the block's pins (*Interface of the SVD engine*, section Shift clocking). The shift constraints (``constraints/svd_engine_shift.sdc``, and ``svd_engine_shift.sdc`` of the views) time the block in that way:
+
+* Every path between the two clocks that ends at a scan input (``SI``) is timed for setup and hold at the 10 ns period. This includes the step of chain 11 from its ``cfg_clk`` flops through the lockup latch ``scan_lockup_11`` to its ``core_clk`` flops.
+* Paths between the clocks that end at a ``D`` pin keep the functional crossing bound of 709 ps with no hold check, because ``scan_en`` selects ``SI`` at every scan flop while shifting.
+
+The step of chain 11 in the sign-off timing of build fb runs from its last ``cfg_clk`` flop (``u_regs.u_core_reset_sync.q``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_link.status_word[12]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - Last ``cfg_clk`` flop to ``scan_lockup_11``
+     - 4,866.8 ps
+     - 4,917.9 ps
+     - 91.5 ps
+     - 38.6 ps
+   * - ``scan_lockup_11`` to first ``core_clk`` flop
+     - 5,006.4 ps
+     - 5,021.7 ps
+     - 4,848.0 ps
+     - 4,886.2 ps
+
+The chip's test clocking has to bring the two edges to the pins together, and how much skew between them the block tolerates was not measured.
+
+Timing at the ports
+-------------------
+
+Each interface has the budget of the specification's limits. An input delay is the time from the clock edge, taken at the mean arrival at the block's registers, to the data at the pin. An output delay is what the chip keeps for itself from the pin to its register, up to the next edge at that same mean. Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
+
+Worst slack of each interface in functional mode, from the sign-off timing of build fb at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - Load stream inputs (``load_valid``, ``load_data``, ``load_last``)
+     - core
+     - 285 ps in
+     - 6.8 ps
+     - 179.4 ps
+     - 25.8 ps
+     - 24.8 ps
+   * - ``load_ready``
+     - core
+     - 285 ps out
+     - 119.7 ps
+     - 265.5 ps
+     - 224.3 ps
+     - 107.2 ps
+   * - ``unload_ready``
+     - core
+     - 355 ps in
+     - 9.5 ps
+     - 133.3 ps
+     - 41.0 ps
+     - 45.9 ps
+   * - Unload outputs and ``done``
+     - core
+     - 355 ps out
+     - 39.9 ps
+     - 156.6 ps
+     - 127.7 ps
+     - 57.7 ps
+   * - Register port inputs
+     - cfg
+     - 1.0 ns in
+     - 563.1 ps
+     - 772.1 ps
+     - 43.6 ps
+     - 14.4 ps
+   * - Register port outputs
+     - cfg
+     - 1.0 ns out
+     - 757.6 ps
+     - 881.3 ps
+     - 109.3 ps
+     - 52.4 ps
+   * - ``scan_in`` but ``scan_in[11]``
+     - core
+     - 30%, 212.7 ps in
+     - 130.5 ps
+     - 282.6 ps
+     - 58.9 ps
+     - 31.2 ps
+   * - ``scan_in[11]``
+     - cfg
+     - 30%, 600 ps in
+     - 1,193.7 ps
+     - 1,291.0 ps
+     - 71.4 ps
+     - 22.4 ps
+
+In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither has a timed path. In shift mode every port has 30% of the 10 ns period (3 ns). The scan ports in shift mode, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup at SS
+     - Hold at FF
+   * - ``scan_in`` but ``scan_in[11]``
+     - core
+     - 6,634.2 ps
+     - 31.2 ps
+   * - ``scan_in[11]``
+     - cfg
+     - 6,793.7 ps
+     - 22.4 ps
+   * - ``scan_out``
+     - core
+     - 6,421.7 ps
+     - 86.6 ps
+
+A hold slack is how far the chip's data may change ahead of the mean edge, for example through skew between the chip's launching register and the engine's mean arrival. These ports have little margin:
+
+* The load stream inputs at SS. The worst path runs from ``load_data[120]`` to ``u_core.u_load.beat_data_q[120]``, so the chip must meet the 285 ps input delay with less than 7 ps beyond it.
+* ``unload_ready`` at SS.
+* The register port inputs and ``scan_in[11]`` for hold at FF.
+
+The Liberty views model the ports as arcs from the clock pins. The table ``liberty_ports.rpt`` of the views compares, for a few ports of each interface, the slack that the views give with the hand-off SDC against the layout and against sign-off. On the stream inputs the views read up to 7.0 ps more setup slack than the layout (``unload_ready`` at SS), so the chip should not rely on the views at the ps level there and should keep to the budgets above. On the outputs the views read less slack than the layout. The views are written without derates, and the hand-off SDC carries them.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in their own domain. The paths from the reset pins are bounded inside the block like a crossing, so the chip needs no timing relation between a reset pin and either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - Length
+     - ``core_rst_n`` and ``cfg_rst_n`` are each held low for at least 40 ns, with both clocks running
+   * - Power-up
+     - Both resets are low from power-up and stay low for at least 40 ns after both clocks run. They may then be released in either order
+   * - Before the first reset
+     - The outputs are undefined
+   * - After release
+     - ``STATUS`` reads ``busy`` 1 until the first status word arrives, and a start written before then is refused. The host waits for ``busy`` 0 before its first start
+
+A reset of one domain alone never starts a job. The outcome of each reset is given in *Interface of the SVD engine*, section Resets.
+
+Test
+----
+
+Every flop but the four release flops of the reset synchronizers is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The chip's test controller drives these pins of every engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Functional mode
+     - Shift
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_in[15:0]``
+     - Any fixed value (low)
+     - The bits to shift in
+   * - ``scan_out[15:0]``
+     - Low
+     - The bits shifted out
+   * - ``core_clk``, ``cfg_clk``
+     - Functional clocks
+     - One 10 ns shift clock on both, rising edges together
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - Functional resets
+     - Held high (released)
+
+Neither mode times a path from ``scan_en``, so it should change only while both clocks are stopped. ``scan_en`` at 1 opens every clock gate and selects ``SI`` at every scan flop. The reset pins stay released while shifting because the release flops are off the chains. After a shift, the engine is reset as at power-up before functional use, since the shifted state is arbitrary.
+
+The chains of build fb, from its stitch (``scan_chains.txt`` and the placement log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - ``scan_out`` inverted
+     - Note
+   * - 0, 5
+     - 1,020
+     - no
+     -
+   * - 11
+     - 1,020
+     - no
+     - 152 ``cfg_clk`` flops first, then the lockup latch ``scan_lockup_11``, then ``core_clk`` flops
+   * - 1 to 4, 6 to 10, 12 to 15
+     - 1,019
+     - yes
+     -
+
+Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of the release build, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
 
 Power
 -----
 
-* The block has one supply pair (VDD, VSS). Its own grid ends in M7 to M9 straps, which the chip's bumps feed directly: 16 um pads on a 50 um grid for each rail, each feeding the M9 straps under it.
-* Each SRAM macro draws 4 mW. The static drop limit is 3% of the supply on each rail, measured with that bump model.
+The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build fb. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-* ``core_clk`` is 709 ps and ``cfg_clk`` 2 ns. They are asynchronous to each other, and every crossing inside the block is synchronized, so the chip needs no timing relation between them.
-* Each reset is asynchronous at the pin and must be held low for at least 40 ns with both clocks running. A reset of one domain alone never starts a job.
-* In test, ``scan_en`` high opens every clock gate and shifts 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with both clocks at 10 ns.
+   * - Part
+     - Power
+   * - Total (estimate)
+     - 155.3 mW
+   * - Clock network
+     - 10.4 mW
+   * - Sequential cells
+     - 23.6 mW
+   * - Combinational cells
+     - 25.4 mW
+   * - SRAM macros (estimate)
+     - 95.8 mW
+   * - Leakage at TT, within the total
+     - 1.74 mW
+   * - Leakage at SS and FF
+     - not measured
+   * - Energy of the run
+     - 2,059 nJ
 
-Timing at the boundary
-----------------------
-
-The port budgets are those of the specification's limits. Port delays count from the mean clock arrival at the block's registers, so the chip's tree must deliver ``core_clk`` and ``cfg_clk`` to the pins with the insertion delay that the block's timing views give. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output with 10 fF.
+The SRAM has a typical Liberty view only. Its view gives the twelve macros 47.8 mW in the run, and sign-off adds the specification's 4 mW to each macro on top of that, so the macro part, the total and the IR drop are estimates.
 
 Hand-off views
 --------------
 
-The block is handed over with its GDS, an abstract LEF, Liberty at SS and FF, the netlist, the SPEF and the SDC of each mode, together with the per-stage slack report and the fanout report. ``make views`` writes them from the routed database into ``views/`` of the design build. Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice. The abstract closes every layer in use over the die except the keep-out. The views come from the signed-off layout named in the README; the worst setup slack at SS is 0.5 ps, on the path from ``load_data[95]``, so the chip has to keep to the input budgets of the specification's limits with no margin beyond them.
+``make views`` writes the hand-off views from the routed database into ``views/`` of the design build (``build/svd_engine/views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``svd_engine.gds``
+     - Layout
+   * - ``svd_engine.lef``
+     - Abstract, with the pins, the M9 supply pins and the obstructions described above
+   * - ``svd_engine_slow.lib``, ``svd_engine_fast.lib``
+     - Timing views at SS and FF, of functional mode only
+   * - ``svd_engine.v``
+     - Netlist of the routed layout
+   * - ``svd_engine.spef``
+     - Parasitics extracted from the routed layout
+   * - ``svd_engine_func.sdc``, ``svd_engine_shift.sdc``
+     - Constraints of each mode, standalone, with every value resolved
+   * - ``stage_slack.rpt``
+     - Worst setup slack of each lane stage at SS
+   * - ``fanout.rpt``
+     - Loads on the output of each register in the lanes and the angle unit
+   * - ``liberty_ports.rpt``
+     - Liberty arcs of a few ports of each interface against the layout's and sign-off's slacks
+
+Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice. The hand-off SDC times the layout with its routed clock tree. Its port delays count from the clock edge at the block's clock pin, with the arrival of the register nearest the mean added, late at SS to the maximum input delays and early at FF to the minimum ones. Its numbers therefore hold for setup at SS and hold at FF, and its header names the reference registers. Read in the layout program with one corner loaded, the source constraints and the hand-off SDC both give output setup at SS of -5.1 ps on ``unload_data[20]``, where sign-off reads +39.9 ps on the same layout. Those sessions are pessimistic on the outputs by up to 45 ps against sign-off, and we did not find the cause, so the hand-off SDC errs on the safe side there.
+
+Two checks read the views back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Build fb
+   * - ``make check-views-sdc``
+     - Each mode's hand-off SDC is read back on the layout, and in a fresh session on the hand-off netlist and SPEF. The worst setup at SS and hold at FF must equal the layout's with the source constraints within 1 ps. ``make check-views-sdc-fault`` adds 2 ps to one input delay and passes only if the check then fails
+     - pass, fault caught
+   * - ``make check-abstract``
+     - Every layer of the abstract is open over the keep-out of the routed DEF and closed elsewhere, and every pin stands on its edge and layers. ``make check-abstract-fault`` closes the keep-out on M2 and passes only if the check then fails
+     - pass, fault caught
+
+The abstract and both Liberty views of build fb are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the release build's whole run (``make signoff`` on a clean checkout, which rebuilt the layout of build fb bit for bit) the check passed on all three views.
+
+Risks of the specification
+--------------------------
+
+Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build fb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Outcome
+     - Figure
+   * - 53-bit multiplier trees at 709 ps, and the SLVT share they need
+     - Closed with four multiplier stages. The SLVT share stays within the limit of 25% (``make check-vt``)
+     - 15.6% of the cells (17,148 of 109,777)
+   * - Stage map at a fixed lane latency
+     - The lane latency is 11 in both lanes, under the cap of 12, and the spare cycle was not needed. Every arithmetic stage ends within the target of 0 to 105 ps at SS (``stage_slack.rpt``, extracted). The operand stage starts at the SRAM read, so its slack is an estimate
+     - +5.2 to +58.3 ps
+   * - Fanout of cosine, sine, SRAM read data and lane enables
+     - The RTL duplicates the drivers (below). The layout program cloned no gate (its repair tables show 0 clones throughout), and no register in the lanes or the angle unit drives more than the limit of 24 loads (``fanout.rpt``)
+     - 21 loads at most
+
+The drivers are duplicated in the RTL, and synthesis keeps the copies:
+
+* ``svd_lane`` registers cosine and sine once for each multiplier (``cosine_copy0``, ``sine_copy0``, ``cosine_copy1``, ``sine_copy1``), and each multiplier input has its own operand register (``operand_p0``, ``operand_q0``, ``operand_p1``, ``operand_q1``).
+* ``svd_column_store`` registers the one-hot read select a second time as eight copies (``select_copy_q``), each driving 16 bits of the 6:1 select, so that the slow macro output meets only an AND-OR.
+* ``svd_core`` gives each lane its own clock gate, whose enable is formed from that lane's issue, angle load and busy signals, and ``svd_sequencer`` keeps one register set of lane inputs for each lane.
+* The accumulators and the tree adder copy their slot and operand selects once for each slice (``entry_slot_copy``, ``select_a_copy``, ``select_b_copy``).
+
+The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build fb, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.
