@@ -61,7 +61,7 @@ Survivors that no port input exposes
 * Mutant 102. ``quot_seen`` keeps a done pulse that arrives while ``result_free`` is low. Both units start in the same cycle and have the same fixed latency, so their done pulses coincide. ``result_free`` is low only while the previous angle waits for the sequencer, which takes it within a few cycles of the end of the next norm pass, since it may take an angle in any norm or select cycle outside a rotation. The next angle needs that norm pass, the tree and about 60 cycles of the rotation unit, so it always finds the result registers free. Singular values are taken in the cycle after they are delivered. ``quot_seen`` therefore never rises in the original design, and the mutant changes nothing. The assertion ``quot_done_check`` in ``svd_rotation`` (property ``quot_done_meets_free_result``) states this: in every cycle with ``quot_done``, ``result_free`` and ``deliver`` are high, so the pulse is used at once and ``quot_seen`` stays low.
 * Mutant 29. ``second_now`` matters only when the tree picks beta's final add later than the cycle in which beta's second-level sum is one stage from the adder output. At that cycle the pick order (first level, then final, then second level) leaves nothing ahead of beta's final add. Beta's last inputs are the last of every word pair in the norm schedule, so its first-level adds are picked before its second-level add, and no first-level add of alpha or gamma becomes ready that late. We did not prove this for every start time of the tree. The assertion ``beta_final_not_waiting`` in ``svd_tree`` states it: in every cycle with ``second_next[1]`` (beta's second-level sum one stage from the adder output), ``pick_final[1]`` is high, so beta's final add never waits behind a later pick and never reads that sum from ``partial[1][0]``.
 
-Both assertions sit next to the logic they watch, in the style of the other RTL assertions, and synthesis drops them (the netlist is unchanged, see "Assertions and the first reset"). They ran in all twelve runs of the sign-off bench check (build/signoff/verif_bench, all twelve passed), and neither fired. They were seen to fire on two copies of the RTL under ``build/verif_fire/``, with one edit each, in Poppy runs of the top-level bench (not committed):
+Both assertions sit next to the logic they watch, in the style of the other RTL assertions, and synthesis drops them (the netlist is unchanged, see "Assertions and the first reset"). They ran in all twelve runs of the sign-off bench check (build/signoff/verif_bench, all twelve passed), and neither fired. They were seen to fire on two copies of the RTL under ``build/verif_fire/``, with one edit each, in simulator runs of the top-level bench (not committed):
 
 * For 29, ``ready_final`` in ``svd_tree`` without its ``second_next`` term, so a final add waits one cycle for the second-level sum to reach ``partial``. ``+test=workload`` reported 128 failures of ``beta_final_not_waiting``, one for each beta final add, while all 648 unload words still matched: the change is harmless to the results, as mutant 29 is, and only the assertion shows it.
 * For 102, the sequencer takes a singular value 100 cycles after it is delivered instead of in the next cycle. ``+test=workload`` reported 7 failures of ``quot_done_check``, one for each pair of the final pass after the first, and again all 648 words matched, since ``quot_seen`` keeps the pulse.
@@ -108,7 +108,7 @@ Assertions and the first reset
 
 Each RTL assertion now waits for its clock domain's first reset and is quiet while the domain is in reset. All of them are in the core domain. Each module with assertions (``fp_divsqrt``, ``svd_accumulator``, ``svd_angle``, ``svd_column_store``, ``svd_core``, ``svd_rotation``, ``svd_sequencer``, ``svd_tree``, ``svd_unload``, ``svd_writeback``) has a block ``FIRST RESET``: an assertion that always holds, whose action counts the edges of its clock at which ``rst_n`` is low in a row and sets ``reset_seen`` at the eighth. Every ``disable iff`` reads ``rst_n !== 1'b1 || !reset_seen``, and the immediate residual check of ``fp_divsqrt`` runs only with ``reset_seen`` and ``rst_n`` high. Eight edges tell a reset from power-up values: the four flops of ``reset_sync`` can hold the sampled reset low for four edges at most when they start at 0 with the pin high, while the interface's shortest reset (40 ns) holds it low for more than fifty ``core_clk`` edges. Two unit benches held their first reset for only three or four edges, which would have left their assertions off; ``svd_angle_tb`` and ``fp_divsqrt_tb`` now hold it for ten cycles.
 
-No synthesizable statement changed. Synthesis of the committed RTL and of the changed RTL (``make synth`` with ``FLOW_THREADS=4``, from copies of the two trees under ``build/verif_synth/``) gave netlists that are identical byte for byte (SHA-256 ``f42341c4...``), with identical register records and cell reports; only the run time and peak memory lines of ``synth_results.txt`` differ. Both runs ended with gatesyn's self-check proved.
+No synthesizable statement changed. Synthesis of the committed RTL and of the changed RTL (``make synth`` with ``FLOW_THREADS=4``, from copies of the two trees under ``build/verif_synth/``) gave netlists that are identical byte for byte (SHA-256 ``f42341c4...``), with identical register records and cell reports; only the run time and peak memory lines of ``synth_results.txt`` differ. Both runs ended with the synthesis self-check proved.
 
 Resets from a random start
 --------------------------
@@ -128,7 +128,7 @@ Beside the sweeps of the start handshake, ``core_reset`` and ``cfg_reset`` now r
 * Ports are quiet in reset (the monitors, as in every reset).
 * A transfer in the first cycle after the release works: a register request raised then is acknowledged (with SIZE at its reset value after a register port reset), and a load beat offered in the first ``core_clk`` cycle after a core reset is not taken.
 
-Both sweeps passed in the sign-off bench check (``--only lock,design,bench``, build/signoff/verif_bench) and in the random-start runs above. In that bench check the twelve runs took 17.5 s together against 13.7 s in the last full sign-off run, with two Verilator builds running beside it; ``core_reset`` went from 0.44 s to 0.65 s and ``cfg_reset`` from 0.20 s to 0.43 s. To see where the resets fell, a copy of the bench with a monitor of ``u_link.status_req`` and ``u_regs.status_ack`` (under ``build/verif_try/``, not committed; it reaches inside the design, which the sign-off bench must not) recorded the handshake state and its age at the ``cfg_clk`` edge before each sweep reset, in Poppy on bench seeds 1 to 3. Sampled at ``cfg_clk`` edges a transfer shows eight positions: request alone for three edges, both high for one, acknowledge alone for three, both low for one. The core sweep met all eight on seed 1 and seven on seeds 2 and 3. The register port sweep met seven, six and seven, and never the position with both low, which is shorter than a ``cfg_clk`` cycle and was seen at only 4 of about 400 sampled edges. Resets at that position are not shown to have been run for the register port.
+Both sweeps passed in the sign-off bench check (``--only lock,design,bench``, build/signoff/verif_bench) and in the random-start runs above. In that bench check the twelve runs took 17.5 s together against 13.7 s in the last full sign-off run, with two Verilator builds running beside it; ``core_reset`` went from 0.44 s to 0.65 s and ``cfg_reset`` from 0.20 s to 0.43 s. To see where the resets fell, a copy of the bench with a monitor of ``u_link.status_req`` and ``u_regs.status_ack`` (under ``build/verif_try/``, not committed; it reaches inside the design, which the sign-off bench must not) recorded the handshake state and its age at the ``cfg_clk`` edge before each sweep reset, in the simulator on bench seeds 1 to 3. Sampled at ``cfg_clk`` edges a transfer shows eight positions: request alone for three edges, both high for one, acknowledge alone for three, both low for one. The core sweep met all eight on seed 1 and seven on seeds 2 and 3. The register port sweep met seven, six and seven, and never the position with both low, which is shorter than a ``cfg_clk`` cycle and was seen at only 4 of about 400 sampled edges. Resets at that position are not shown to have been run for the register port.
 
 Weaknesses
 ----------

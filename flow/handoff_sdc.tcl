@@ -6,7 +6,7 @@ read_spef $::env(SPEF)
 
 # CALL RECORD
 # Only calls from the files of the source folder are recorded. The sign-off
-# helper's own calls run unrecorded, since the arrival it points at is
+# command's own procedures run unrecorded, since the arrival they point at is
 # resolved below.
 set source_sdc [file normalize $::env(SDC_SOURCE)]
 set source_folder [file dirname $source_sdc]

@@ -19,7 +19,7 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # CONSTRAINTS
-# The tree is built, so the sign-off helper in the source constraints points
+# The tree is built, so the sign-off procedure in the source constraints points
 # at its reference registers. The hand-off SDC does not read the variable.
 set clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
