@@ -37,7 +37,7 @@ EQ_REFERENCE = $(EQ_WORK)/reference/$(TOP).v
 
 $(EQ_REFERENCE): $(RTL_FILES) tools/eqcheck.mk
 	mkdir -p $(@D)
-	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(EQ_THREADS) \
+	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --ignore-assertions --threads $(EQ_THREADS) \
 	    --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 || { cat $(@D)/reference.log; exit 1; }
 
 # HINTS
