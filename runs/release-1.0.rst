@@ -57,5 +57,5 @@ Not run or resting on estimates
 
 - SRAM timing, power and IR drop rest on the macro's typical view, and sign-off marks them as estimates.
 - The DRC deck ran on 99 of the die's 493 windows.
-- The equivalence check of the routed netlist runs in CI, not in ``make signoff``.
+- The project's equivalence check of the routed netlist runs in CI, not in ``make signoff``. On bd19f0f it stopped before the proof, since the reference writer refused the first-reset counters in the RTL assertions' actions. With assertions left out of the reference (commit 0bc5f6c), the routed netlist of the release build was proved equivalent to the RTL in 37 s, and the planted fault was caught. Sign-off's own equivalence and RTL checks passed in both runs above.
 - The 10 ps aim for setup and hold, and a global route without overflow, were missed (runs/closure-margin.rst).
