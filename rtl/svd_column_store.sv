@@ -1,4 +1,4 @@
-// Column store: twelve SRAM macros with their channel registers and the read select.
+// Column store: twelve SRAM macros with their clock gates, channel registers and the read select.
 module svd_column_store (
   input  logic              clk,
   input  logic              rst_n,
@@ -130,19 +130,36 @@ module svd_column_store (
     end
   end
 
+  // MACRO CLOCK GATES
+  // A macro's gate takes ce_q itself and not the decode, because the macro
+  // acts on ce_q: the pair clock launches it on one edge and the gate's latch
+  // holds it for the next, the edge at which the macro samples it. Between
+  // accesses the macro's read data holds its last word, and the read select
+  // masks it.
+  logic [MACROS-1:0] macro_clk;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ce_q[m] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk[m])
+    );
+  end
+
   // MACROS
-  sram_256x128 u_a0_e0 (.clk(clk), .ce(ce_q[0]),  .we(we_q[0]),  .address(address_q[0]),  .write_data(data_q[0]),  .read_data(read_data[0]));
-  sram_256x128 u_a0_o0 (.clk(clk), .ce(ce_q[1]),  .we(we_q[1]),  .address(address_q[1]),  .write_data(data_q[1]),  .read_data(read_data[1]));
-  sram_256x128 u_a0_e1 (.clk(clk), .ce(ce_q[2]),  .we(we_q[2]),  .address(address_q[2]),  .write_data(data_q[2]),  .read_data(read_data[2]));
-  sram_256x128 u_a0_o1 (.clk(clk), .ce(ce_q[3]),  .we(we_q[3]),  .address(address_q[3]),  .write_data(data_q[3]),  .read_data(read_data[3]));
-  sram_256x128 u_v0_e  (.clk(clk), .ce(ce_q[4]),  .we(we_q[4]),  .address(address_q[4]),  .write_data(data_q[4]),  .read_data(read_data[4]));
-  sram_256x128 u_v0_o  (.clk(clk), .ce(ce_q[5]),  .we(we_q[5]),  .address(address_q[5]),  .write_data(data_q[5]),  .read_data(read_data[5]));
-  sram_256x128 u_a1_e0 (.clk(clk), .ce(ce_q[6]),  .we(we_q[6]),  .address(address_q[6]),  .write_data(data_q[6]),  .read_data(read_data[6]));
-  sram_256x128 u_a1_o0 (.clk(clk), .ce(ce_q[7]),  .we(we_q[7]),  .address(address_q[7]),  .write_data(data_q[7]),  .read_data(read_data[7]));
-  sram_256x128 u_a1_e1 (.clk(clk), .ce(ce_q[8]),  .we(we_q[8]),  .address(address_q[8]),  .write_data(data_q[8]),  .read_data(read_data[8]));
-  sram_256x128 u_a1_o1 (.clk(clk), .ce(ce_q[9]),  .we(we_q[9]),  .address(address_q[9]),  .write_data(data_q[9]),  .read_data(read_data[9]));
-  sram_256x128 u_v1_e  (.clk(clk), .ce(ce_q[10]), .we(we_q[10]), .address(address_q[10]), .write_data(data_q[10]), .read_data(read_data[10]));
-  sram_256x128 u_v1_o  (.clk(clk), .ce(ce_q[11]), .we(we_q[11]), .address(address_q[11]), .write_data(data_q[11]), .read_data(read_data[11]));
+  sram_256x128 u_a0_e0 (.clk(macro_clk[0]),  .ce(ce_q[0]),  .we(we_q[0]),  .address(address_q[0]),  .write_data(data_q[0]),  .read_data(read_data[0]));
+  sram_256x128 u_a0_o0 (.clk(macro_clk[1]),  .ce(ce_q[1]),  .we(we_q[1]),  .address(address_q[1]),  .write_data(data_q[1]),  .read_data(read_data[1]));
+  sram_256x128 u_a0_e1 (.clk(macro_clk[2]),  .ce(ce_q[2]),  .we(we_q[2]),  .address(address_q[2]),  .write_data(data_q[2]),  .read_data(read_data[2]));
+  sram_256x128 u_a0_o1 (.clk(macro_clk[3]),  .ce(ce_q[3]),  .we(we_q[3]),  .address(address_q[3]),  .write_data(data_q[3]),  .read_data(read_data[3]));
+  sram_256x128 u_v0_e  (.clk(macro_clk[4]),  .ce(ce_q[4]),  .we(we_q[4]),  .address(address_q[4]),  .write_data(data_q[4]),  .read_data(read_data[4]));
+  sram_256x128 u_v0_o  (.clk(macro_clk[5]),  .ce(ce_q[5]),  .we(we_q[5]),  .address(address_q[5]),  .write_data(data_q[5]),  .read_data(read_data[5]));
+  sram_256x128 u_a1_e0 (.clk(macro_clk[6]),  .ce(ce_q[6]),  .we(we_q[6]),  .address(address_q[6]),  .write_data(data_q[6]),  .read_data(read_data[6]));
+  sram_256x128 u_a1_o0 (.clk(macro_clk[7]),  .ce(ce_q[7]),  .we(we_q[7]),  .address(address_q[7]),  .write_data(data_q[7]),  .read_data(read_data[7]));
+  sram_256x128 u_a1_e1 (.clk(macro_clk[8]),  .ce(ce_q[8]),  .we(we_q[8]),  .address(address_q[8]),  .write_data(data_q[8]),  .read_data(read_data[8]));
+  sram_256x128 u_a1_o1 (.clk(macro_clk[9]),  .ce(ce_q[9]),  .we(we_q[9]),  .address(address_q[9]),  .write_data(data_q[9]),  .read_data(read_data[9]));
+  sram_256x128 u_v1_e  (.clk(macro_clk[10]), .ce(ce_q[10]), .we(we_q[10]), .address(address_q[10]), .write_data(data_q[10]), .read_data(read_data[10]));
+  sram_256x128 u_v1_o  (.clk(macro_clk[11]), .ce(ce_q[11]), .we(we_q[11]), .address(address_q[11]), .write_data(data_q[11]), .read_data(read_data[11]));
 
   // READ SELECT
   // The select is one-hot and registered twice: once beside the address
