@@ -41,21 +41,24 @@ proc net_driver {net} {
 }
 
 # SRAM CLOCKS
-# Each macro gets a strong buffer of its own, driven from the input of the
-# leaf buffer that stands nearest its clock pin, so that it is clocked with
-# the registers around it. On the leaf net itself its 25 fF pin slowed the
-# leaf's registers by up to 70 ps, and a copy of the leaf buffer clocked it
-# 20 to 40 ps after them.
+# Each macro's clock gate gets a strong buffer of its own, first driven from
+# the input of the leaf buffer that stands nearest the macro's clock pin, so
+# that the macro starts out clocked with the registers around it. On the leaf
+# net itself the macro's 25 fF pin slowed the leaf's registers by up to
+# 70 ps. The advance below then moves the buffer up the tree.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set sram_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clocks {
-    lassign $entry inst_name root_name
+    lassign $entry inst_name root_name gate_name
     set iterm [[$block findInst $inst_name] findITerm clk]
     set leaves [register_leaves [$block findNet $root_name]]
     if {![llength $leaves]} {
         error "no register leaf of $root_name for $inst_name"
     }
     lassign [$iterm getAvgXY] found x y
+    set box [[$block findInst $inst_name] getBBox]
+    set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
     set best ""
     foreach net $leaves {
         set driver [net_driver $net]
@@ -73,9 +76,16 @@ foreach entry $::sram_clocks {
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block ${inst_name}_clock]
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {round($x - 2 * $dbu)}] [expr {round($y)}]
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $net
+    $buffer setLocation [expr {round($x + $outward * 5 * $dbu)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
+
+    # The gate drives the macro's 25 fF clock pin, which the smallest gate
+    # that synthesis gives does slowly, so it is sized up and set beside the pin.
+    $gate swapMaster $sram_gate
+    $gate setLocation [expr {round($x + $outward * 2 * $dbu)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
     puts [format "clock tree: %s behind %s, beside %s %.1f um from its pin" $inst_name [$buffer getName] \
         [$best getName] [expr {$best_gap / double($dbu)}]]
 }
@@ -161,6 +171,113 @@ set flow_scan_free 1
 source $::env(TREE_SDC_FILE)
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK ADVANCE
+# The macro asks 50 ps of hold at every input, more than its channel
+# registers' clock-to-output, so with its clock beside theirs hold repair put
+# chains of delay cells on every write data pin. Each macro's clock buffer
+# instead moves up its leaf's branch, one parent at a time, until the worst
+# hold slack at its inputs reaches the target, which also gives its read paths
+# the time. The setup floor keeps the write paths into the macro whole.
+set sram_hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 15.0}]
+set sram_setup_floor 100.0
+
+proc sram_input_slacks {inst_name} {
+    set hold ""
+    set setup ""
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "clk"} {
+            continue
+        }
+        set pin_hold [get_property $pin slack_min]
+        set pin_setup [get_property $pin slack_max]
+        if {$hold eq "" || $pin_hold < $hold} {
+            set hold $pin_hold
+        }
+        if {$setup eq "" || $pin_setup < $setup} {
+            set setup $pin_setup
+        }
+    }
+    list $hold $setup
+}
+
+# The tree net above a buffer's input net
+proc parent_net {net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]]} {
+        return ""
+    }
+    return [$input getNet]
+}
+
+# The buffer moves beside the tree buffer that its new net drives through,
+# so the long wire to the macro hangs on the buffer's output and not on the
+# upper tree net, whose other leaves it would slow.
+proc hang_buffer {buffer net location} {
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+}
+
+set sram_start {}
+set sram_open {}
+foreach entry $::sram_clocks {
+    set inst_name [lindex $entry 0]
+    dict set sram_start $inst_name [sram_input_slacks $inst_name]
+    dict set sram_open $inst_name [$block findInst ${inst_name}_clock_buffer]
+}
+for {set step 1} {$step <= 8 && [dict size $sram_open]} {incr step} {
+    set moves {}
+    dict for {inst_name buffer} $sram_open {
+        set hold [lindex [sram_input_slacks $inst_name] 0]
+        set net [[$buffer findITerm A] getNet]
+        set parent [parent_net $net]
+        if {$hold >= $sram_hold_target || $parent eq ""} {
+            dict unset sram_open $inst_name
+            continue
+        }
+        lassign [[net_driver $net] getLocation] x y
+        dict set moves $inst_name [list $net [$buffer getLocation]]
+        hang_buffer $buffer $parent [list [expr {$x + $dbu}] $y]
+    }
+    if {![dict size $moves]} {
+        break
+    }
+    estimate_parasitics -placement
+
+    # A step that takes setup at the pins under the floor is undone.
+    set undone 0
+    dict for {inst_name previous} $moves {
+        if {[lindex [sram_input_slacks $inst_name] 1] < $sram_setup_floor} {
+            hang_buffer [dict get $sram_open $inst_name] {*}$previous
+            dict unset sram_open $inst_name
+            incr undone
+        }
+    }
+    if {$undone} {
+        estimate_parasitics -placement
+    }
+}
+foreach entry $::sram_clocks {
+    set inst_name [lindex $entry 0]
+    set buffer [$block findInst ${inst_name}_clock_buffer]
+    lassign [dict get $sram_start $inst_name] start_hold start_setup
+    lassign [sram_input_slacks $inst_name] hold setup
+    puts [format "clock tree: %s clocked from %s, worst input hold %.1f ps before, %.1f after, setup %.1f before, %.1f after" \
+        $inst_name [[[$buffer findITerm A] getNet] getName] $start_hold $hold $start_setup $setup]
+}
+
+# SCAN ORDER
+source [file join [file dirname $::env(TREE_SDC_FILE)] .. flow scan_order.tcl]
 estimate_parasitics -placement
 
 # REPAIR

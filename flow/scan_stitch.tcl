@@ -144,18 +144,16 @@ proc mean_y {flops} {
     return [expr {$sum / [llength $flops]}]
 }
 
-# Moves the last flop of an order forward, one place at a time, until it is
-# no synchronizer's first or sampling stage.
+# Moves the last flop that is no synchronizer's first or sampling stage to
+# the end of the order.
 proc end_off_synchronizers {order chain} {
-    for {set tries 0} {[llength [lmap pattern $::sync_first_stages {
-        expr {[string match $pattern [[lindex $order end 0] getName]] ? 1 : [continue]}
-    }]]} {incr tries} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-        if {$tries > 4} {
-            error "chain $chain ends on synchronizer flops only"
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index 0] getName]
+        if {![llength [lmap pattern $::sync_first_stages {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+            return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
         }
     }
-    return $order
+    error "chain $chain holds synchronizer flops only"
 }
 
 proc output_net {inst pin} {
