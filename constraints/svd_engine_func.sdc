@@ -36,8 +36,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports load_ready]
 
 # unload stream and done
 set unload_out [get_ports {unload_valid unload_data[*] unload_last done}]
-set_input_delay {*}$core_outside -max 355 [get_ports unload_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports unload_ready]
+set unload_in [get_ports unload_ready]
+set_input_delay {*}$core_outside -max 355 $unload_in
+set_input_delay {*}$core_outside -min 0 $unload_in
 set_output_delay {*}$core_outside -max 355 $unload_out
 set_output_delay {*}$core_outside -min 0 $unload_out
 

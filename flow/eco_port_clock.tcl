@@ -14,10 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-
 set clock_tree_built 1
-read_sdc constraints/svd_engine_func.sdc
-set_propagated_clock [all_clocks]
 
 # Each extraction overwrites the one before: a SPEF of the block is 110 MB.
 proc extract {name} {
@@ -215,14 +212,15 @@ proc reroute {nets name} {
 
 # CANDIDATES
 # Register tree nets within 60 um of the buffer, other than those that
-# clock port registers alone and so may move, ordered by the arrival that they would give: the net's
+# clock port registers alone and so may move and the SRAM clocks, which run
+# well ahead of the registers, ordered by the arrival that they would give: the net's
 # arrival at its driver's output plus the leaf buffer's own delay as routed.
 # The wire to a new net makes the real arrival later and the net's other
 # loads slower, so the best few are tried in the layout.
-proc candidates {result name count} {
+proc candidates {result kind name count} {
     global block tree_nets dbu
     set mean [dict get $result mean]
-    set offset [dict get $result roots $name]
+    set offset [dict get $result $kind $name]
     set buffer [driver_of [$block findNet $name]]
     set input_net [[$buffer findITerm A] getNet]
     set input_pin [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
@@ -230,7 +228,7 @@ proc candidates {result name count} {
     lassign [centre $buffer] bx by
     set ranked {}
     dict for {candidate_name candidate} $tree_nets {
-        if {$candidate eq $input_net || [pure_net $candidate]} {
+        if {$candidate eq $input_net || [pure_net $candidate] || [string match *_macro_clock $candidate_name]} {
             continue
         }
         set driver [driver_of $candidate]
@@ -261,15 +259,28 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Nets that are new or whose pins changed or moved since the signatures given
+proc changed_nets {before} {
+    set changed {}
+    dict for {name signature} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+            lappend changed [[ord::get_db_block] findNet $name]
+        }
+    }
+    return $changed
+}
+
+# EXTRACTION
+extract trial0
+
 # STALE HOLD BUFFERS
 # Hold buffers between a stream input and its first registers were sized
 # against the register clocks as the tree left them, and the moves below put
 # those clocks up to 70 ps earlier. The buffers are taken out first, and the
 # repair at the end pads hold again against the clocks as they then stand.
-# Port buffers stay.
-set stream_inputs [get_ports {load_valid load_data[*] load_last unload_ready}]
+# Port buffers stay. The stream inputs are the constraints' own lists.
 set stale_buffers {}
-foreach port $stream_inputs {
+foreach port [concat $::load_in $::unload_in] {
     set queue [list [[$block findBTerm [get_full_name $port]] getNet]]
     while {[llength $queue]} {
         set queue [lassign $queue net]
@@ -287,34 +298,48 @@ foreach port $stream_inputs {
         }
     }
 }
+
+# Hold buffers in front of the SRAM inputs were sized on the placement
+# estimate of the long SRAM clock wires, which read the macro clocks up to
+# 70 ps later than extraction does, and go the same way.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        while {$driver ne "" && [regexp {^hold[0-9]+$} [$driver getName]]} {
+            lappend stale_buffers [$driver getName]
+            set driver [driver_of [[$driver findITerm A] getNet]]
+        }
+    }
+}
 set fillers [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
 }]
 set filler_masters [lsort -unique $fillers]
+set stale_buffers [lsort -unique $stale_buffers]
 if {[llength $stale_buffers]} {
     set before_removal [net_signatures]
     remove_buffers {*}[lmap name $stale_buffers {get_cells $name}]
     filler_placement $filler_masters
-    set changed {}
-    dict for {name signature} [net_signatures] {
-        if {![dict exists $before_removal $name] || [dict get $before_removal $name] ne $signature} {
-            lappend changed [$block findNet $name]
-        }
-    }
-    reroute $changed removal
-    puts [format "port clock ECO: %d hold buffers on stream inputs removed, setup %.1f ps, hold %.1f ps" \
+    reroute [changed_nets $before_removal] removal
+    puts [format "port clock ECO: %d hold buffers on stream and SRAM inputs removed, setup %.1f ps, hold %.1f ps" \
         [llength $stale_buffers] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
 
 # TRIALS
 # The subtrees more than 15 ps off are taken worst first. Each tries its
-# candidates in the layout and keeps the one that brings it nearest the
+# best four candidates in the layout, and the next four while none has
+# brought it within 30 ps, and keeps the one that brings it nearest the
 # mean, or else goes back to its own net. A trial may not take any other
 # port register farther out than the worst one was (with 2 ps for the noise
 # of routing again) unless all stay within 30 ps. Setup at SS may fall by up
 # to 30 ps and hold at FF by up to 20 ps below zero or below where they
 # stood, which the repair below takes back.
-extract trial0
 set result [offsets]
 set trial 0
 set setup_floor [expr {min(0.0, [worst_slack -max -corner slow]) - 30.0}]
@@ -333,22 +358,21 @@ dict for {name offset} [dict get $result roots] {
 set units [lsort -real -decreasing -index 0 [lmap {key names} $units {
     list [tcl::mathfunc::max {*}[lmap name $names {expr {abs([dict get $result roots $name])}}]] $names
 }]]
-proc unit_offset {result names} {
+proc unit_offset {result kind names} {
     set worst 0.0
     foreach name $names {
-        set offset [dict get $result roots $name]
+        set offset [dict get $result $kind $name]
         if {abs($offset) > abs($worst)} {
             set worst $offset
         }
     }
     return $worst
 }
-foreach entry $units {
-    set names [lindex $entry 1]
-    set offset [unit_offset $result $names]
-    if {abs($offset) <= 15.0} {
-        continue
-    }
+# Each trial moves the buffers of the given subtrees, of the kind roots or
+# leaves, to a candidate net and keeps the best, as described above.
+proc move_trials {kind names} {
+    global block result trial setup_floor hold_floor
+    set offset [unit_offset $result $kind $names]
     set limit [farthest $result]
     set buffers [lmap name $names {driver_of [$block findNet $name]}]
     set home [[[lindex $buffers 0] findITerm A] getNet]
@@ -356,15 +380,23 @@ foreach entry $units {
     set best $home
     set best_offset $offset
     set best_result $result
-    set under [concat {*}[lmap name $names {dict get $result under $name}]]
-    foreach candidate [candidates $result [lindex $names 0] 4] {
+    if {$kind eq "roots"} {
+        set under [concat {*}[lmap name $names {dict get $result under $name}]]
+    } else {
+        set under $names
+    }
+    set ranked [candidates $result $kind [lindex $names 0] 8]
+    foreach candidate $ranked {
+        if {[lsearch $ranked $candidate] >= 4 && abs($best_offset) <= 30.0} {
+            break
+        }
         foreach buffer $buffers {
             move_input $buffer $candidate
         }
         reroute [list $current $candidate] trial[incr trial]
         set current $candidate
         set trial_result [offsets]
-        set trial_offset [unit_offset $trial_result $names]
+        set trial_offset [unit_offset $trial_result $kind $names]
         set others_result $trial_result
         dict set others_result leaves [dict remove [dict get $trial_result leaves] {*}$under]
         set others [farthest $others_result]
@@ -387,16 +419,33 @@ foreach entry $units {
         set best_result [offsets]
     }
     set result $best_result
-    puts [format "port clock ECO: %s kept on %s at %+.1f ps" $names [$best getName] [unit_offset $result $names]]
+    puts [format "port clock ECO: %s kept on %s at %+.1f ps" $names [$best getName] [unit_offset $result $kind $names]]
+}
+
+foreach entry $units {
+    set names [lindex $entry 1]
+    if {abs([unit_offset $result roots $names]) > 15.0} {
+        move_trials roots $names
+    }
+}
+
+# The leaves of one subtree can stand 20 ps apart, and then no net suits
+# them all. A leaf that is still more than 30 ps off tries its candidates
+# alone.
+foreach {name offset} [dict get $result leaves] {
+    if {abs([dict get $result leaves $name]) > 30.0} {
+        move_trials leaves [list $name]
+    }
 }
 
 # REPAIR
 # Setup at SS and hold at FF are repaired on the extracted wires. New cells
 # go into the space of filler cells, and the tree stays as it is. Nets whose
-# pins changed or moved lose their wires and are routed again.
+# pins changed or moved lose their wires and are routed again. Hold is
+# padded to 12 ps so that 10 ps remain at sign-off, whose own extraction read
+# hold 0.4 ps worse than this one on release 1.0.
 set setup_margin 15
-set hold_margin 5
-
+set hold_margin 12
 
 if {[worst_slack -min -corner fast] < $hold_margin || [worst_slack -max -corner slow] < $setup_margin} {
     set before_repair [net_signatures]
@@ -405,16 +454,13 @@ if {[worst_slack -min -corner fast] < $hold_margin || [worst_slack -max -corner 
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves -verbose
     detailed_placement
     filler_placement $filler_masters
-    set after_repair [net_signatures]
     set rerouted 0
-    dict for {name signature} $after_repair {
-        if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $signature} {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            incr rerouted
+    foreach net [changed_nets $before_repair] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
+        incr rerouted
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
