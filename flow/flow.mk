@@ -238,6 +238,7 @@ check-floorplan-fault: $(FLOORPLAN_CHECK_DEF)
 VIEWS ?= $(DESIGN_BUILD)/views
 VIEW_MODES := func shift
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_SPEF := $(VIEWS)/$(TOP).spef
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef) $(VIEW_SDC) \
     $(addprefix $(VIEWS)/,stage_slack.rpt fanout.rpt liberty_ports.rpt)
 
@@ -248,23 +249,37 @@ views: $(VIEW_FILES)
 $(VIEWS)/$(TOP).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(@D) && cp $< $@
 
-$(VIEWS)/$(TOP).spef: $(RESULTS)/6_final.odb
-	mkdir -p $(@D) && cp $(RESULTS)/6_final.spef $@
+# PARASITICS
+# The routed DEF is extracted by the open tool in the way sign-off does it,
+# with the platform's rules and the via resistances of its setRC.tcl. On
+# release 1.0 this gave sign-off's own SPEF line for line. The layout
+# program's extraction (6_final.spef) has about 15% more net capacitance and
+# put port slacks up to 14 ps away from sign-off's, so every view below is
+# timed on this file.
+VIEW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+$(VIEW_SPEF): $(RESULTS)/6_final.def flow/extract_views.tcl
+	mkdir -p $(@D)
+	env FLOW_HOME=$(FLOW_HOME) VIEW_LEFS='$(VIEW_LEFS)' DESIGN_DEF=$< VIEW_SPEF_OUT=$@.partial \
+	    openroad -threads $(FLOW_THREADS) -no_splash -exit flow/extract_views.tcl > $(VIEWS)/extract.log 2>&1 \
+	    || { tail -20 $(VIEWS)/extract.log; exit 1; }
+	mv $@.partial $@
 
 $(VIEWS)/$(TOP).v: $(RESULTS)/6_final.odb tools/write_netlist.tcl
 	mkdir -p $(@D)
 	env DESIGN_ODB=$< DESIGN_NETLIST=$@ $(call run_pnr_script,tools/write_netlist.tcl,$(FLOW_THREADS))
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib &: $(RESULTS)/6_final.odb flow/views.tcl flow/read_corners.tcl $(SDC_FILES)
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib &: $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/views.tcl flow/read_corners.tcl $(SDC_FILES)
 	mkdir -p $(@D)
-	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=slow \
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SPEF=$(VIEW_SPEF) VIEW_CORNER=slow \
 	    VIEW_LIB=$(VIEWS)/$(TOP)_slow.lib VIEW_LEF=$(VIEWS)/$(TOP).lef \
 	    $(call run_pnr_script,flow/views.tcl,$(FLOW_THREADS)) > $(VIEWS)/views_slow.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
 
-$(VIEWS)/$(TOP)_fast.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/read_corners.tcl $(SDC_FILES)
+$(VIEWS)/$(TOP)_fast.lib: $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/views.tcl flow/read_corners.tcl $(SDC_FILES)
 	mkdir -p $(@D)
-	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=fast VIEW_LIB=$@ \
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SPEF=$(VIEW_SPEF) VIEW_CORNER=fast VIEW_LIB=$@ \
 	    $(call run_pnr_script,flow/views.tcl,$(FLOW_THREADS)) > $(VIEWS)/views_fast.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
 
@@ -281,11 +296,11 @@ $(VIEWS)/fanout.rpt: $(RESULTS)/6_final.odb
 # slow one keeps its -max port delays in a table, and the fast one writes the
 # file with its own -min ones.
 SDC_WORK := $(VIEWS)/sdc
-VIEW_SDC_INPUTS := $(RESULTS)/6_final.odb flow/handoff_sdc.tcl flow/read_corners.tcl $(SDC_FILES)
+VIEW_SDC_INPUTS := $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/handoff_sdc.tcl flow/read_corners.tcl $(SDC_FILES)
 
 # handoff_sdc: mode, corner, further settings
 define handoff_sdc
-	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=$(2) \
+	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEW_SPEF) VIEW_CORNER=$(2) \
 	    SDC_SOURCE=constraints/$(TOP)_$(1).sdc HANDOFF_TABLE=$(SDC_WORK)/$(1)_$(2).table $(3) \
 	    $(call run_pnr_script,flow/handoff_sdc.tcl,$(FLOW_THREADS)) > $(SDC_WORK)/$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(SDC_WORK)/$(1)_$(2).log; exit 1; }
@@ -300,14 +315,21 @@ $(VIEWS)/$(TOP)_%.sdc: $(SDC_WORK)/%_slow.table $(VIEW_SDC_INPUTS)
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(SDC_WORK)/$(mode)_slow.table)
 
-# The hand-off SDC is read back on the layout, and in a fresh session on the
-# hand-off netlist and parasitics. Worst setup at SS and hold at FF must equal
-# the layout's with the source constraints within 1 ps in each mode.
-# check-views-sdc-fault adds 2 ps to one input delay and passes only if the
-# check then fails. The netlist is timed by the layout program too, because
-# OpenSTA passes no clock edge through a clock gate whose scan enable is held
-# high, which leaves the registers behind the gates untimed in shift mode.
+# READ-BACK AGAINST SIGN-OFF
+# Every port's slack is taken from each view and compared with the whole
+# sign-off run's reports in SIGNOFF_TIMING (MODE/SS and MODE/FF): the hand-off
+# SDC on the layout and, in a fresh session, on the hand-off netlist, and the
+# Liberty views timed around the block with the functional SDC. Setup is read
+# at SS and hold at FF. The bounds and the rule for inputs are in
+# scripts/handoff_slack.py. The inputs of the hand-off SDC must also equal the
+# layout's with the source constraints within 1 ps. The netlist is timed by
+# the layout program too, because OpenSTA passes no clock edge through a clock
+# gate whose scan enable is held high, which leaves the registers behind the
+# gates untimed in shift mode.
+SIGNOFF_TIMING ?= build/signoff/svd_engine/timing
 VIEW_SDC_RUNS := $(foreach mode,$(VIEW_MODES),$(mode)_slow $(mode)_fast)
+VIEW_TABLES := $(foreach run,$(VIEW_SDC_RUNS),$(addprefix $(SDC_WORK)/$(run),.source.tsv .handoff.tsv .netlist.tsv)) \
+    $(addprefix $(SDC_WORK)/func_,slow.views.tsv fast.views.tsv)
 run_mode = $(word 1,$(subst _, ,$*))
 run_corner = $(word 2,$(subst _, ,$*))
 
@@ -317,38 +339,66 @@ define sdc_slack
 	    $(call run_pnr_script,flow/sdc_slack.tcl,$(FLOW_THREADS)) > $(3:.tsv=.log) 2>&1 \
 	    || { tail -20 $(3:.tsv=.log); exit 1; }
 endef
-layout_settings = DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef
-netlist_settings = DESIGN_NETLIST=$(VIEWS)/$(TOP).v DESIGN_TOP=$(TOP) SPEF=$(VIEWS)/$(TOP).spef
-view_settings = VIEW_LIBERTY=$< DESIGN_NETLIST=$(SDC_WORK)/view.v DESIGN_TOP=$(TOP)_view
+layout_settings = DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEW_SPEF)
+netlist_settings = DESIGN_NETLIST=$(VIEWS)/$(TOP).v DESIGN_TOP=$(TOP) SPEF=$(VIEW_SPEF)
+view_settings = VIEW_LIBERTY=$(1) DESIGN_NETLIST=$(SDC_WORK)/view.v DESIGN_TOP=$(TOP)_view
 
-$(SDC_WORK)/%.source.tsv: $(RESULTS)/6_final.odb flow/sdc_slack.tcl flow/read_corners.tcl $(SDC_FILES)
+$(SDC_WORK)/%.source.tsv: $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/sdc_slack.tcl flow/read_corners.tcl $(SDC_FILES)
 	mkdir -p $(@D)
 	$(call sdc_slack,$(run_corner),constraints/$(TOP)_$(run_mode).sdc,$@,$(layout_settings))
 
-$(SDC_WORK)/%.handoff.tsv: $(RESULTS)/6_final.odb flow/sdc_slack.tcl $(VIEW_SDC)
+$(SDC_WORK)/%.handoff.tsv: $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/sdc_slack.tcl $(VIEW_SDC)
 	$(call sdc_slack,$(run_corner),$(VIEWS)/$(TOP)_$(run_mode).sdc,$@,$(layout_settings))
 
-$(SDC_WORK)/%.netlist.tsv: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef flow/sdc_slack.tcl $(VIEW_SDC)
+$(SDC_WORK)/%.netlist.tsv: $(VIEWS)/$(TOP).v $(VIEW_SPEF) flow/sdc_slack.tcl $(VIEW_SDC)
 	$(call sdc_slack,$(run_corner),$(VIEWS)/$(TOP)_$(run_mode).sdc,$@,$(netlist_settings))
 
-check-views-sdc: $(foreach run,$(VIEW_SDC_RUNS),$(addprefix $(SDC_WORK)/$(run),.source.tsv .handoff.tsv .netlist.tsv))
-	$(PYTHON) scripts/handoff_slack.py $(addprefix $(SDC_WORK)/,$(VIEW_SDC_RUNS)) > $(VIEWS)/sdc_check.rpt; \
-	    status=$$?; cat $(VIEWS)/sdc_check.rpt; exit $$status
+$(SDC_WORK)/view.v: $(VIEWS)/$(TOP)_slow.lib scripts/liberty_ports.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_ports.py --wrapper $< $@
 
+$(SDC_WORK)/func_%.views.tsv: $(VIEWS)/$(TOP)_%.lib $(SDC_WORK)/view.v $(VIEWS)/$(TOP)_func.sdc flow/sdc_slack.tcl
+	$(call sdc_slack,$*,$(VIEWS)/$(TOP)_func.sdc,$@,$(call view_settings,$<))
+
+# handoff_check: tables, report
+handoff_check = $(PYTHON) scripts/handoff_slack.py --signoff $(SIGNOFF_TIMING) --view-sdc $(VIEWS)/$(TOP)_func.sdc \
+    --table $(basename $(2))_ports.rpt $(1) > $(2)
+
+check-views-sdc: $(VIEW_TABLES) scripts/handoff_slack.py
+	$(call handoff_check,$(VIEW_TABLES),$(VIEWS)/sdc_check.rpt); status=$$?; cat $(VIEWS)/sdc_check.rpt; exit $$status
+
+# The fault run plants two differences and passes only if the check then
+# fails on exactly those ports: a copy of the functional SDC gives one output
+# a -max delay 5 ps below its bus's, and a copy of the fast view lowers the
+# hold arc of one input by 20 ps. A run without sign-off's reports must fail
+# as well.
 SDC_FAULT := $(SDC_WORK)/fault
-check-views-sdc-fault: $(SDC_WORK)/func_slow.source.tsv $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef
+FAULT_OUTPUT := unload_data[20]
+FAULT_INPUT := cfg_req
+
+check-views-sdc-fault: $(addprefix $(SDC_WORK)/func_,slow.handoff.tsv fast.handoff.tsv) $(VIEWS)/$(TOP)_func.sdc \
+    $(VIEWS)/$(TOP)_fast.lib $(SDC_WORK)/view.v scripts/handoff_slack.py scripts/liberty_ports.py
 	mkdir -p $(SDC_FAULT)
-	awk '!done && /^set_input_delay .* -max / { match($$0, / -max [-0-9.]+/); \
-	    value = substr($$0, RSTART + 6, RLENGTH - 6) + 2; \
-	    $$0 = substr($$0, 1, RSTART + 5) sprintf("%.3f", value) substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
+	awk '{ print } !done && /^set_output_delay .* -max .*unload_data/ { match($$0, / -max [-0-9.]+/); \
+	    value = substr($$0, RSTART + 6, RLENGTH - 6) - 5; \
+	    printf "set_output_delay -clock core_clk -max %.3f [get_ports {$(FAULT_OUTPUT)}]\n", value; done = 1 }' \
 	    $(VIEWS)/$(TOP)_func.sdc > $(SDC_FAULT)/$(TOP)_func.sdc
 	diff $(VIEWS)/$(TOP)_func.sdc $(SDC_FAULT)/$(TOP)_func.sdc || true
-	cp $< $(SDC_FAULT)/func_slow.source.tsv
 	$(call sdc_slack,slow,$(SDC_FAULT)/$(TOP)_func.sdc,$(SDC_FAULT)/func_slow.handoff.tsv,$(layout_settings))
-	$(call sdc_slack,slow,$(SDC_FAULT)/$(TOP)_func.sdc,$(SDC_FAULT)/func_slow.netlist.tsv,$(netlist_settings))
-	if $(PYTHON) scripts/handoff_slack.py $(SDC_FAULT)/func_slow > $(SDC_FAULT)/check.log; then \
-	    cat $(SDC_FAULT)/check.log; echo "hand-off SDC fault: not caught"; exit 1; fi
-	grep '^FAIL .* worst' $(SDC_FAULT)/check.log; echo "hand-off SDC fault: caught"
+	$(PYTHON) scripts/liberty_ports.py --shift-arc $(VIEWS)/$(TOP)_fast.lib $(FAULT_INPUT) hold_rising -20 \
+	    $(SDC_FAULT)/$(TOP)_fast.lib
+	$(call sdc_slack,fast,$(VIEWS)/$(TOP)_func.sdc,$(SDC_FAULT)/func_fast.views.tsv,$(call view_settings,$(SDC_FAULT)/$(TOP)_fast.lib))
+	cp $(SDC_WORK)/func_fast.handoff.tsv $(SDC_FAULT)/
+	$(call handoff_check,$(addprefix $(SDC_FAULT)/func_,slow.handoff.tsv fast.handoff.tsv fast.views.tsv),$(SDC_FAULT)/check.log); \
+	    status=$$?; grep '^FAIL' $(SDC_FAULT)/check.log; \
+	    if [ $$status -ne 1 ] || grep '^FAIL' $(SDC_FAULT)/check.log | grep -v -F -e ' output $(FAULT_OUTPUT) ' \
+	        -e ' input $(FAULT_INPUT) ' | grep -q . || [ $$(grep -c '^FAIL' $(SDC_FAULT)/check.log) -ne 2 ]; then \
+	        echo "hand-off views fault: not caught"; exit 1; fi
+	$(PYTHON) scripts/handoff_slack.py --signoff $(SDC_FAULT)/no_signoff $(SDC_WORK)/func_slow.handoff.tsv \
+	    > $(SDC_FAULT)/missing.log; status=$$?; grep '^FAIL' $(SDC_FAULT)/missing.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL cannot read sign-off's report" $(SDC_FAULT)/missing.log; then \
+	        echo "hand-off views fault: missing sign-off reports not caught"; exit 1; fi
+	echo "hand-off views fault: caught"
 
 # ABSTRACT READ-BACK
 # Every layer of the abstract must be open over the keep-out that the routed
@@ -374,24 +424,17 @@ check-abstract-fault: $(VIEWS)/$(TOP).lef $(RESULTS)/6_final.def
 # LIBERTY AGAINST SIGN-OFF
 # Setup and hold arcs of a few ports of each interface from the Liberty views,
 # the slack that the views give when timed with the functional hand-off SDC,
-# and the slack of the same ports on the layout and in the last whole
-# sign-off run. Without that run's reports the sign-off column stays empty.
-SIGNOFF_TIMING ?= build/signoff/full5/timing/func
+# and the slack of the same ports on the layout with that SDC and in the last
+# whole sign-off run. Without that run's reports the sign-off column stays
+# empty: the views are written before sign-off runs.
 LIBERTY_PORTS := load_data load_valid load_ready unload_data unload_ready unload_valid done \
     cfg_req cfg_wdata cfg_rdata cfg_ack
 
-$(SDC_WORK)/view.v: $(VIEWS)/$(TOP)_slow.lib scripts/liberty_ports.py
-	mkdir -p $(@D)
-	$(PYTHON) scripts/liberty_ports.py --wrapper $< $@
-
-$(SDC_WORK)/func_%.views.tsv: $(VIEWS)/$(TOP)_%.lib $(SDC_WORK)/view.v $(VIEWS)/$(TOP)_func.sdc flow/sdc_slack.tcl
-	$(call sdc_slack,$*,$(VIEWS)/$(TOP)_func.sdc,$@,$(view_settings))
-
-$(VIEWS)/liberty_ports.rpt: $(addprefix $(SDC_WORK)/func_,slow.views.tsv fast.views.tsv slow.source.tsv fast.source.tsv) \
+$(VIEWS)/liberty_ports.rpt: $(addprefix $(SDC_WORK)/func_,slow.views.tsv fast.views.tsv slow.handoff.tsv fast.handoff.tsv) \
     scripts/liberty_ports.py
 	$(PYTHON) scripts/liberty_ports.py --slow $(VIEWS)/$(TOP)_slow.lib --fast $(VIEWS)/$(TOP)_fast.lib \
 	    --sdc $(VIEWS)/$(TOP)_func.sdc --views $(wordlist 1,2,$^) --layout $(wordlist 3,4,$^) \
-	    --signoff $(SIGNOFF_TIMING) $(LIBERTY_PORTS) > $@
+	    --signoff $(SIGNOFF_TIMING)/func $(LIBERTY_PORTS) > $@
 	cat $@
 
 # COMMITTED VIEWS

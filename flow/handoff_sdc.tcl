@@ -153,63 +153,13 @@ proc clock_arrival {pin clock} {
     return [list $fall_early $fall_late]
 }
 
-# Every register shares the clock's stretch from its source to the first net
-# with more than one load, so the timer takes back that stretch's early-late
-# spread from any path between two registers. A clock that enters at several
-# pins has no such stretch.
-proc root_credit {clock} {
-    set block [ord::get_db_block]
-    set sources [get_property [get_clocks $clock] sources]
-    set name [get_full_name [lindex $sources 0]]
-    if {[llength $sources] != 1} {
-        return [list "none, $clock enters at [llength $sources] pins" 0.0]
-    }
-    set bterm [$block findBTerm $name]
-    if {$bterm ne "NULL"} {
-        set net [$bterm getNet]
-        set driver [get_ports $name]
-    } else {
-        set net [[$block findITerm $name] getNet]
-        set driver [get_pins $name]
-    }
-    while {$net ne "NULL"} {
-        set loads [lmap iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
-            set iterm
-        }]
-        set ports [lmap port [$net getBTerms] {
-            if {$port eq $bterm} continue
-            set port
-        }]
-        if {[llength $loads] != 1 || [llength $ports]} {
-            break
-        }
-        set instance [[lindex $loads 0] getInst]
-        set inputs 0
-        set outputs {}
-        foreach iterm [$instance getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL"} continue
-            switch [$iterm getIoType] {
-                INPUT { incr inputs }
-                OUTPUT { lappend outputs $iterm }
-            }
-        }
-        if {$inputs != 1 || [llength $outputs] != 1} {
-            break
-        }
-        set output [lindex $outputs 0]
-        set driver [get_pins [$instance getName]/[[$output getMTerm] getName]]
-        set net [$output getNet]
-    }
-    lassign [clock_arrival $driver $clock] early late
-    return [list [get_full_name $driver] [expr {$late - $early}]]
-}
-
 # PORT DELAYS
 # A delay against a reference register becomes a number against the clock
-# pin. Inputs add the register's late arrival (-max) or early one (-min).
-# Outputs take off its early arrival (-max) or late one (-min), less the root
-# credit that the timer grants every path from a register to such an output.
+# pin: the register's late arrival for -max and its early one for -min, added
+# to input delays and taken off output delays. Sign-off's timer counts an
+# output delay from the reference pin on the data's own side, with no
+# reconvergence credit. The layout program takes the early arrival for output
+# setup instead, and on fb it read outputs up to 43 ps worse than sign-off.
 proc split_delay {arguments} {
     set parts [dict create flags {} clock {} reference {} positional {}]
     for {set index 0} {$index < [llength $arguments]} {incr index} {
@@ -263,15 +213,14 @@ for {set index 0} {$index < [llength $sdc_calls]} {incr index} {
             }
             lassign [clock_arrival $reference $clock] early late
             if {![dict exists $notes $clock]} {
-                dict set notes $clock [list [get_full_name $reference] $early $late {*}[root_credit $clock]]
+                dict set notes $clock [list [get_full_name $reference] $early $late]
             }
-            lassign [dict get $notes $clock] pin - - root credit
+            set pin [lindex [dict get $notes $clock] 0]
             if {$pin ne [get_full_name $reference]} {
                 error "hand-off SDC: $clock is referenced to two registers, $pin and [get_full_name $reference]"
             }
-            set value [expr {$command eq "set_input_delay"
-                ? $delay + ($side eq "max" ? $late : $early)
-                : $delay - ($side eq "max" ? $early + $credit : $late - $credit)}]
+            set arrival [expr {$side eq "max" ? $late : $early}]
+            set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
             set value [format %.3f $value]
         }
         dict set values $index $side $value
@@ -342,15 +291,13 @@ puts $out "# Times are in ps and loads in fF."
 puts $out "#"
 puts $out "# Port delays count from the clock edge at the block's clock pin. The source"
 puts $out "# sets them against the register nearest the mean clock arrival, whose arrival"
-puts $out "# is added here: the late one at SS to -max input delays, the early one at FF to"
-puts $out "# -min input delays. Output delays take off the early arrival at SS (-max) or"
-puts $out "# the late one at FF (-min), less the reconvergence credit of the clock root that"
-puts $out "# every register shares. The numbers hold for setup at SS and hold at FF."
+puts $out "# is taken here: its late arrival at SS for -max delays and its early one at FF"
+puts $out "# for -min delays, added to input delays and taken off output delays, as the"
+puts $out "# sign-off timer counts them. The numbers hold for setup at SS and hold at FF."
 foreach {label table_notes} [list SS [dict get $slow notes] FF $notes] {
     dict for {clock note} $table_notes {
-        lassign $note pin early late root credit
-        puts $out [format "#   %s at %s: %s, early %.3f, late %.3f, root credit %.3f at %s" \
-            $clock $label $pin $early $late $credit $root]
+        lassign $note pin early late
+        puts $out [format "#   %s at %s: %s, early %.3f, late %.3f" $clock $label $pin $early $late]
     }
 }
 

@@ -27,7 +27,8 @@ set_propagated_clock [all_clocks]
 
 # WORST SLACK
 # Setup at the slow corner and hold at the fast one, over the block and at
-# each port
+# each port, with the far end of each worst path: the endpoint of an input's,
+# the startpoint of an output's.
 set side [dict get {slow max fast min} $corner]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -36,22 +37,29 @@ foreach clock [all_clocks] {
     }
 }
 
-proc worst {paths} {
-    set slacks [lmap path $paths {get_property $path slack}]
-    if {![llength $slacks]} {
-        return none
+proc worst {paths end} {
+    set found [list none -]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {[lindex $found 0] eq "none" || $slack < [lindex $found 0]} {
+            set found [list $slack [get_full_name [get_property $path $end]]]
+        }
     }
-    format %.3f [tcl::mathfunc::min {*}$slacks]
+    if {[lindex $found 0] ne "none"} {
+        lset found 0 [format %.3f [lindex $found 0]]
+    }
+    join $found \t
 }
 
-set out [open $::env(SLACK_TSV) w]
-puts $out "worst\t$side\t[worst [find_timing_paths -path_delay $side -group_path_count 1]]"
+set out [open $::env(SLACK_TSV).partial w]
+puts $out "worst\t$side\t[worst [find_timing_paths -path_delay $side -group_path_count 1] endpoint]"
 foreach port [all_inputs] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
-    puts $out "input\t$name\t[worst [find_timing_paths -from $port -path_delay $side -group_path_count 1]]"
+    puts $out "input\t$name\t[worst [find_timing_paths -from $port -path_delay $side -group_path_count 1] endpoint]"
 }
 foreach port [all_outputs] {
-    puts $out "output\t[get_full_name $port]\t[worst [find_timing_paths -to $port -path_delay $side -group_path_count 1]]"
+    puts $out "output\t[get_full_name $port]\t[worst [find_timing_paths -to $port -path_delay $side -group_path_count 1] startpoint]"
 }
 close $out
+file rename -force $::env(SLACK_TSV).partial $::env(SLACK_TSV)

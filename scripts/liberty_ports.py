@@ -124,10 +124,40 @@ def read_layout(path):
     """Worst slack in ps at each port, from a table of flow/sdc_slack.tcl."""
     slacks = {}
     for line in Path(path).read_text().splitlines():
-        kind, name, value = line.split("\t")
+        kind, name, value, _ = line.split("\t")
         if kind != "worst" and value != "none":
             slacks[name] = float(value)
     return slacks
+
+
+def shift_arc(library_path, port, timing_type, shift, out_path):
+    """A copy of a Liberty view with every value of one port's arcs of one type moved by shift ps."""
+    lines = Path(library_path).read_text().split("\n")
+    head = re.compile(r'\s*pin\("?' + re.escape(port) + r'"?\)\s*\{')
+    inside = found = False
+    depth = arc_depth = kind = None
+    for index, line in enumerate(lines):
+        if not inside and head.match(line):
+            inside, depth = True, 0
+        if not inside:
+            continue
+        depth += line.count("{") - line.count("}")
+        if re.match(r"\s*timing\s*\(", line):
+            arc_depth, kind = depth, None
+        if arc_depth is not None:
+            match = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
+            kind = match.group(1) if match else kind
+            if kind == timing_type and ("values" in line or line.lstrip().startswith('"')):
+                lines[index] = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                                      lambda number: f"{float(number.group()) + shift:g}", line)
+                found = True
+            if depth < arc_depth:
+                arc_depth = None
+        if depth <= 0:
+            break
+    if not found:
+        raise SystemExit(f"{library_path}: no {timing_type} arc at pin {port}")
+    Path(out_path).write_text("\n".join(lines))
 
 
 def write_wrapper(library_path, netlist_path):
@@ -152,6 +182,8 @@ def write_wrapper(library_path, netlist_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--wrapper", nargs=2, metavar=("LIBERTY", "NETLIST"), help="write the view's netlist and stop")
+    parser.add_argument("--shift-arc", nargs=5, metavar=("LIBERTY", "PORT", "TYPE", "PS", "COPY"),
+                        help="write a copy of the view with one port's arcs of one type moved, and stop")
     parser.add_argument("--slow")
     parser.add_argument("--fast")
     parser.add_argument("--sdc", help="hand-off SDC of the mode, for the load")
@@ -162,6 +194,10 @@ def main():
     arguments = parser.parse_args()
     if arguments.wrapper:
         write_wrapper(*arguments.wrapper)
+        return
+    if arguments.shift_arc:
+        library, port, timing_type, shift, copy = arguments.shift_arc
+        shift_arc(library, port, timing_type, float(shift), copy)
         return
 
     load = read_load(arguments.sdc)
@@ -188,7 +224,7 @@ def main():
     print(f"Functional mode, setup at SS and hold at FF, in ps. Arcs are read at zero input transition and "
           f"{load:g} fF, the late clock-to-output for setup and the early one for hold.")
     print("views: the views timed around the block with the hand-off SDC, its derates and driving cell included.")
-    print("layout: the routed layout with the source constraints.")
+    print("layout: the routed layout with the hand-off SDC.")
     print("sign-off: the last whole sign-off run, which lists one path for each endpoint, so that an input "
           "shows its worst path only where that path is the worst into its register.")
     print()
