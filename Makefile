@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/verify.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/power.mk
 
 .PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault route-gate route-gate-fault \
     floorplan-gate signoff

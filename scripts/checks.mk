@@ -135,3 +135,65 @@ fault-reset-x:
 	! cmp -s rtl/svd_load.sv $(RESET_FAULT_RTL)/svd_load.sv
 	@$(call run_reset_xcheck,$(CHECK_FAULTS)/reset_xcheck.rpt,$(addprefix $(RESET_FAULT_RTL)/,$(notdir $(CHECK_RTL_FILES)))); \
 	    status=$$?; $(call fault_verdict,$(CHECK_FAULTS)/reset_xcheck.rpt,$$status,load_ready unknown)
+
+# HOLD CELLS AND CELL AREA
+# Figures of the routed layout rather than a check: the hold cells by the
+# sink they stand in front of, the SRAM clocks against their registers, and
+# the cell area by class. A script fails only where its figures cannot hold:
+# a hold cell without a sink class, no hold cell at all, or classes that miss
+# the cell area by more than 0.1 um2. The power and SRAM clock tables need
+# the extraction beside the database; without one they are not run, and the
+# report says so.
+HOLD_CHECK_ODB = $(if $(filter command line environment,$(origin CHECK_ODB)),$(CHECK_ODB),$(CHECK_RESULTS)/6_final.odb)
+CHECK_SPEF ?= $(wildcard $(basename $(HOLD_CHECK_ODB)).spef)
+
+# report file, database, parasitics (may be empty)
+run_hold_cells = env FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(CHECK_SDC) CHECK_REPORT=$(1) \
+    CHECK_CHAINS=$(dir $(1))hold_chains.txt $(call run_pnr_script,scripts/hold_cells.tcl,$(CHECKS_THREADS)) > $(1:.rpt=.log) 2>&1
+run_cell_area = env FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(2) CHECK_REPORT=$(1) \
+    $(call run_pnr_script,scripts/cell_area.tcl,$(CHECKS_THREADS)) > $(1:.rpt=.log) 2>&1
+
+.PHONY: report-hold-cells fault-hold-cells
+
+report-hold-cells:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/hold_cells.rpt $(CHECKS_BUILD)/hold_chains.txt $(CHECKS_BUILD)/cell_area.rpt
+	@$(call run_hold_cells,$(CHECKS_BUILD)/hold_cells.rpt,$(HOLD_CHECK_ODB),$(CHECK_SPEF)); hold=$$?; \
+	    $(call run_cell_area,$(CHECKS_BUILD)/cell_area.rpt,$(HOLD_CHECK_ODB)); area=$$?; \
+	    $(call check_verdict,$(CHECKS_BUILD)/hold_cells.rpt,$$hold); hold=$$?; \
+	    $(call check_verdict,$(CHECKS_BUILD)/cell_area.rpt,$$area) && [ $$hold -eq 0 ]
+
+# One hold cell's output left open, and a cell without a timing view ten
+# hold cells wide. Neither script needs the extraction for its verdict.
+fault-hold-cells:
+	@mkdir -p $(CHECK_FAULTS) && rm -f $(CHECK_FAULTS)/hold_cells.rpt $(CHECK_FAULTS)/cell_area.rpt $(CHECK_FAULTS)/hold_cell_open.odb
+	env FAULT_IN=$(HOLD_CHECK_ODB) FAULT_OUT=$(CHECK_FAULTS)/hold_cell_open.odb \
+	    $(call run_pnr_script,$(CHECK_FAULT_RECIPES)/hold_cell_open.tcl,$(CHECKS_THREADS)) > $(CHECK_FAULTS)/hold_cell_open.log 2>&1
+	@$(call run_hold_cells,$(CHECK_FAULTS)/hold_cells.rpt,$(CHECK_FAULTS)/hold_cell_open.odb,); \
+	    status=$$?; $(call fault_verdict,$(CHECK_FAULTS)/hold_cells.rpt,$$status,drives no pin)
+	@$(call run_cell_area,$(CHECK_FAULTS)/cell_area.rpt,$(CHECK_FAULTS)/hold_cell_open.odb); \
+	    status=$$?; $(call fault_verdict,$(CHECK_FAULTS)/cell_area.rpt,$$status,classes add up to)
+
+# WORST PATHS BY CLASS
+# Setup at SS and hold at FF of each class of path (stream ports, register
+# port, SRAM reads and writes, arithmetic stages, crossings, the rest), each
+# corner in a session of its own. A class that matches no path fails.
+PATH_CHECK_SPEF ?= $(basename $(HOLD_CHECK_ODB)).spef
+
+# run_path_classes: report, corner, extra environment. Both corners append to
+# one report and one log.
+run_path_classes = env FLOW_HOME=$(FLOW_HOME) CORNER=$(2) CHECK_ODB=$(HOLD_CHECK_ODB) CHECK_SPEF=$(PATH_CHECK_SPEF) REPORT=$(1) $(3) \
+    $(call run_pnr_script,scripts/path_classes.tcl,$(CHECKS_THREADS)) >> $(1:.rpt=.log) 2>&1
+
+.PHONY: report-path-classes fault-path-classes
+
+report-path-classes:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(addprefix $(CHECKS_BUILD)/path_classes,.rpt .paths .log)
+	@$(call run_path_classes,$(CHECKS_BUILD)/path_classes.rpt,slow); slow=$$?; \
+	    $(call run_path_classes,$(CHECKS_BUILD)/path_classes.rpt,fast); fast=$$?; \
+	    status=$$((slow | fast)); $(call check_verdict,$(CHECKS_BUILD)/path_classes.rpt,$$status)
+
+# The rotation unit's prefix misspelled, so it matches no register.
+fault-path-classes:
+	@mkdir -p $(CHECK_FAULTS) && rm -f $(addprefix $(CHECK_FAULTS)/path_classes,.rpt .paths .log)
+	@$(call run_path_classes,$(CHECK_FAULTS)/path_classes.rpt,slow,ARITHMETIC_PREFIXES='u_core.u_lane0 u_core.u_lane1 u_core.u_angle.u_rotator'); \
+	    status=$$?; $(call fault_verdict,$(CHECK_FAULTS)/path_classes.rpt,$$status,prefix u_core.u_angle.u_rotator matches no register)
