@@ -97,10 +97,17 @@ foreach entry $::sram_clocks {
 # shorter wire takes out most of the 20 to 50 ps by which extraction found
 # them later than the tree's estimate, at the far ends of leaves in the
 # channels. The register port's budget on cfg_clk is 100 ps, and its
-# registers keep their leaves.
+# registers keep their leaves. The first flop of each chain counts too, since
+# functional timing holds scan_en at 0 but still times scan_in into SI, where
+# it sits on a leaf of the plain tree. Behind a clock gate its own buffer
+# would run ahead of the gate's other leaves, and the ECO cannot move it.
+set plain_leaves {}
+foreach net [register_leaves [[$block findBTerm core_clk] getNet]] {
+    dict set plain_leaves [$net getName] 1
+}
 set port_registers {}
 foreach port [concat [all_inputs] [all_outputs]] {
-    if {[regexp {^(scan_|cfg_|core_clk|core_rst_n)} [get_full_name $port]]} {
+    if {[regexp {^(scan_en|scan_out|cfg_|core_clk|core_rst_n)} [get_full_name $port]]} {
         continue
     }
     if {[get_property $port direction] eq "input"} {
@@ -110,7 +117,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
     foreach cell $cells {
         set inst [$block findInst [get_full_name $cell]]
-        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {![string match scan_in* [get_full_name $port]] || [dict exists $plain_leaves [[[$inst findITerm CLK] getNet] getName]]} {
             dict set port_registers [$inst getName] $inst
         }
     }

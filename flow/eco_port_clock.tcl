@@ -52,23 +52,6 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# REGISTERS ON PORT PATHS
-# As the clock report counts them: scan, clock and reset ports are left out.
-set port_registers {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    if {[regexp {^(scan_|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} [get_full_name $port]]} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        set cells [get_fanout -from $port -endpoints_only -only_cells -trace_arcs enabled]
-    } else {
-        set cells [get_fanin -to $port -startpoints_only -only_cells -trace_arcs enabled]
-    }
-    foreach cell $cells {
-        dict set port_registers [get_full_name $cell] 1
-    }
-}
-
 # REGISTER TREE
 # Nets of the ungated core_clk tree, from the port down through buffers.
 set tree_nets {}
@@ -83,6 +66,28 @@ while {[llength $queue]} {
             if {$output ne "NULL"} {
                 lappend queue $output
             }
+        }
+    }
+}
+
+# REGISTERS ON PORT PATHS
+# As the clock report counts them: scan_en, scan_out, clock and reset ports
+# are left out, and a chain's first flop counts only on the plain tree, where
+# the tree step gave it a buffer of its own.
+set port_registers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(scan_en|scan_out|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} [get_full_name $port]]} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells -trace_arcs enabled]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells -trace_arcs enabled]
+    }
+    foreach cell $cells {
+        set clock_net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]
+        if {![string match scan_in* [get_full_name $port]] || [dict exists $tree_nets [get_full_name $clock_net]]} {
+            dict set port_registers [get_full_name $cell] 1
         }
     }
 }

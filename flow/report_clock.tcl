@@ -23,13 +23,14 @@ proc mid_arrival {pin} {
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
-# Registers that a port path starts or ends at, by instance name. Scan and
-# reset ports are left out: case analysis and exceptions take them out of
-# functional timing.
+# Registers that a port path starts or ends at, by instance name. scan_en,
+# scan_out and the reset ports are left out: case analysis and exceptions take
+# them out of functional timing. scan_in stays, since functional timing still
+# times it into the first flop's SI.
 set port_registers {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {[regexp {^(scan_|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} $name]} {
+    if {[regexp {^(scan_en|scan_out|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} $name]} {
         continue
     }
     if {[get_property $port direction] eq "input"} {

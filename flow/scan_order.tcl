@@ -204,10 +204,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
     }
     lappend segments $segment
+    foreach segment $segments {
+        incr crossings_before [leaf_crossings $segment]
+    }
+
     set length 0
     foreach segment $segments {
         incr length [llength $segment]
-        incr crossings_before [leaf_crossings $segment]
         if {[llength $segment] < 4} {
             incr crossings_after [leaf_crossings $segment]
             continue
