@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased. The changes of release 1.1 (a clock gate for each macro, the macro clocks set ahead of their registers, and the scan order by clock leaf) were worked through in the same way and added M1 to M3.
 
 .. list-table::
    :header-rows: 1
@@ -107,5 +107,20 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - Both operands of the second multiplier are constants in a copy.
      - Case ``special`` (signed zeros, infinity) bit for bit.
+   * - M1
+     - A macro gated by its own chip enable sees no edge between accesses, so its read data holds the last word instead of turning unknown as the model makes it on an idle edge. A read select one cycle late would then pass a stale word with no unknown to show it.
+     - minor
+     - None in the RTL. The read select is ``read_hit`` registered twice and is high only in the cycle after the macro's read edge.
+     - Every bench run compares every unload word with the model. A copy whose gate opened one edge early failed the workload run on all 648 words.
+   * - M2
+     - A macro clocked ahead of its channel registers loses that lead from the setup of its write paths. A macro moved up to level 2 of the tree reads its clock some 180 ps before the registers at SS.
+     - minor
+     - The flow undoes any step that takes setup at the macro's inputs under 100 ps.
+     - Sign-off slack. The worst setup into a macro input of the release build (path classes report).
+   * - M3
+     - Functional timing holds ``scan_en`` at 0 but still times ``scan_in`` into the first flop's ``SI``, so the first flop of each chain is a register on a port path and must stay within 5% of the period of the mean clock arrival. In build r8 one such flop sat 40.5 ps late.
+     - serious
+     - The first flops get leaf buffers of their own at the tree step, and the port clock ECO moves them with the other registers on port paths.
+     - Sign-off clocks (``port_skew``).
 
 The review also worked through and found sound the rotation formulas and their signs, the norm schedule (48 cycles at 64 rows, the two results of a cycle to different accumulators, at least nine cycles between inputs to one slot), one read per macro per cycle for a pair, the outline arithmetic, the pin counts on both edges, the macro read, stream and register port budgets, the crossing bound of 709 ps, and the sweep budget.

@@ -246,7 +246,7 @@ A reset of one domain alone never starts a job. A start request that a register 
 Clock gates
 -----------
 
-The lanes, the accumulators, the rotation unit, the registers beside each SRAM pair and the register file have clock gates. Every gate is open while its domain is in reset, so the synchronous reset reaches the gated flops, and open while ``scan_en`` is high.
+The lanes, the accumulators, the rotation unit, the registers beside each SRAM pair and the register file have clock gates. Each SRAM macro has a gate of its own, enabled by its registered chip enable, so the macro sees a clock edge only when it is read or written. Every gate is open while its domain is in reset, so the synchronous reset reaches the gated flops, and open while ``scan_en`` is high.
 
 Shift clocking
 --------------

@@ -132,6 +132,8 @@ The twelve macros form two sets. A set holds four A macros (even and odd positio
      - ``u_v<set>_<e|o>``
      - ``q * 16 + k``
 
+Each macro is clocked through a clock gate of its own, enabled by its chip enable register ``ce_q``. The pair clock launches ``ce_q`` on one edge and the gate's latch holds it for the next, the edge at which the macro samples it, so the macro sees exactly the edges at which its chip enable is high. Between accesses its read data holds the last word, and the read select, which is high only in the cycle after a read, masks it. The SRAM model charges 1.345 pJ on each clock edge whatever the chip enable, and on the workload of release 1.0 the macros were idle at 81% of their edges.
+
 A step reads set X and writes set Y, and the sets swap after every step. Both columns of a pair are read in the same cycle from the even and the odd macro. The two rotated words of a cycle go to the positions of opposite parity that the tournament gives, so they go to two different macros. No macro is ever read and written, or written twice, in one cycle, and an assertion in ``svd_column_store`` checks this in every simulation.
 
 Load writes A set 0 and the identity into V set 0. The final pass writes the singular values into A set Y (``u_a<Y>_e0``, address ``p`` for pair ``p``), and the unload reads them from there after A and V.
@@ -241,6 +243,21 @@ Each domain has a synchronous reset from its own ``reset_sync``: two flops with 
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and every port has 30% of the period.
 
+Clock tree
+~~~~~~~~~~
+
+The tree of each clock is built at SS with its skew bounded to 40 ps and leaf clusters of at most 20 um. The registers on port paths get leaf buffers of their own, so that they stay near the mean arrival that the port budgets count from.
+
+The SRAM clocks are placed ahead of the registers on purpose. The macro's view asks 50 ps of hold and 50 ps of setup at every input, at every corner. Its inputs come straight from the channel registers, whose clock-to-output at FF is 35 to 41 ps, with 6 to 24 ps of wire after it. Hold at a macro input at FF needs
+
+  t_macro + 50 + 8 + 10 <= t_register + t_cq + t_wire + CRPR
+
+with 8 ps of hold uncertainty and the flow's 10 ps of margin. With the macro clocked at the same time as its registers and 11 to 18 ps of common path credit, the left side can exceed the right by up to 16 ps (68 against 35 + 6 + 11). Release 1.0 hung each macro on the register leaf nearest its clock pin, which clocked the macros 17 to 59 ps after the registers that drive them, and hold repair then put 3,420 delay cells in front of the macro inputs, 3,227 of them on write data.
+
+The flow therefore places each macro's clock gate behind a ``BUFx12f`` of its own, first hung on the input of the nearest leaf buffer, and then moves that buffer up the tree, one parent net at a time, until the worst hold slack at the macro's inputs reaches 25 ps on the placement estimate (the flow's margin of 10 ps and 15 ps for the estimate's error on the long clock wire). A step that takes setup at the macro's inputs under 100 ps is undone. The setup budget at a macro input is 709 - 21 - 50 ps less the register's clock-to-output at SS (about 80 ps) and the wire, about 540 ps, so the write paths can spare an advance of several hundred ps. The buffer moves beside the tree buffer that its new net drives, so the long wire to the macro hangs on the buffer's output and not on the upper tree net, whose other leaves it would slow. The read paths gain the same advance: the macro's 218 ps clock-to-output (240 ps derated) starts earlier, against the lane operand registers' unchanged clock.
+
+Hold buffers that repair placed in front of macro inputs on the placement estimate are taken out again by the port clock ECO on the extracted wires, and its final repair pads hold again where extraction still asks for it.
+
 Timing budgets
 --------------
 
@@ -293,6 +310,8 @@ Scan
 ----
 
 Every flop of the netlist but four is a scan flop on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. The layout swaps each ``DFFHQN`` for the ``SDFH`` of the same drive and Vt after the floorplan, with ``SE`` on ``scan_en``, and stitches ``SI`` by location after the first global placement. The chains are cut from regions of the placement and run in bands through each region, so a chain's wire stays short.
+
+A scan step has no logic between its two flops, so its hold check is paid for by the clock skew between them, which is small inside one leaf of the tree and up to the tree's skew between two leaves. Once the tree is built, each chain keeps its flops, its first and last flop and the flops on both sides of its lockup latch, and the flops between are put in order leaf by leaf, the leaves of one parent buffer together, each entered at its flop nearest the last one. A step then crosses from one leaf to another only where the chain leaves a leaf.
 
 * The chains differ in length by one flop at most (1,019 or 1,020 of 16,307 scan flops).
 * ``SDFH`` has only ``QN``, so every flop inverts the shifted bit, and a chain of odd length returns its input inverted.

@@ -56,6 +56,10 @@ Tolerance at the edge of the test
 Survivors that no port input exposes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+With the SRAM clock gates of release 1.1 the draw of mutants changed, and the check (build/signoff/func11) caught 27 of 30 over all modules and 18 of 20 in control logic. The survivors are 20, 26 and 29, and 91 and 102 in control logic. Mutant 20 is new.
+
+* Mutant 20 inverts the test enable of the clock gate wrapper (``SE`` becomes ``~scan_en``), in every gate. In functional mode every gate then stays open, and all twelve runs of the bench still pass, so no result at the ports depends on a gate closing and the gates change only power. For the SRAM gates this follows from the read select, which masks the macros' read data in every cycle but the one after a read. We did not check every other gated register for a load condition of its own. In shift mode the mutant would close the gates of idle units and stop their chains, which the scan shift simulation of the netlist (``make check-scan``) would show, but mutants are drawn on the RTL, where the chains do not exist yet.
+
 * Mutant 26. ``iterate`` is used only in the recurrence registers, behind ``setup`` in the same ``if``. It differs from the original only when ``busy`` is high and ``phase`` is 0, and that is exactly when ``setup`` is high and takes priority. The mutant is equivalent, and sign-off's proof only ran out of time on the wide recurrence.
 * Mutant 91. ``u_root`` is started in four places of the rotation unit's phase machine, and each is reached only after ``u_root`` has finished: after ``root_done`` in ``WAIT_ROOT``, with ``!root_busy`` in ``WAIT_HYP``, and from ``IDLE``, which is entered only once both units have delivered. A job start cannot meet a busy unit, because a start is refused until the last job has unloaded. With ``start`` never high while ``busy`` is high, ``accept`` is the same with or without ``~busy``. The assertion ``root_start_when_idle`` checks this in every run.
 * Mutant 102. ``quot_seen`` keeps a done pulse that arrives while ``result_free`` is low. Both units start in the same cycle and have the same fixed latency, so their done pulses coincide. ``result_free`` is low only while the previous angle waits for the sequencer, which takes it within a few cycles of the end of the next norm pass, since it may take an angle in any norm or select cycle outside a rotation. The next angle needs that norm pass, the tree and about 60 cycles of the rotation unit, so it always finds the result registers free. Singular values are taken in the cycle after they are delivered. ``quot_seen`` therefore never rises in the original design, and the mutant changes nothing. The assertion ``quot_done_check`` in ``svd_rotation`` (property ``quot_done_meets_free_result``) states this: in every cycle with ``quot_done``, ``result_free`` and ``deliver`` are high, so the pulse is used at once and ``quot_seen`` stays low.

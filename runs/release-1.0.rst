@@ -3,6 +3,17 @@ Release 1.0
 
 Release 1.0 of ``svd_engine`` is the layout of build fb. We checked it out afresh at commit bd19f0f, with an empty build folder and an empty ``HOME``, and ran ``make signoff``, then ``signoff run signoff/svd_engine.toml --release`` on the same build. The rebuild took the RTL through synthesis, the flow, the port clock ECO and the views, and its final summary equals build fb's line for line. The commits after bd19f0f add records and documents only.
 
+Rebuilding
+----------
+
+Release 1.0 is rebuilt from a fresh clone checked out at commit bd19f0f, with ``build/`` empty::
+
+    git clone <repository> svd-1.0 && cd svd-1.0
+    git checkout bd19f0f
+    make signoff
+
+The commits up to 431abaf change records, documents and the equivalence check's reference only, so a checkout of 431abaf builds the same layout. Release 1.1 changes the RTL and the flow, and its checkouts do not.
+
 make signoff
 ------------
 

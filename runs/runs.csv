@@ -26,3 +26,12 @@ main10a,-,route,4.8,0.0,11.8,118,0,16581,114163,18.0,do-not-use list in force an
 main10b,-,route,-12.7,-0.024,6.2,36,0,16599,114200,17.8,M5 and M7 reserve 10%; second ECO pass; legalization with old cells locked; ECO hold margin 12; port registers 32.8 ps (closure-margin)
 main10c,-,route,-13.6,-0.027,7.0,36,0,16528,113262,18.0,legalization free again and ECO hold margin 5; port registers 32.7 ps (closure-margin)
 fb,77f0d96,route,4.4,0.0,9.7,171,0,15696,109777,15.6,small sizes kept on purpose; ECO strips stream hold buffers before its moves; port registers 26.8 ps; sign-off setup +6.8 ps and hold +9.3 ps (closure-margin)
+r2,-,route,15.0,0.0,9.0,222,0,15345,104115,17.1,SRAM clock buffers moved up the tree until the macro inputs meet hold; scan chains ordered by clock leaf after the tree; 77 hold cells at SRAM inputs against 3420; port registers 49.6 ps after the ECO (recovery-1.1)
+r3,-,route,11.1,0.0,14.1,137,0,15412,105465,16.2,SRAM clock buffer set beside the tree buffer it drives through; ECO hold margin 12; port registers 28.0 ps; 268 hold cells at V set 1 inputs sized on the placement estimate (recovery-1.1)
+r4,-,route,14.1,0.0,14.1,137,0,15387,105152,16.2,ECO strips hold cells at SRAM inputs with the stale stream ones and pads hold again (recovery-1.1)
+r6,-,route,12.2,0.0,14.0,8,0,15420,105317,15.1,each SRAM behind a clock gate of its own enabled by its chip enable register; gate sized to ICGx4 beside the macro pin; 0 hold cells at SRAM inputs; port registers 38.8 ps (recovery-1.1)
+r7,-,eco,4.5,-,-,8,-,-,-,-,ECO tries the next four candidates while a subtree stays over 30 ps; port registers 39.2 ps; final not run (recovery-1.1)
+r8,5116ea4,route,7.1,0.0,14.1,1,0,15419,105176,15.1,20% reserve on M3 and M5; ECO moves single leaves still over 30 ps; port registers 29.4 ps; release 1.1 candidate (recovery-1.1)
+r8-full,5116ea4,signoff,12.6,0.0,13.7,1,0,15419,105176,15.1,whole sign-off fails one item: the first flop of a scan chain (u_unload.buffer_q[228]) 40.5 ps from the mean at SS; 117.1 mW (recovery-1.1)
+r9,-,route,7.8,0.0,11.3,3,0,15415,105301,15.5,every first flop on core_clk gets its own leaf buffer; gated ones run early; port registers 37.8 ps at SS (recovery-1.1)
+r10,-,route,-3.3,0.0,8.8,2,0,15431,105431,15.8,chains opened by a flop on a plain leaf; gated first flops of six chains 42 ps early; ECO thrashes (recovery-1.1)
