@@ -73,11 +73,35 @@ r7         ECO tries eight candidates                         +4.5       (ECO)  
 r8         M3 and M5 reserve 20%, ECO moves single leaves     +7.1       +14.1     29.4        13 / 1      105,176  3,067
 r9         every first flop on core_clk a port register       +7.8       +11.3     42.0        2 / 3       105,301  not read
 r10        chains opened by a flop on a plain leaf            -3.3       +8.8      42.1        1 / 2       105,431  not read
+r11        first flops counted on the plain tree only         +1.5       +14.0     31.0        3 / 2       104,823  2,756
 =========  =================================================  =========  ========  ==========  ==========  =======  ==========
+
+Build r11 is the one kept. ``make signoff`` on a clean checkout rebuilt it bit for bit and signed it off (runs/release-1.1.rst): setup +9.5 ps at SS, hold +9.9 ps at FF, registers on port paths 31.8 ps from the mean at SS, 116.9 mW. The flow's own extraction read setup at +1.5 ps, 8 ps below sign-off's, as in earlier builds.
+
+Worst slack of each class of path
+---------------------------------
+
+From ``make report-path-classes``, in the layout program with one corner loaded on the flow's extraction, in ps. The stream outputs of release 1.0 read -5.1 ps there and +39.9 ps in sign-off (the cause is in the integration notes, section Hand-off views).
+
+================  =============  =============  =============  =============
+Class             Setup SS, fb   Setup SS, r11  Hold FF, fb    Hold FF, r11
+================  =============  =============  =============  =============
+Stream inputs     +8.6           -0.4           +27.2          +26.2
+Stream outputs    -5.1           +10.5          +34.8          +49.0
+Register port     +558.9         +515.1         +14.6          +15.5
+SRAM reads        +5.2           +29.7          +199.5         +139.5
+SRAM writes       +158.6         +115.2         +18.9          +41.0
+Arithmetic        +9.4           +8.6           +9.7           +14.2
+Other registers   +6.9           +28.1          +11.3          +14.0
+================  =============  =============  =============  =============
+
+The SRAM read paths gained 24 ps with the advanced macro clocks. The stream input ``unload_ready`` into ``u_unload.output_data_q`` reads -0.4 ps here and +9.5 ps in sign-off, and sets sign-off's worst setup.
+
 
 Not run or unchecked
 --------------------
 
 - r1 (release 1.0's placement with the new clock tree step, to global route only) and r5 (stopped in the ECO) are not in the table.
 - The hold-cell count of r4 was not read.
-- The setup margin at SS fell from +14.1 ps in r4 to +7.1 ps in r8, and we did not trace which of r8's changes cost it.
+- The setup margin at SS fell from +14.1 ps in r4 to +7.1 ps in r8 and +1.5 ps in r11 (flow's extraction), and we did not trace which change cost it. The port clock ECO's moves are the likely cause, since its trials rose from 30 to 94.
+- The 10 ps aimed at for setup at SS and hold at FF was missed by 0.5 and 0.1 ps in sign-off (``path_classes_margin`` in ``signoff/pending``).
