@@ -3,7 +3,7 @@ Integration notes
 
 ``svd_engine`` is delivered as one flat hard macro with twelve ``fakeram_256x128`` SRAMs, and the chip places eight of them beside its matrix units. These notes give what the chip needs to place, route, power, clock, time and test each instance from the hand-off views alone. The ports and protocols are in *Interface of the SVD engine*, and the derivation of the outline, the budgets and the scan chains in *Specification of the SVD engine*.
 
-Every measured figure comes from build fb, made from commit 6898208, and its whole sign-off run, and each table says which of its reports the figures were read from. Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
+Every measured figure comes from build r11, made from the layout inputs of commit a10f94b, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r11 is marked as from build fb, the build of release 1.0. Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Outline and pins
 ----------------
@@ -178,7 +178,7 @@ The block has one supply pair (VDD, VSS). Its IR figures assume the bump model o
 
 The VDD pad at (25, 25) stands over the keep-out and feeds nothing. The figures hold only where every instance sees its pads in this phase, so each engine's south-west corner lies on a point of the chip's VSS bump grid. Engines side by side therefore stand a multiple of 50 um apart, at least 300 um in x and 200 um in y. An engine placed in another phase needs a new IR run with its own pad positions.
 
-The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build fb, from the sign-off report at the workload power of the section Power:
+The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build r11, from the sign-off report at the workload power of the section Power:
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +187,11 @@ The specification's limit is a static drop of 3% of the supply on each rail. It 
      - Drop (estimate)
      - Worst instance
    * - VDD
-     - 1.69% (11.8 mV)
-     - ``clkbuf_6_6_0_core_clk`` at (115.56, 108.27)
+     - 1.34% (9.4 mV)
+     - ``clkbuf_4_2__f_core_clk`` at (161.082, 140.67)
    * - VSS
-     - 1.65% (11.6 mV)
-     - ``clkbuf_7_6__f_core_clk`` at (115.56, 108)
+     - 1.34% (9.4 mV)
+     - ``_154722_`` at (269.298, 14.58)
 
 The chip's bumps, package and supply network are in series with the block's grid, so their drops add to the block's. The cells of an engine see the chip's drop at the pads plus the block's drop above. Of any drop budget that the chip sets for the engine's cells, what is left for everything up to the pads is that budget less the block's drop on the same rail, or less the 3% of the specification if the chip plans for a later layout. The chip's network carries the current of all eight engines. No dynamic drop was measured.
 
@@ -200,7 +200,7 @@ Clocks
 
 ``core_clk`` (709 ps) and ``cfg_clk`` (2 ns) are asynchronous in functional mode. Every crossing inside the block is synchronized, so the chip needs no phase relation between them.
 
-The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build fb. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's.
+The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r11. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -213,40 +213,42 @@ The insertion delay from each clock pin to the block's registers is given below.
      - Allowed (5% of the period)
    * - ``core_clk``
      - SS
-     - 375.8 ps
-     - 352.5 to 444.7 ps
-     - 25.8 ps
+     - 405.8 ps
+     - 375.0 to 459.0 ps
+     - 31.8 ps
      - 35.45 ps
    * - ``core_clk``
      - FF
-     - 216.4 ps
-     - 192.6 to 241.5 ps
-     - 24.1 ps
+     - 229.8 ps
+     - 210.7 to 258.2 ps
+     - 18.9 ps
      - 35.45 ps
    * - ``cfg_clk``
      - SS
-     - 205.0 ps
-     - 187.3 to 206.4 ps
-     - 1.0 ps
+     - 115.7 ps
+     - 106.1 to 117.5 ps
+     - 3.0 ps
      - 100 ps
    * - ``cfg_clk``
      - FF
-     - 111.8 ps
-     - 98.9 to 113.2 ps
-     - 1.9 ps
+     - 64.7 ps
+     - 59.0 to 66.2 ps
+     - 3.1 ps
      - 100 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure (sign-off, build fb)
+   * - Clock figure (sign-off, build r11)
      - Value
    * - Widest spread of the arrivals at all registers, any clock and corner
-     - 90.7 ps
+     - 81.9 ps
    * - Worst slew at a register clock pin, at TT (measured at TT only)
-     - 30.4 ps, limit 60 ps
+     - 27.6 ps, limit 60 ps
 
-The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views, which give the earliest and the latest register. The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
+The twelve SRAM macros are not clocked with the registers. Each macro takes ``core_clk`` through a clock gate of its own, enabled by its chip enable register. The gate hangs on the register tree behind a buffer, which the flow moves up the tree, one parent net at a time, until the macro's inputs meet hold (*Specification of the SVD engine*, section Clock tree). The macros therefore run ahead of the registers. In the layout's clock report of build r11 their clock pins are reached 57.8 to 141.5 ps before the mean of the registers at SS and 30.3 to 76.1 ps before it at FF. These arrivals are not in the table above.
+
+The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views. Their early arcs lie well ahead of the earliest register in build r11 (for ``core_clk`` at SS, 228 ps at the smallest input slew against 375.0 ps). The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
 
 Shift mode
 ~~~~~~~~~~
@@ -256,7 +258,7 @@ For scan shift the tester drives ``core_clk`` and ``cfg_clk`` from one shift clo
 * Every path between the two clocks that ends at a scan input (``SI``) is timed for setup and hold at the 10 ns period. This includes the step of chain 11 from its ``cfg_clk`` flops through the lockup latch ``scan_lockup_11`` to its ``core_clk`` flops.
 * Paths between the clocks that end at a ``D`` pin keep the functional crossing bound of 709 ps with no hold check, because ``scan_en`` selects ``SI`` at every scan flop while shifting.
 
-The step of chain 11 in the sign-off timing of build fb runs from its last ``cfg_clk`` flop (``u_regs.u_core_reset_sync.q``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_link.status_word[12]``):
+The step of chain 11 in the sign-off timing of build r11 runs from its last ``cfg_clk`` flop (``u_regs.status_held[3]``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_core.u_angle.u_rotation.u_multiplier.high_q[21]``):
 
 .. list-table::
    :header-rows: 1
@@ -267,15 +269,15 @@ The step of chain 11 in the sign-off timing of build fb runs from its last ``cfg
      - Hold at SS
      - Hold at FF
    * - Last ``cfg_clk`` flop to ``scan_lockup_11``
-     - 4,866.8 ps
-     - 4,917.9 ps
-     - 91.5 ps
-     - 38.6 ps
+     - 4,885.9 ps
+     - 4,930.4 ps
+     - 71.1 ps
+     - 28.0 ps
    * - ``scan_lockup_11`` to first ``core_clk`` flop
-     - 5,006.4 ps
-     - 5,021.7 ps
-     - 4,848.0 ps
-     - 4,886.2 ps
+     - 5,109.8 ps
+     - 5,072.1 ps
+     - 4,744.3 ps
+     - 4,836.4 ps
 
 The chip's test clocking has to bring the two edges to the pins together, and how much skew between them the block tolerates was not measured.
 
@@ -284,7 +286,7 @@ Timing at the ports
 
 Each interface has the budget of the specification's limits. An input delay is the time from the clock edge, taken at the mean arrival at the block's registers, to the data at the pin. An output delay is what the chip keeps for itself from the pin to its register, up to the next edge at that same mean. Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
 
-Worst slack of each interface in functional mode, from the sign-off timing of build fb at SS and FF:
+Worst slack of each interface in functional mode, from the sign-off timing of build r11 at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -299,59 +301,59 @@ Worst slack of each interface in functional mode, from the sign-off timing of bu
    * - Load stream inputs (``load_valid``, ``load_data``, ``load_last``)
      - core
      - 285 ps in
-     - 6.8 ps
-     - 179.4 ps
-     - 25.8 ps
-     - 24.8 ps
+     - 10.1 ps
+     - 191.9 ps
+     - 52.0 ps
+     - 25.7 ps
    * - ``load_ready``
      - core
      - 285 ps out
-     - 119.7 ps
-     - 265.5 ps
-     - 224.3 ps
-     - 107.2 ps
+     - 81.6 ps
+     - 250.4 ps
+     - 235.2 ps
+     - 116.5 ps
    * - ``unload_ready``
      - core
      - 355 ps in
      - 9.5 ps
-     - 133.3 ps
-     - 41.0 ps
-     - 45.9 ps
+     - 133.6 ps
+     - 55.0 ps
+     - 34.9 ps
    * - Unload outputs and ``done``
      - core
      - 355 ps out
-     - 39.9 ps
-     - 156.6 ps
-     - 127.7 ps
-     - 57.7 ps
+     - 57.8 ps
+     - 177.9 ps
+     - 129.6 ps
+     - 73.4 ps
    * - Register port inputs
      - cfg
      - 1.0 ns in
-     - 563.1 ps
-     - 772.1 ps
-     - 43.6 ps
-     - 14.4 ps
+     - 520.7 ps
+     - 750.0 ps
+     - 39.4 ps
+     - 15.2 ps
    * - Register port outputs
      - cfg
      - 1.0 ns out
-     - 757.6 ps
-     - 881.3 ps
-     - 109.3 ps
-     - 52.4 ps
+     - 722.1 ps
+     - 860.5 ps
+     - 119.2 ps
+     - 59.5 ps
    * - ``scan_in`` but ``scan_in[11]``
      - core
      - 30%, 212.7 ps in
-     - 130.5 ps
-     - 282.6 ps
-     - 58.9 ps
-     - 31.2 ps
+     - 169.1 ps
+     - 304.7 ps
+     - 43.2 ps
+     - 9.9 ps
    * - ``scan_in[11]``
      - cfg
      - 30%, 600 ps in
-     - 1,193.7 ps
-     - 1,291.0 ps
-     - 71.4 ps
-     - 22.4 ps
+     - 1,211.3 ps
+     - 1,296.8 ps
+     - 73.5 ps
+     - 25.5 ps
 
 In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither has a timed path. In shift mode every port has 30% of the 10 ns period (3 ns). The scan ports in shift mode, from the same run:
 
@@ -364,24 +366,24 @@ In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither 
      - Hold at FF
    * - ``scan_in`` but ``scan_in[11]``
      - core
-     - 6,634.2 ps
-     - 31.2 ps
+     - 6,672.8 ps
+     - 9.9 ps
    * - ``scan_in[11]``
      - cfg
-     - 6,793.7 ps
-     - 22.4 ps
+     - 6,811.3 ps
+     - 25.5 ps
    * - ``scan_out``
      - core
-     - 6,421.7 ps
-     - 86.6 ps
+     - 6,268.3 ps
+     - 84.3 ps
 
 A hold slack is how far the chip's data may change ahead of the mean edge, for example through skew between the chip's launching register and the engine's mean arrival. These ports have little margin:
 
-* The load stream inputs at SS. The worst path runs from ``load_data[120]`` to ``u_core.u_load.beat_data_q[120]``, so the chip must meet the 285 ps input delay with less than 7 ps beyond it.
+* The load stream inputs at SS. The worst path runs from ``load_data[84]`` to ``u_core.u_load.beat_nan_q[1]``, so the chip must meet the 285 ps input delay with less than 11 ps beyond it.
 * ``unload_ready`` at SS.
-* The register port inputs and ``scan_in[11]`` for hold at FF.
+* The register port inputs and ``scan_in`` but ``scan_in[11]`` for hold at FF. The worst path runs from ``scan_in[15]`` to the first flop of chain 15, with 9.9 ps.
 
-The Liberty views model the ports as arcs from the clock pins. The table ``liberty_ports.rpt`` of the views compares, for a few ports of each interface, the slack that the views give with the hand-off SDC against the layout and against sign-off. On the stream inputs the views read up to 7.0 ps more setup slack than the layout (``unload_ready`` at SS), so the chip should not rely on the views at the ps level there and should keep to the budgets above. On the outputs the views read less slack than the layout. The views are written without derates, and the hand-off SDC carries them.
+The Liberty views model the ports as arcs from the clock pins. The table ``liberty_ports.rpt`` of the views compares, for a few ports of each interface, the slack that the views give with the hand-off SDC against the layout and against sign-off. On the stream inputs the views read up to 4.9 ps more setup slack than the layout (``load_data[0]`` and ``load_valid`` at SS), so the chip should not rely on the views at the ps level there and should keep to the budgets above. On the outputs the views read less slack than the layout. The views are written without derates, and the hand-off SDC carries them.
 
 Resets
 ------
@@ -433,7 +435,7 @@ Every flop but the four release flops of the reset synchronizers is on one of 16
 
 Neither mode times a path from ``scan_en``, so it should change only while both clocks are stopped. ``scan_en`` at 1 opens every clock gate and selects ``SI`` at every scan flop. The reset pins stay released while shifting because the release flops are off the chains. After a shift, the engine is reset as at power-up before functional use, since the shifted state is arbitrary.
 
-The chains of build fb, from its stitch (``scan_chains.txt`` and the placement log):
+The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. The chains of build r11 (``scan_chains.txt``, the clock tree step's log and the shift-mode sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +444,7 @@ The chains of build fb, from its stitch (``scan_chains.txt`` and the placement l
      - Flops each
      - ``scan_out`` inverted
      - Note
-   * - 0, 5
+   * - 0, 2
      - 1,020
      - no
      -
@@ -450,17 +452,17 @@ The chains of build fb, from its stitch (``scan_chains.txt`` and the placement l
      - 1,020
      - no
      - 152 ``cfg_clk`` flops first, then the lockup latch ``scan_lockup_11``, then ``core_clk`` flops
-   * - 1 to 4, 6 to 10, 12 to 15
+   * - 1, 3 to 10, 12 to 15
      - 1,019
      - yes
      -
 
-Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of the release build, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
+Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r11, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
 
 Power
 -----
 
-The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build fb. The activity comes from a simulation without cell delays, so glitch power is left out.
+The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build r11, grouped by ``make report-power-groups`` from sign-off's table of instances. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -468,23 +470,29 @@ The table gives the power of the workload run (``test=workload``, functional mod
    * - Part
      - Power
    * - Total (estimate)
-     - 155.3 mW
+     - 116.9 mW
    * - Clock network
-     - 10.4 mW
-   * - Sequential cells
+     - 10.0 mW
+   * - Registers
      - 23.6 mW
    * - Combinational cells
-     - 25.4 mW
+     - 24.2 mW
+   * - Hold cells
+     - 0.31 mW
+   * - Port buffers
+     - 0.24 mW
    * - SRAM macros (estimate)
-     - 95.8 mW
+     - 58.6 mW
    * - Leakage at TT, within the total
-     - 1.74 mW
+     - 1.73 mW
    * - Leakage at SS and FF
      - not measured
    * - Energy of the run
-     - 2,059 nJ
+     - 1,551 nJ
 
-The SRAM has a typical Liberty view only. Its view gives the twelve macros 47.8 mW in the run, and sign-off adds the specification's 4 mW to each macro on top of that, so the macro part, the total and the IR drop are estimates.
+The SRAM has a typical Liberty view only. Its view gives the twelve macros 10.6 mW in the run, and sign-off adds the specification's 4 mW to each macro on top of that, so the macro part, the total and the IR drop are estimates.
+
+The total is 38.4 mW below the 155.3 mW of release 1.0. Nearly all of the difference is at the SRAM clock pins. The macros' own view gave 47.8 mW in release 1.0, when every macro took every clock edge, and each macro now takes its clock through a gate enabled by its chip enable register.
 
 Hand-off views
 --------------
@@ -515,29 +523,34 @@ Hand-off views
    * - ``liberty_ports.rpt``
      - Liberty arcs of a few ports of each interface against the layout's and sign-off's slacks
 
-Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice. The hand-off SDC times the layout with its routed clock tree. Its port delays count from the clock edge at the block's clock pin, with the arrival of the register nearest the mean added, late at SS to the maximum input delays and early at FF to the minimum ones. Its numbers therefore hold for setup at SS and hold at FF, and its header names the reference registers. Read in the layout program with one corner loaded, the source constraints and the hand-off SDC both give output setup at SS of -5.1 ps on ``unload_data[20]``, where sign-off reads +39.9 ps on the same layout. Those sessions are pessimistic on the outputs by up to 45 ps against sign-off, and we did not find the cause, so the hand-off SDC errs on the safe side there.
+Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice.
 
-Two checks read the views back:
+The hand-off SPEF is extracted from the routed DEF by the open tool in the way sign-off extracts it, and on build r11 it equals sign-off's own SPEF. Every view is timed on it. The source constraints set port delays against the register nearest the mean clock arrival. The hand-off SDC takes that register's late arrival at SS for maximum delays and its early arrival at FF for minimum ones, added to input delays and taken off output delays, as sign-off's timer counts a reference pin. Its header names the reference registers. The layout program counts output delays from the early arrival instead, less the credit of the shared clock root, and so reads the outputs of the source constraints up to 47 ps more pessimistically than sign-off (``unload_data[108]`` on build r11: +28.4 against +57.8 ps, and +59.7 ps with the hand-off SDC).
+
+``make check-views-sdc`` compares every port's setup at SS and hold at FF with the whole sign-off run. The hand-off SDC, on the layout and on the netlist with SPEF, may read at most 2 ps above sign-off and 15 ps below it. The Liberty views may read 9 ps above and 15 ps below. The views' lumped clock pin is reached late by the SDC's ``BUFx4_ASAP7_75t_L`` (7.0 ps on build fb), so on build r11 they read input setup up to 3.1 ps and output hold up to 3.7 ps optimistic, and the chip should keep 9 ps beyond the views there. The layout program's slowest-condition arcs read up to 11.1 ps pessimistic (``unload_ready``).
+
+Sign-off lists one path per endpoint, so an input is compared through the endpoint of its own worst path. Where sign-off's path into that endpoint starts at the input, the slacks are compared directly. Otherwise the input may read no more than 15 ps below sign-off's slack at that endpoint, and no more than the tolerance above any path sign-off lists from it. The resets are judged in the SDC only, since a view's arc cannot carry a bound that ignores clock latency. ``make check-views-sdc-fault`` lowers one output delay by 5 ps and one hold arc of the fast view by 20 ps, and passes only if the check fails on exactly those two ports.
+
+On build r11 ``make check-views-sdc`` fails on output setup at SS, and every other reading is within its bounds. The layout program and sign-off take different ``core_clk`` registers as the one nearest the mean at SS (``u_core.u_angle.g_acc[2].u_accumulator.slot_sum[97]`` and ``u_core.u_lane1.tag_pipe[5][2]``). Their mean arrivals are 0.1 ps apart, but the layout program puts their late arrivals 2.2 ps apart (435.6 against 433.4 ps). The hand-off SDC, on the layout and on the netlist alike, therefore reads 85 outputs in functional mode up to 2.2 ps above sign-off, and 101 outputs in shift mode up to 2.7 ps above it. The error is optimistic, so the chip should keep 3 ps beyond the hand-off SDC for output setup at SS. The fault run flags both of its planted ports but fails as well, because the check already fails on those outputs. A run without sign-off's reports fails, as it should.
+
+The abstract is read back by its own check:
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Check
-     - Build fb
-   * - ``make check-views-sdc``
-     - Each mode's hand-off SDC is read back on the layout, and in a fresh session on the hand-off netlist and SPEF. The worst setup at SS and hold at FF must equal the layout's with the source constraints within 1 ps. ``make check-views-sdc-fault`` adds 2 ps to one input delay and passes only if the check then fails
-     - pass, fault caught
+     - Build r11
    * - ``make check-abstract``
      - Every layer of the abstract is open over the keep-out of the routed DEF and closed elsewhere, and every pin stands on its edge and layers. ``make check-abstract-fault`` closes the keep-out on M2 and passes only if the check then fails
      - pass, fault caught
 
-The abstract and both Liberty views of build fb are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the release build's whole run (``make signoff`` on a clean checkout, which rebuilt the layout of build fb bit for bit) the check passed on all three views.
+The abstract and both Liberty views of build r11 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r11 the check passed on all three views.
 
 Risks of the specification
 --------------------------
 
-Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build fb.
+Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build r11.
 
 .. list-table::
    :header-rows: 1
@@ -547,13 +560,13 @@ Three parts of the timing at 709 ps were known risks of the specification. Each 
      - Figure
    * - 53-bit multiplier trees at 709 ps, and the SLVT share they need
      - Closed with four multiplier stages. The SLVT share stays within the limit of 25% (``make check-vt``)
-     - 15.6% of the cells (17,148 of 109,777)
+     - 15.1% of the cells (15,860 of 104,823)
    * - Stage map at a fixed lane latency
      - The lane latency is 11 in both lanes, under the cap of 12, and the spare cycle was not needed. Every arithmetic stage ends within the target of 0 to 105 ps at SS (``stage_slack.rpt``, extracted). The operand stage starts at the SRAM read, so its slack is an estimate
-     - +5.2 to +58.3 ps
+     - +9.0 to +67.1 ps
    * - Fanout of cosine, sine, SRAM read data and lane enables
      - The RTL duplicates the drivers (below). The layout program cloned no gate (its repair tables show 0 clones throughout), and no register in the lanes or the angle unit drives more than the limit of 24 loads (``fanout.rpt``)
-     - 21 loads at most
+     - 23 loads at most
 
 The drivers are duplicated in the RTL, and synthesis keeps the copies:
 
@@ -562,4 +575,4 @@ The drivers are duplicated in the RTL, and synthesis keeps the copies:
 * ``svd_core`` gives each lane its own clock gate, whose enable is formed from that lane's issue, angle load and busy signals, and ``svd_sequencer`` keeps one register set of lane inputs for each lane.
 * The accumulators and the tree adder copy their slot and operand selects once for each slice (``entry_slot_copy``, ``select_a_copy``, ``select_b_copy``).
 
-The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build fb, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.
+The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build r11, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.
