@@ -52,12 +52,22 @@ Release run
 
 ``signoff run signoff/svd_engine.toml --release`` on the same build:
 
-@RELEASE@
+It passed in 34 minutes. The release bars allow nothing open. The pending list of that checkout held only the project's own row ``flow_grt_overflow``, and the rows added after it (``path_classes_margin``, ``check_views_sdc``) are the project's own too, which sign-off does not judge.
+
+::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS svd_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 Not run or resting on estimates
 -------------------------------
 
 - SRAM timing, power and IR drop rest on the macro's typical view, and sign-off marks them as estimates. The power saving of the macro clock gates is mostly the model's energy at idle edges.
 - The DRC deck ran on 99 of the die's 493 windows.
-- The equivalence check of the routed netlist against the RTL runs in CI (``.ci/run``), not in ``make signoff``; its result on this release is in the closing record of the CI run below.
+- The equivalence check of the routed netlist against the RTL runs in CI (``.ci/run``), not in ``make signoff``. ``.ci/run`` on a clean clone of e3a9f4e with an empty ``HOME`` passed in 44 minutes, beside the release run. It rebuilt the same layout, proved its routed netlist equivalent to the RTL in 28 s and caught the planted fault.
 - ``runs/signoff.csv`` holds the figures of the whole sign-off of build r8, which this run matched within 2%. The sign-off run of build r11 in the working tree, started with ``--record``, was stopped at 27 minutes to leave memory to this rebuild, so its figures were not recorded.
