@@ -2,22 +2,8 @@ set report_file $::env(CHECK_REPORT)
 set layout $::env(CHECK_ODB)
 set tolerance 0.1
 
-file mkdir [file dirname $report_file]
-set report [open $report_file w]
-
-proc say {line} {
-    global report
-    puts $line
-    puts $report $line
-}
-
-proc give_up {reason} {
-    global report
-    say "FAIL $reason"
-    say "result: FAIL"
-    close $report
-    exit 1
-}
+source [file join [file dirname [info script]] report_lines.tcl]
+open_report $report_file
 
 # LIBRARIES AND LAYOUT
 # The Liberty views tell registers from logic, and a cell without one has
@@ -217,13 +203,4 @@ if {[llength $unclassified] > 10} {
 if {abs([um2 $sum] - [um2 $total]) > $tolerance} {
     lappend failures [format "classes add up to %.2f um2, the cell area is %.2f um2" [um2 $sum] [um2 $total]]
 }
-foreach failure $failures {
-    say "FAIL $failure"
-}
-if {[llength $failures]} {
-    say "result: FAIL"
-    close $report
-    exit 1
-}
-say "result: PASS"
-close $report
+verdict $failures

@@ -5,7 +5,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from power_groups import CLOCK_GATE, Layout, Unparsed, read_table, unit_of
+from power_groups import CLOCK_GATE, Layout, Report, Unparsed, read_table, unit_of
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 OUTPUT_PINS = ("QN", "Q")
@@ -51,19 +51,9 @@ def main():
     parser.add_argument("--report", type=Path, required=True)
     args = parser.parse_args()
 
-    lines = []
-
-    def say(text=""):
-        print(text)
-        lines.append(text)
-
-    def finish(failures):
-        for failure in failures:
-            say(f"FAIL {failure}")
-        say(f"result: {'FAIL' if failures else 'PASS'}")
-        args.report.parent.mkdir(parents=True, exist_ok=True)
-        args.report.write_text("\n".join(lines) + "\n")
-        return 1 if failures else 0
+    report = Report(args.report)
+    say = report.say
+    finish = report.finish
 
     try:
         rows = read_table(args.table)

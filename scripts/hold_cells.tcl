@@ -8,22 +8,8 @@ set register_master {^(SDF|DFF|DHL|DLL|ASYNC_DFF)}
 set sram_groups {wd_in {write data} addr_in address we_in enables ce_in enables w_mask_in {write mask}}
 set group_names {{write data} address enables {write mask}}
 
-file mkdir [file dirname $report_file]
-set report [open $report_file w]
-
-proc say {line} {
-    global report
-    puts $line
-    puts $report $line
-}
-
-proc give_up {reason} {
-    global report
-    say "FAIL $reason"
-    say "result: FAIL"
-    close $report
-    exit 1
-}
+source [file join [file dirname [info script]] report_lines.tcl]
+open_report $report_file
 
 proc value_of {values key} {
     expr {[dict exists $values $key] ? [dict get $values $key] : 0}
@@ -672,16 +658,7 @@ if {!$timed} {
 }
 
 # VERDICT
-foreach problem [lrange $problems 0 9] {
-    say "FAIL $problem"
-}
 if {[llength $problems] > 10} {
-    say "FAIL ... [expr {[llength $problems] - 10}] more"
+    set problems [concat [lrange $problems 0 9] [list "... [expr {[llength $problems] - 10}] more"]]
 }
-if {[llength $problems]} {
-    say "result: FAIL"
-    close $report
-    exit 1
-}
-say "result: PASS"
-close $report
+verdict $problems

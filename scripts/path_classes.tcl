@@ -3,22 +3,12 @@ set report_file $::env(REPORT)
 set paths_file [file rootname $report_file].paths
 set near_limit 10.0
 
-file mkdir [file dirname $report_file]
-set report [open $report_file a]
+source [file join [file dirname [info script]] report_lines.tcl]
+open_report $report_file a
 set failures {}
 
-proc say {line} {
-    global report
-    puts $line
-    puts $report $line
-}
-
-proc give_up {reason} {
-    global report
-    say "FAIL path classes cannot be judged, $reason"
-    say "result: FAIL"
-    close $report
-    exit 1
+proc cannot_judge {reason} {
+    give_up "path classes cannot be judged, $reason"
 }
 
 # CORNER AND INPUTS
@@ -26,12 +16,12 @@ proc give_up {reason} {
 # port budgets are measured from would be mixed.
 foreach name {CORNER CHECK_ODB CHECK_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        give_up "$name is not set"
+        cannot_judge "$name is not set"
     }
 }
 set corner $::env(CORNER)
 if {![dict exists {slow max fast min} $corner]} {
-    give_up "corner $corner is neither slow nor fast"
+    cannot_judge "corner $corner is neither slow nor fast"
 }
 set delay [dict get {slow max fast min} $corner]
 set check [dict get {slow setup fast hold} $corner]
@@ -43,7 +33,7 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
 }
 foreach file [list $layout $parasitics $sdc_file] {
     if {![file readable $file]} {
-        give_up "cannot read $file"
+        cannot_judge "cannot read $file"
     }
 }
 
@@ -55,7 +45,7 @@ if {[catch {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     read_spef $parasitics
 } message]} {
-    give_up "reading the layout failed: $message"
+    cannot_judge "reading the layout failed: $message"
 }
 with_output_to_variable annotation {report_parasitic_annotation}
 set unannotated ?
@@ -64,19 +54,19 @@ regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 # CONSTRAINTS
 set clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
-    give_up "reading $sdc_file failed: $message"
+    cannot_judge "reading $sdc_file failed: $message"
 }
 set_propagated_clock [all_clocks]
 
 # Port lists come from the constraints themselves.
 foreach name {load_in unload_in unload_out cfg_in cfg_out} {
     if {![info exists $name] || ![llength [set $name]]} {
-        give_up "the constraints set no port list \$$name"
+        cannot_judge "the constraints set no port list \$$name"
     }
 }
 set load_ready [get_ports -quiet load_ready]
 if {![llength $load_ready]} {
-    give_up "no port load_ready"
+    cannot_judge "no port load_ready"
 }
 
 # ARITHMETIC PREFIXES
@@ -99,7 +89,7 @@ if {[info exists ::env(ARITHMETIC_PREFIXES)] && $::env(ARITHMETIC_PREFIXES) ne "
 # SRAM MACROS
 set macros [get_cells -quiet u_core.u_store.u_*.u_macro]
 if {![llength $macros]} {
-    give_up "no SRAM macro u_core.u_store.u_*.u_macro"
+    cannot_judge "no SRAM macro u_core.u_store.u_*.u_macro"
 }
 set macro_names [dict create]
 foreach cell $macros {
@@ -300,13 +290,4 @@ close $paths
 
 # VERDICT
 say [format "run time %.0f s" [expr {([clock milliseconds] - $start_time) / 1000.0}]]
-foreach failure $failures {
-    say "FAIL $failure"
-}
-if {[llength $failures]} {
-    say "result: FAIL"
-    close $report
-    exit 1
-}
-say "result: PASS"
-close $report
+verdict $failures

@@ -238,6 +238,26 @@ def summarize(rows, layout):
     return groups, units, missing, extra, mismatched
 
 
+class Report:
+    """Lines for the terminal and the report file, whose last line is the verdict."""
+
+    def __init__(self, path):
+        self.path = path
+        self.lines = []
+
+    def say(self, text=""):
+        print(text)
+        self.lines.append(text)
+
+    def finish(self, failures):
+        for failure in failures:
+            self.say(f"FAIL {failure}")
+        self.say(f"result: {'FAIL' if failures else 'PASS'}")
+        self.path.parent.mkdir(parents=True, exist_ok=True)
+        self.path.write_text("\n".join(self.lines) + "\n")
+        return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", type=Path, help="per-instance power table of the sign-off power step")
@@ -253,19 +273,9 @@ def main():
     if bool(args.layout_table) != bool(args.layout_summary):
         parser.error("--layout-table and --layout-summary go together")
 
-    lines = []
-
-    def say(text=""):
-        print(text)
-        lines.append(text)
-
-    def finish(failures):
-        for failure in failures:
-            say(f"FAIL {failure}")
-        say(f"result: {'FAIL' if failures else 'PASS'}")
-        args.report.parent.mkdir(parents=True, exist_ok=True)
-        args.report.write_text("\n".join(lines) + "\n")
-        return 1 if failures else 0
+    report = Report(args.report)
+    say = report.say
+    finish = report.finish
 
     # INPUTS
     try:

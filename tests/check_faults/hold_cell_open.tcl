@@ -2,10 +2,12 @@ read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 
 # OPEN HOLD CELL
-# The first hold cell by name loses the net on its output.
+# The first hold cell by name loses the net on its output. Clock tree cells
+# with a hold cell's master are left alone, since the database refuses to
+# change the nets of their dont_touch instances.
 set names {}
 foreach inst [$block getInsts] {
-    if {[regexp {^HB} [[$inst getMaster] getName]]} {
+    if {[regexp {^HB} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
         lappend names [$inst getName]
     }
 }
