@@ -40,7 +40,7 @@ Open:
 - The macro clock gates remove the SRAM model's idle-edge energy, which is most of the 38 mW saved. A real SRAM's clock power at an idle edge is not known here, so the saving on silicon may be smaller.
 - Clock-gating coverage on the workload leaves about 8 mW in registers clocked while they hold their value (rotation unit, unload buffer, tree, accumulators); gating them more is an RTL change not made here (`make report-gating`).
 - Only the three reset tests start from random flop values. The other nine testbench runs start from zero, and the status-transfer sweep never placed a register port reset in the phase with request and acknowledge both low.
-- The first-reset block of the RTL assertions stands in ten modules, two reset sweeps of the testbench share their structure, and the new report scripts repeat their report procedures (`duplicates`).
+- The first-reset block of the RTL assertions stands in ten modules, and two reset sweeps of the testbench share their structure. The loop that finds the registers on port paths stands in three flow scripts (`flow/cts_post.tcl`, `flow/eco_port_clock.tcl`, `flow/report_clock.tcl`), `flow/scan_order.tcl` repeats a net-driver procedure of `flow/cts_post.tcl`, and the stage-slack and fanout checks keep report procedures of their own (`duplicates`). These are layout inputs or signed-off checks of the release, left as built.
 - SRAM paths, power and IR drop rest on the macro's typical view only.
 
 ## Using it
