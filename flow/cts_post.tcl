@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname $::env(TREE_SDC_FILE)] .. flow clock_nets.tcl]
 
 # Nets of the plain register tree below a root net, which drive a register
 # clock pin with the root's polarity. Clock gates end the walk.
@@ -31,15 +32,6 @@ proc register_leaves {root} {
     return $leaves
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 # SRAM CLOCKS
 # Each macro's clock gate gets a strong buffer of its own, first driven from
 # the input of the leaf buffer that stands nearest the macro's clock pin, so
@@ -49,10 +41,15 @@ proc net_driver {net} {
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set sram_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
+# The macros' gates mostly came off one net, whose leaves are found once.
+set leaves_of {}
 foreach entry $::sram_clocks {
     lassign $entry inst_name root_name gate_name
     set iterm [[$block findInst $inst_name] findITerm clk]
-    set leaves [register_leaves [$block findNet $root_name]]
+    if {![dict exists $leaves_of $root_name]} {
+        dict set leaves_of $root_name [register_leaves [$block findNet $root_name]]
+    }
+    set leaves [dict get $leaves_of $root_name]
     if {![llength $leaves]} {
         error "no register leaf of $root_name for $inst_name"
     }
@@ -101,30 +98,15 @@ foreach entry $::sram_clocks {
 # functional timing holds scan_en at 0 but still times scan_in into SI, where
 # it sits on a leaf of the plain tree. Behind a clock gate its own buffer
 # would run ahead of the gate's other leaves, and the ECO cannot move it.
+set core_net [[$block findBTerm core_clk] getNet]
+if {![dict exists $leaves_of [$core_net getName]]} {
+    dict set leaves_of [$core_net getName] [register_leaves $core_net]
+}
 set plain_leaves {}
-foreach net [register_leaves [[$block findBTerm core_clk] getNet]] {
+foreach net [dict get $leaves_of [$core_net getName]] {
     dict set plain_leaves [$net getName] 1
 }
-set port_registers {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    if {[regexp {^(scan_en|scan_out|cfg_|core_clk|core_rst_n)} [get_full_name $port]]} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        set cells [get_fanout -from $port -endpoints_only -only_cells -trace_arcs enabled]
-    } else {
-        set cells [get_fanin -to $port -startpoints_only -only_cells -trace_arcs enabled]
-    }
-    foreach cell $cells {
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {![string match scan_in* [get_full_name $port]] || [dict exists $plain_leaves [[[$inst findITerm CLK] getNet] getName]]} {
-            dict set port_registers [$inst getName] $inst
-        }
-    }
-}
+set port_registers [port_path_registers {^(scan_en|scan_out|cfg_|core_clk|core_rst_n)} $plain_leaves]
 set by_leaf {}
 dict for {name inst} $port_registers {
     set net [[$inst findITerm CLK] getNet]

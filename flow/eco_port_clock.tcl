@@ -7,6 +7,7 @@
 # of the register tree, and keeps the best. Only connections change, so no
 # cell moves, and the changed nets are routed again.
 source [file join [file dirname [info script]] read_corners.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 read_corners {slow fast}
 read_db $::env(DESIGN_ODB)
 set block [ord::get_db_block]
@@ -38,15 +39,6 @@ proc mid_arrival {pin} {
     get_property $pin arrival_max_rise
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -74,23 +66,7 @@ while {[llength $queue]} {
 # As the clock report counts them: scan_en, scan_out, clock and reset ports
 # are left out, and a chain's first flop counts only on the plain tree, where
 # the tree step gave it a buffer of its own.
-set port_registers {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    if {[regexp {^(scan_en|scan_out|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} [get_full_name $port]]} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        set cells [get_fanout -from $port -endpoints_only -only_cells -trace_arcs enabled]
-    } else {
-        set cells [get_fanin -to $port -startpoints_only -only_cells -trace_arcs enabled]
-    }
-    foreach cell $cells {
-        set clock_net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]
-        if {![string match scan_in* [get_full_name $port]] || [dict exists $tree_nets [get_full_name $clock_net]]} {
-            dict set port_registers [get_full_name $cell] 1
-        }
-    }
-}
+set port_registers [port_path_registers {^(scan_en|scan_out|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} $tree_nets]
 
 # OFFSETS
 # Mean arrival over every core_clk register, and the leaf buffers whose
@@ -134,8 +110,8 @@ proc offsets {} {
         dict for {name offset} [dict get $result leaves] {
             set root $name
             while 1 {
-                set input [[[driver_of [$block findNet $root]] findITerm A] getNet]
-                set upper [driver_of $input]
+                set input [[[net_driver [$block findNet $root]] findITerm A] getNet]
+                set upper [net_driver $input]
                 if {$upper eq "" || ![regexp {^(BUF|HB)} [[$upper getMaster] getName]] || ![pure_net $input]} {
                     break
                 }
@@ -226,7 +202,7 @@ proc candidates {result kind name count} {
     global block tree_nets dbu
     set mean [dict get $result mean]
     set offset [dict get $result $kind $name]
-    set buffer [driver_of [$block findNet $name]]
+    set buffer [net_driver [$block findNet $name]]
     set input_net [[$buffer findITerm A] getNet]
     set input_pin [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
     set buffer_delay [expr {$mean + $offset - [mid_arrival $input_pin]}]
@@ -236,7 +212,7 @@ proc candidates {result kind name count} {
         if {$candidate eq $input_net || [pure_net $candidate] || [string match *_macro_clock $candidate_name]} {
             continue
         }
-        set driver [driver_of $candidate]
+        set driver [net_driver $candidate]
         if {$driver eq "" || $driver eq $buffer} {
             continue
         }
@@ -315,10 +291,10 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set driver [driver_of [$iterm getNet]]
+        set driver [net_driver [$iterm getNet]]
         while {$driver ne "" && [regexp {^hold[0-9]+$} [$driver getName]]} {
             lappend stale_buffers [$driver getName]
-            set driver [driver_of [[$driver findITerm A] getNet]]
+            set driver [net_driver [[$driver findITerm A] getNet]]
         }
     }
 }
@@ -356,7 +332,7 @@ puts [format "port clock ECO: registers on port paths up to %.1f ps from the mea
 set units {}
 dict for {name offset} [dict get $result roots] {
     if {abs($offset) > 15.0} {
-        set parent [[[driver_of [$block findNet $name]] findITerm A] getNet]
+        set parent [[[net_driver [$block findNet $name]] findITerm A] getNet]
         dict lappend units "[$parent getName] [expr {$offset > 0}]" $name
     }
 }
@@ -379,7 +355,7 @@ proc move_trials {kind names} {
     global block result trial setup_floor hold_floor
     set offset [unit_offset $result $kind $names]
     set limit [farthest $result]
-    set buffers [lmap name $names {driver_of [$block findNet $name]}]
+    set buffers [lmap name $names {net_driver [$block findNet $name]}]
     set home [[[lindex $buffers 0] findITerm A] getNet]
     set current $home
     set best $home
@@ -436,8 +412,9 @@ foreach entry $units {
 
 # The leaves of one subtree can stand 20 ps apart, and then no net suits
 # them all. A leaf that is still more than 30 ps off tries its candidates
-# alone.
-foreach {name offset} [dict get $result leaves] {
+# alone. Each leaf's offset is read when its turn comes, since every trial
+# before it moves the others.
+foreach name [dict keys [dict get $result leaves]] {
     if {abs([dict get $result leaves $name]) > 30.0} {
         move_trials leaves [list $name]
     }

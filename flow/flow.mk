@@ -46,7 +46,7 @@ FLOORPLAN_FILES := flow/memory_row.tcl flow/outline.tcl flow/pins.tcl flow/macro
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CHANNEL_WIDTH LAYOUT_DONT_USE FLOW_THREADS
 PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl
 PLACE_SETTINGS := LAYOUT_DONT_USE FLOW_THREADS
-CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl
+CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/clock_nets.tcl
 CLOCK_WIRE_LAYERS ?= M4 M3
 GRT_FILES := flow/grt_pre.tcl
 FINAL_FILES := flow/final_pre.tcl flow/write_def.tcl
@@ -128,7 +128,7 @@ define clock_report
 	cat $(2)
 endef
 
-$(REPORTS)/4_cts_clock.rpt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/read_corners.tcl $(SDC_FILES)
+$(REPORTS)/4_cts_clock.rpt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/read_corners.tcl flow/clock_nets.tcl $(SDC_FILES)
 	$(call clock_report,$<,$@,)
 
 # GLOBAL ROUTE
@@ -155,7 +155,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # On the routed database, the leaf buffers of the core_clk registers on port
 # paths are driven from other tree nets where extraction finds them far from
 # the mean arrival. The result takes the place of the flow's 5_route.odb.
-ECO_FILES := flow/eco_port_clock.tcl flow/read_corners.tcl
+ECO_FILES := flow/eco_port_clock.tcl flow/read_corners.tcl flow/clock_nets.tcl
 
 $(STAMPS)/eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,cat $(STAMPS)/route.sha; sha256sum $(ECO_FILES) $(SDC_FILES))
@@ -192,7 +192,7 @@ $(REPORTS)/6_final_summary.txt: $(RESULTS)/6_final.odb flow/report_final.tcl flo
 	    || { tail -20 $(@:.txt=.log); exit 1; }
 	cat $@
 
-$(REPORTS)/6_final_clock.rpt: $(REPORTS)/6_final_summary.txt flow/report_clock.tcl
+$(REPORTS)/6_final_clock.rpt: $(REPORTS)/6_final_summary.txt flow/report_clock.tcl flow/clock_nets.tcl
 	$(call clock_report,$(RESULTS)/6_final.odb,$@,$(RESULTS)/6_final.spef)
 
 # LAYOUT DEF AND PICTURE OF THE LATER STAGES

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_corners.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 set corner $::env(CORNER)
 read_corners $corner
 read_db $::env(DESIGN_ODB)
@@ -27,21 +28,7 @@ proc mid_arrival {pin} {
 # scan_out and the reset ports are left out: case analysis and exceptions take
 # them out of functional timing. scan_in stays, since functional timing still
 # times it into the first flop's SI.
-set port_registers {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {[regexp {^(scan_en|scan_out|core_clk|cfg_clk|core_rst_n|cfg_rst_n)} $name]} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        set cells [get_fanout -from $port -endpoints_only -only_cells -trace_arcs enabled]
-    } else {
-        set cells [get_fanin -to $port -startpoints_only -only_cells -trace_arcs enabled]
-    }
-    foreach cell $cells {
-        dict set port_registers [get_full_name $cell] 1
-    }
-}
+set port_registers [port_path_registers {^(scan_en|scan_out|core_clk|cfg_clk|core_rst_n|cfg_rst_n)}]
 
 set report [open $::env(REPORT) a]
 foreach clock {core_clk cfg_clk} {

@@ -5,19 +5,11 @@
 # each chain keeps its flops, its ends and the flops on both sides of its
 # lockup latch, and the flops between are ordered leaf by leaf, the leaves of
 # one parent buffer together. A step then crosses leaves only where it must.
+# It runs inside the clock tree step, after flow/clock_nets.tcl.
 set block [ord::get_db_block]
 
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc net_driver_iterm {net} {
-    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return $iterm
         }
@@ -37,11 +29,10 @@ proc scan_source {iterm} {
         if {$net eq "NULL"} {
             return ""
         }
-        set driver [net_driver_iterm $net]
-        if {$driver eq ""} {
+        set inst [net_driver $net]
+        if {$inst eq ""} {
             return ""
         }
-        set inst [$driver getInst]
         if {[is_repeater $inst] && ![string match scan_in_buffer_* [$inst getName]]} {
             dict set ::scan_repeaters [$inst getName] 1
             set net [[$inst findITerm A] getNet]
@@ -96,11 +87,11 @@ proc mean_point {insts} {
 }
 
 proc leaf_parent {leaf} {
-    set driver [net_driver_iterm $leaf]
+    set driver [net_driver $leaf]
     if {$driver eq ""} {
         return ""
     }
-    set input [[$driver getInst] findITerm A]
+    set input [$driver findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
         return ""
     }
