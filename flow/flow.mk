@@ -196,6 +196,7 @@ $(REPORTS)/6_final_clock.rpt: $(REPORTS)/6_final_summary.txt flow/report_clock.t
 	$(call clock_report,$(RESULTS)/6_final.odb,$@,$(RESULTS)/6_final.spef)
 
 # LAYOUT DEF AND PICTURE OF THE LATER STAGES
+# The technology, cell and SRAM LEFs, with which the open tools read a DEF
 LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
@@ -256,13 +257,15 @@ $(VIEWS)/$(TOP).gds: $(RESULTS)/6_final.gds
 # program's extraction (6_final.spef) has about 15% more net capacitance and
 # put port slacks up to 14 ps away from sign-off's, so every view below is
 # timed on this file.
-VIEW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+def_settings = FLOW_HOME=$(FLOW_HOME) VIEW_LEFS='$(LAYOUT_LEFS)' DESIGN_DEF=$(RESULTS)/6_final.def
 
-$(VIEW_SPEF): $(RESULTS)/6_final.def flow/extract_views.tcl
+# run_open_script: script, threads (the open tool, on the routed DEF)
+run_open_script = openroad -threads $(2) -no_splash -exit $(1)
+
+$(VIEW_SPEF): $(RESULTS)/6_final.def flow/extract_views.tcl flow/read_layout.tcl
 	mkdir -p $(@D)
-	env FLOW_HOME=$(FLOW_HOME) VIEW_LEFS='$(VIEW_LEFS)' DESIGN_DEF=$< VIEW_SPEF_OUT=$@.partial \
-	    openroad -threads $(FLOW_THREADS) -no_splash -exit flow/extract_views.tcl > $(VIEWS)/extract.log 2>&1 \
+	env $(def_settings) VIEW_SPEF_OUT=$@.partial \
+	    $(call run_open_script,flow/extract_views.tcl,$(FLOW_THREADS)) > $(VIEWS)/extract.log 2>&1 \
 	    || { tail -20 $(VIEWS)/extract.log; exit 1; }
 	mv $@.partial $@
 
@@ -294,15 +297,22 @@ $(VIEWS)/fanout.rpt: $(RESULTS)/6_final.odb
 # HAND-OFF CONSTRAINTS
 # Each mode's SDC is written with every value resolved, in two sessions: the
 # slow one keeps its -max port delays in a table, and the fast one writes the
-# file with its own -min ones.
+# file with its own -min ones. Both run in the open tool on the routed DEF, in
+# which the sign-off command's port-budget procedure chooses the reference
+# registers as sign-off does in functional mode (flow/handoff_sdc.tcl). Shift
+# mode takes the functional mode's reference registers at each corner, since
+# the open tool passes no clock edge through the clock gates that shift mode
+# holds open.
 SDC_WORK := $(VIEWS)/sdc
-VIEW_SDC_INPUTS := $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/handoff_sdc.tcl flow/read_corners.tcl $(SDC_FILES)
+VIEW_SDC_INPUTS := $(RESULTS)/6_final.def $(VIEW_SPEF) flow/handoff_sdc.tcl flow/read_corners.tcl \
+    flow/read_layout.tcl $(SDC_FILES)
 
 # handoff_sdc: mode, corner, further settings
 define handoff_sdc
-	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEW_SPEF) VIEW_CORNER=$(2) \
+	env $(def_settings) SPEF=$(VIEW_SPEF) VIEW_CORNER=$(2) \
 	    SDC_SOURCE=constraints/$(TOP)_$(1).sdc HANDOFF_TABLE=$(SDC_WORK)/$(1)_$(2).table $(3) \
-	    $(call run_pnr_script,flow/handoff_sdc.tcl,$(FLOW_THREADS)) > $(SDC_WORK)/$(1)_$(2).log 2>&1 \
+	    $(if $(filter shift,$(1)),HANDOFF_REFERENCES=$(SDC_WORK)/func_$(2).table) \
+	    $(call run_open_script,flow/handoff_sdc.tcl,$(FLOW_THREADS)) > $(SDC_WORK)/$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(SDC_WORK)/$(1)_$(2).log; exit 1; }
 endef
 
@@ -315,37 +325,51 @@ $(VIEWS)/$(TOP)_%.sdc: $(SDC_WORK)/%_slow.table $(VIEW_SDC_INPUTS)
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(SDC_WORK)/$(mode)_slow.table)
 
+# The functional tables of each corner come first: the fast one is written
+# with the functional SDC.
+$(SDC_WORK)/shift_slow.table: $(SDC_WORK)/func_slow.table
+$(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_func.sdc
+
 # READ-BACK AGAINST SIGN-OFF
 # Every port's slack is taken from each view and compared with the whole
 # sign-off run's reports in SIGNOFF_TIMING (MODE/SS and MODE/FF): the hand-off
 # SDC on the layout and, in a fresh session, on the hand-off netlist, and the
 # Liberty views timed around the block with the functional SDC. Setup is read
 # at SS and hold at FF. The bounds and the rule for inputs are in
-# scripts/handoff_slack.py. The inputs of the hand-off SDC must also equal the
-# layout's with the source constraints within 1 ps. The netlist is timed by
-# the layout program too, because OpenSTA passes no clock edge through a clock
-# gate whose scan enable is held high, which leaves the registers behind the
-# gates untimed in shift mode.
+# scripts/handoff_slack.py. In functional mode the inputs of the hand-off SDC
+# must also read as the source constraints do within 1 ps, both timed in the
+# open tool on the DEF (the source and resolved tables), which is how the
+# values were resolved; shift mode has no such pair, since there the open tool
+# leaves the registers behind the held-open clock gates untimed. The hand-off
+# SDC and the netlist are timed by the layout program, which times those
+# registers in shift mode too.
 SIGNOFF_TIMING ?= build/signoff/svd_engine/timing
 VIEW_SDC_RUNS := $(foreach mode,$(VIEW_MODES),$(mode)_slow $(mode)_fast)
-VIEW_TABLES := $(foreach run,$(VIEW_SDC_RUNS),$(addprefix $(SDC_WORK)/$(run),.source.tsv .handoff.tsv .netlist.tsv)) \
-    $(addprefix $(SDC_WORK)/func_,slow.views.tsv fast.views.tsv)
+VIEW_TABLES := $(foreach run,$(VIEW_SDC_RUNS),$(addprefix $(SDC_WORK)/$(run),.handoff.tsv .netlist.tsv)) \
+    $(addprefix $(SDC_WORK)/func_,slow.source.tsv fast.source.tsv slow.resolved.tsv fast.resolved.tsv \
+    slow.views.tsv fast.views.tsv)
 run_mode = $(word 1,$(subst _, ,$*))
 run_corner = $(word 2,$(subst _, ,$*))
 
-# sdc_slack: corner, SDC, table, design settings
+# sdc_slack: corner, SDC, table, design settings, program (default the layout
+# program's run_pnr_script)
 define sdc_slack
 	env FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) SLACK_SDC=$(2) SLACK_TSV=$(3) $(4) \
-	    $(call run_pnr_script,flow/sdc_slack.tcl,$(FLOW_THREADS)) > $(3:.tsv=.log) 2>&1 \
+	    $(call $(or $(5),run_pnr_script),flow/sdc_slack.tcl,$(FLOW_THREADS)) > $(3:.tsv=.log) 2>&1 \
 	    || { tail -20 $(3:.tsv=.log); exit 1; }
 endef
 layout_settings = DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEW_SPEF)
 netlist_settings = DESIGN_NETLIST=$(VIEWS)/$(TOP).v DESIGN_TOP=$(TOP) SPEF=$(VIEW_SPEF)
 view_settings = VIEW_LIBERTY=$(1) DESIGN_NETLIST=$(SDC_WORK)/view.v DESIGN_TOP=$(TOP)_view
 
-$(SDC_WORK)/%.source.tsv: $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/sdc_slack.tcl flow/read_corners.tcl $(SDC_FILES)
+$(SDC_WORK)/%.source.tsv: $(RESULTS)/6_final.def $(VIEW_SPEF) flow/sdc_slack.tcl flow/read_corners.tcl \
+    flow/read_layout.tcl $(SDC_FILES)
 	mkdir -p $(@D)
-	$(call sdc_slack,$(run_corner),constraints/$(TOP)_$(run_mode).sdc,$@,$(layout_settings))
+	$(call sdc_slack,$(run_corner),constraints/$(TOP)_$(run_mode).sdc,$@,$(def_settings) SPEF=$(VIEW_SPEF),run_open_script)
+
+$(SDC_WORK)/%.resolved.tsv: $(RESULTS)/6_final.def $(VIEW_SPEF) flow/sdc_slack.tcl flow/read_corners.tcl \
+    flow/read_layout.tcl $(VIEW_SDC)
+	$(call sdc_slack,$(run_corner),$(VIEWS)/$(TOP)_$(run_mode).sdc,$@,$(def_settings) SPEF=$(VIEW_SPEF),run_open_script)
 
 $(SDC_WORK)/%.handoff.tsv: $(RESULTS)/6_final.odb $(VIEW_SPEF) flow/sdc_slack.tcl $(VIEW_SDC)
 	$(call sdc_slack,$(run_corner),$(VIEWS)/$(TOP)_$(run_mode).sdc,$@,$(layout_settings))

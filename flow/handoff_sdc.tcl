@@ -1,7 +1,14 @@
+# This script runs in the open tool on the routed DEF. The sign-off command's
+# port-budget procedure, which the source constraints call, needs the static
+# timer's inner commands; the layout program lacks them, so the procedure
+# falls back to a simpler search there, which on build r11 chose another
+# register than sign-off did (late arrivals 2.1 ps apart at SS). In the open
+# tool it chooses as sign-off does.
 source [file join [file dirname [info script]] read_corners.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 set corner $::env(VIEW_CORNER)
 read_corners [list $corner]
-read_db $::env(DESIGN_ODB)
+read_layout_def
 read_spef $::env(SPEF)
 
 # CALL RECORD
@@ -40,10 +47,13 @@ foreach command $constraint_commands {
     if {[info commands ::sta::$command] eq "" || [namespace origin ::$command] ne "::sta::$command"} {
         continue
     }
+    # The timer reads the first word of each calling frame's command as a
+    # list, so the call is built as a list first.
     rename ::$command {}
     proc ::$command {args} [format {
         record_call %1$s [info frame -1] $args
-        uplevel 1 [list ::sta::%1$s {*}$args]
+        set call [linsert $args 0 ::sta::%1$s]
+        uplevel 1 $call
     } $command]
 }
 
@@ -179,7 +189,28 @@ proc split_delay {arguments} {
     return $parts
 }
 
+# REFERENCE REGISTERS
+# In shift mode the clock gates are held open by case analysis, and the timer
+# here, with the kit's clock gate model, passes no clock edge through such a
+# gate, so the registers behind the gates would drop out of the mean and
+# another register would be chosen (on build r11, u_sequencer.norm_next_q[1]
+# at SS, 21 ps later than sign-off's). The clock tree and its arrivals are
+# the same in both modes, and sign-off chose the same register in both at each
+# corner, so a mode given the functional table of its corner
+# (HANDOFF_REFERENCES) takes the reference registers and arrivals from it.
+set reference_notes {}
+if {[info exists ::env(HANDOFF_REFERENCES)]} {
+    set file [open $::env(HANDOFF_REFERENCES)]
+    set functional [read $file]
+    close $file
+    if {[dict get $functional corner] ne $corner} {
+        error "hand-off SDC: the reference table is of the [dict get $functional corner] corner, not $corner"
+    }
+    set reference_notes [dict get $functional notes]
+}
+
 set notes {}
+set sdc_references {}
 set values {}
 set signatures {}
 for {set index 0} {$index < [llength $sdc_calls]} {incr index} {
@@ -211,14 +242,24 @@ for {set index 0} {$index < [llength $sdc_calls]} {incr index} {
             if {"-clock_fall" in [dict get $parts flags]} {
                 error "hand-off SDC: a delay against the falling edge at a reference pin is not resolved"
             }
-            lassign [clock_arrival $reference $clock] early late
-            if {![dict exists $notes $clock]} {
-                dict set notes $clock [list [get_full_name $reference] $early $late]
+            if {![dict exists $sdc_references $clock]} {
+                dict set sdc_references $clock [get_full_name $reference]
             }
-            set pin [lindex [dict get $notes $clock] 0]
+            set pin [dict get $sdc_references $clock]
             if {$pin ne [get_full_name $reference]} {
                 error "hand-off SDC: $clock is referenced to two registers, $pin and [get_full_name $reference]"
             }
+            if {![dict exists $notes $clock]} {
+                if {[dict size $reference_notes]} {
+                    if {![dict exists $reference_notes $clock]} {
+                        error "hand-off SDC: the functional table gives no reference register of $clock"
+                    }
+                    dict set notes $clock [dict get $reference_notes $clock]
+                } else {
+                    dict set notes $clock [list [get_full_name $reference] {*}[clock_arrival $reference $clock]]
+                }
+            }
+            lassign [dict get $notes $clock] - early late
             set arrival [expr {$side eq "max" ? $late : $early}]
             set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
             set value [format %.3f $value]
@@ -294,6 +335,10 @@ puts $out "# sets them against the register nearest the mean clock arrival, whos
 puts $out "# is taken here: its late arrival at SS for -max delays and its early one at FF"
 puts $out "# for -min delays, added to input delays and taken off output delays, as the"
 puts $out "# sign-off timer counts them. The numbers hold for setup at SS and hold at FF."
+if {[dict size $reference_notes]} {
+    puts $out "# The reference registers and their arrivals are the functional mode's: the"
+    puts $out "# clock tree and its arrivals are the same in both modes."
+}
 foreach {label table_notes} [list SS [dict get $slow notes] FF $notes] {
     dict for {clock note} $table_notes {
         lassign $note pin early late

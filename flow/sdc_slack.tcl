@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] read_corners.tcl]
 
 # DESIGN
-# A netlist around the block's timing view is read with that view and no
-# parasitics.
+# The routed layout from the layout program's database, or from the DEF in
+# the open tool, or a netlist; a netlist around the block's timing view is
+# read with that view and no parasitics.
 set corner $::env(VIEW_CORNER)
 read_corners [list $corner]
 if {[info exists ::env(VIEW_LIBERTY)]} {
@@ -10,6 +11,9 @@ if {[info exists ::env(VIEW_LIBERTY)]} {
 }
 if {[info exists ::env(DESIGN_ODB)]} {
     read_db $::env(DESIGN_ODB)
+} elseif {[info exists ::env(DESIGN_DEF)]} {
+    source [file join [file dirname [info script]] read_layout.tcl]
+    read_layout_def
 } else {
     read_verilog $::env(DESIGN_NETLIST)
     link_design $::env(DESIGN_TOP)

@@ -6,9 +6,9 @@ from pathlib import Path
 # TOLERANCES
 # A view's port slack less sign-off's, in ps, is at most the first number and
 # at least minus the second. The hand-off SDC is timed on sign-off's own
-# parasitics, so only the timers differ: the layout program's register nearest
-# the mean arrival (within 1 ps of sign-off's), and its slowest-condition arcs
-# on complex cells, up to 11.1 ps pessimistic on fb (OA332x1 A1 to Y reads
+# parasitics and its port delays count from sign-off's own reference
+# registers, so only the timers differ: the layout program's slowest-condition
+# arcs on complex cells, up to 11.1 ps pessimistic on fb (OA332x1 A1 to Y reads
 # 76.4 ps against sign-off's 65.1). A Liberty view has a lumped clock pin,
 # which the SDC's BUFx4 driving cell reaches 7.0 ps later at SS than the
 # routed net, so the views read input setup and output hold up to 8.2 ps
@@ -18,9 +18,12 @@ BOUNDS = {
     "netlist": (2.0, 15.0),
     "views": (9.0, 15.0),
 }
-SOURCE_TOLERANCE = 1.0  # ps, inputs of the hand-off SDC against the source constraints
+SOURCE_TOLERANCE = 1.0  # ps, inputs of the hand-off SDC against the source constraints, in one timer
 CORNERS = {"slow": ("SS", "max", "setup"), "fast": ("FF", "min", "hold")}
-KINDS = ("source", "handoff", "netlist", "views")
+# source and resolved: the source constraints and the hand-off SDC, timed in
+# the open tool in which the SDC's values were resolved; handoff and netlist:
+# the hand-off SDC in the layout program; views: the Liberty views.
+KINDS = ("source", "resolved", "handoff", "netlist", "views")
 
 
 class Unreadable(Exception):
@@ -174,15 +177,18 @@ def main():
         handoff = tables["handoff"]
         timed = {name: direction for name, (direction, _, clock) in signoff.ports.items() if not clock}
 
-        # hand-off SDC against the source constraints
-        if "source" in tables:
+        # hand-off SDC against the source constraints, in the same timer
+        if ("source" in tables) != ("resolved" in tables):
+            failures.append(f"{mode} {corner}: a source table needs its resolved table, and the other way round")
+        elif "source" in tables:
             source = tables["source"]
-            if set(source) != set(handoff):
-                failures.append(f"{mode} {corner}: the source and hand-off tables list different ports")
+            resolved = tables["resolved"]
+            if set(source) != set(resolved):
+                failures.append(f"{mode} {corner}: the source and resolved tables list different ports")
             spread = []
             for key, (reference, _) in source.items():
                 kind, name = key
-                value = handoff.get(key, (None, None))[0]
+                value = resolved.get(key, (None, None))[0]
                 if kind != "input":
                     if kind == "output" and None not in (reference, value):
                         spread.append(value - reference)
