@@ -349,10 +349,30 @@ proc unit_offset {result kind names} {
     }
     return $worst
 }
+# The reading after a trial, printed after the words given: the unit's
+# offset, the farthest of the other port registers, the worst setup at SS and
+# hold at FF, and with it whether the trial brings the unit 3 ps nearer the
+# mean than the best so far within the rules above.
+proc trial_reading {kind names under limit best_offset words} {
+    global setup_floor hold_floor
+    set trial_result [offsets]
+    set trial_offset [unit_offset $trial_result $kind $names]
+    set others_result $trial_result
+    dict set others_result leaves [dict remove [dict get $trial_result leaves] {*}$under]
+    set others [farthest $others_result]
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    puts [format "port clock ECO: %s %s: %+.1f ps, the others up to %.1f ps, setup %.1f ps, hold %.1f ps" \
+        $names $words $trial_offset $others $setup $hold]
+    set better [expr {abs($trial_offset) < abs($best_offset) - 3.0 && $others <= max($limit + 2.0, 30.0) &&
+                      $setup >= $setup_floor && $hold >= $hold_floor}]
+    dict create result $trial_result offset $trial_offset better $better
+}
+
 # Each trial moves the buffers of the given subtrees, of the kind roots or
 # leaves, to a candidate net and keeps the best, as described above.
 proc move_trials {kind names} {
-    global block result trial setup_floor hold_floor
+    global block result trial
     set offset [unit_offset $result $kind $names]
     set limit [farthest $result]
     set buffers [lmap name $names {net_driver [$block findNet $name]}]
@@ -376,20 +396,11 @@ proc move_trials {kind names} {
         }
         reroute [list $current $candidate] trial[incr trial]
         set current $candidate
-        set trial_result [offsets]
-        set trial_offset [unit_offset $trial_result $kind $names]
-        set others_result $trial_result
-        dict set others_result leaves [dict remove [dict get $trial_result leaves] {*}$under]
-        set others [farthest $others_result]
-        set setup [worst_slack -max -corner slow]
-        set hold [worst_slack -min -corner fast]
-        puts [format "port clock ECO: %s from %s: %+.1f ps, the others up to %.1f ps, setup %.1f ps, hold %.1f ps" \
-            $names [$candidate getName] $trial_offset $others $setup $hold]
-        if {abs($trial_offset) < abs($best_offset) - 3.0 && $others <= max($limit + 2.0, 30.0) &&
-            $setup >= $setup_floor && $hold >= $hold_floor} {
+        set reading [trial_reading $kind $names $under $limit $best_offset "from [$candidate getName]"]
+        if {[dict get $reading better]} {
             set best $candidate
-            set best_offset $trial_offset
-            set best_result $trial_result
+            set best_offset [dict get $reading offset]
+            set best_result [dict get $reading result]
         }
     }
     if {$current ne $best} {
@@ -401,6 +412,91 @@ proc move_trials {kind names} {
     }
     set result $best_result
     puts [format "port clock ECO: %s kept on %s at %+.1f ps" $names [$best getName] [unit_offset $result $kind $names]]
+    if {[unit_offset $result $kind $names] < -15.0} {
+        size_trials $kind $names $under $limit
+    }
+}
+
+# SIZE TRIALS
+# A unit still more than 15 ps early on the net it kept tries its buffers one,
+# two and three sizes weaker, which clocks its registers later in place, and
+# keeps the best size under the rules of the net trials. Its registers' clock
+# pins may then see at most 50 ps of slew at SS; sign-off's limit is 60 ps at
+# TT. A smaller cell stands within the larger one's place, so nothing moves.
+# On build r11 the unload and load stream registers kept leaves 29 to 31 ps
+# early, where the next candidate net was 35 ps or more late, and their input
+# paths set sign-off's worst setup (+9.5 ps), while the outputs that they
+# launch had +57.8 ps.
+set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+
+proc weaker_master {master steps} {
+    if {![regexp {^BUFx([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $::buffer_sizes $size] - $steps}]
+    if {$index < 0} {
+        return ""
+    }
+    set weaker [[ord::get_db] findMaster BUFx[lindex $::buffer_sizes $index]_$flavour]
+    expr {$weaker eq "NULL" ? "" : $weaker}
+}
+
+proc swap_buffer {buffer master} {
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster $master
+    $buffer setDoNotTouch $kept
+}
+
+# The worst rising slew at the clock pins on the given nets, in ps
+proc clock_slew {names} {
+    set worst 0.0
+    foreach name $names {
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[get_property $pin direction] eq "input"} {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc size_trials {kind names under limit} {
+    global block result trial
+    set buffers [lmap name $names {net_driver [$block findNet $name]}]
+    set home [lmap buffer $buffers {$buffer getMaster}]
+    set nets [concat {*}[lmap buffer $buffers {list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]}]]
+    set best $home
+    set best_offset [unit_offset $result $kind $names]
+    set best_result $result
+    for {set steps 1} {$steps <= 3} {incr steps} {
+        set masters [lmap master $home {weaker_master $master $steps}]
+        if {"" in $masters} {
+            break
+        }
+        foreach buffer $buffers master $masters {
+            swap_buffer $buffer $master
+        }
+        reroute $nets trial[incr trial]
+        set slew [clock_slew $under]
+        set reading [trial_reading $kind $names $under $limit $best_offset [format "on %s, clock slew %.1f ps" \
+            [join [lsort -unique [lmap master $masters {$master getName}]]] $slew]]
+        if {[dict get $reading better] && $slew <= 50.0} {
+            set best $masters
+            set best_offset [dict get $reading offset]
+            set best_result [dict get $reading result]
+        }
+    }
+    if {[lmap buffer $buffers {$buffer getMaster}] ne $best} {
+        foreach buffer $buffers master $best {
+            swap_buffer $buffer $master
+        }
+        reroute $nets trial[incr trial]
+        set best_result [offsets]
+    }
+    set result $best_result
+    puts [format "port clock ECO: %s kept as %s at %+.1f ps" $names \
+        [join [lsort -unique [lmap master $best {$master getName}]]] [unit_offset $result $kind $names]]
 }
 
 foreach entry $units {
@@ -424,10 +520,12 @@ foreach name [dict keys [dict get $result leaves]] {
 # Setup at SS and hold at FF are repaired on the extracted wires. New cells
 # go into the space of filler cells, and the tree stays as it is. Nets whose
 # pins changed or moved lose their wires and are routed again. Hold is
-# padded to 12 ps so that 10 ps remain at sign-off, whose own extraction read
-# hold 0.4 ps worse than this one on release 1.0.
+# padded to 15 ps so that 10 ps remain at sign-off: on build r11, padded to
+# 12 ps, this session's last reading put every hold end at +14.0 ps or more,
+# and sign-off read +9.9 ps at the first flop of scan chain 15, whose port
+# budget counts from another reference register there.
 set setup_margin 15
-set hold_margin 12
+set hold_margin 15
 
 if {[worst_slack -min -corner fast] < $hold_margin || [worst_slack -max -corner slow] < $setup_margin} {
     set before_repair [net_signatures]
