@@ -3,7 +3,7 @@ Integration notes
 
 ``svd_engine`` is delivered as one flat hard macro with twelve ``fakeram_256x128`` SRAMs, and the chip places eight of them beside its matrix units. These notes give what the chip needs to place, route, power, clock, time and test each instance from the hand-off views alone. The ports and protocols are in *Interface of the SVD engine*, and the derivation of the outline, the budgets and the scan chains in *Specification of the SVD engine*.
 
-Every measured figure comes from build r11, made from the layout inputs of commit a10f94b, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r11 is marked as from build fb, the build of release 1.0. Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
+Every measured figure comes from build r12, made from the layout inputs of commit 693727e, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r12 is marked as from the build it was read on, build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Outline and pins
 ----------------
@@ -178,7 +178,7 @@ The block has one supply pair (VDD, VSS). Its IR figures assume the bump model o
 
 The VDD pad at (25, 25) stands over the keep-out and feeds nothing. The figures hold only where every instance sees its pads in this phase, so each engine's south-west corner lies on a point of the chip's VSS bump grid. Engines side by side therefore stand a multiple of 50 um apart, at least 300 um in x and 200 um in y. An engine placed in another phase needs a new IR run with its own pad positions.
 
-The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build r11, from the sign-off report at the workload power of the section Power:
+The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build r12, from the sign-off report at the workload power of the section Power:
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ Clocks
 
 ``core_clk`` (709 ps) and ``cfg_clk`` (2 ns) are asynchronous in functional mode. Every crossing inside the block is synchronized, so the chip needs no phase relation between them.
 
-The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r11. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's.
+The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r12. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +214,20 @@ The insertion delay from each clock pin to the block's registers is given below.
    * - ``core_clk``
      - SS
      - 405.8 ps
-     - 375.0 to 459.0 ps
-     - 31.8 ps
+     - 375.6 to 459.0 ps
+     - 31.3 ps
      - 35.45 ps
    * - ``core_clk``
      - FF
      - 229.8 ps
-     - 210.7 to 258.2 ps
-     - 18.9 ps
+     - 210.7 to 258.6 ps
+     - 18.8 ps
      - 35.45 ps
    * - ``cfg_clk``
      - SS
      - 115.7 ps
      - 106.1 to 117.5 ps
-     - 3.0 ps
+     - 2.9 ps
      - 100 ps
    * - ``cfg_clk``
      - FF
@@ -239,16 +239,16 @@ The insertion delay from each clock pin to the block's registers is given below.
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure (sign-off, build r11)
+   * - Clock figure (sign-off, build r12)
      - Value
    * - Widest spread of the arrivals at all registers, any clock and corner
-     - 81.9 ps
+     - 81.3 ps
    * - Worst slew at a register clock pin, at TT (measured at TT only)
      - 27.6 ps, limit 60 ps
 
-The twelve SRAM macros are not clocked with the registers. Each macro takes ``core_clk`` through a clock gate of its own, enabled by its chip enable register. The gate hangs on the register tree behind a buffer, which the flow moves up the tree, one parent net at a time, until the macro's inputs meet hold (*Specification of the SVD engine*, section Clock tree). The macros therefore run ahead of the registers. In the layout's clock report of build r11 their clock pins are reached 57.8 to 141.5 ps before the mean of the registers at SS and 30.3 to 76.1 ps before it at FF. These arrivals are not in the table above.
+The twelve SRAM macros are not clocked with the registers. Each macro takes ``core_clk`` through a clock gate of its own, enabled by its chip enable register. The gate hangs on the register tree behind a buffer, which the flow moves up the tree, one parent net at a time, until the macro's inputs meet hold (*Specification of the SVD engine*, section Clock tree). The macros therefore run ahead of the registers. In the layout's clock report of build r12 their clock pins are reached 57.8 to 141.5 ps before the mean of the registers at SS and 30.3 to 76.1 ps before it at FF. These arrivals are not in the table above.
 
-The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views. Their early arcs lie well ahead of the earliest register in build r11 (for ``core_clk`` at SS, 228 ps at the smallest input slew against 375.0 ps). The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
+The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views. Their early arcs lie well ahead of the earliest register in build r12 (for ``core_clk`` at SS, 228 ps at the smallest input slew against 375.6 ps). The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
 
 Shift mode
 ~~~~~~~~~~
@@ -258,7 +258,7 @@ For scan shift the tester drives ``core_clk`` and ``cfg_clk`` from one shift clo
 * Every path between the two clocks that ends at a scan input (``SI``) is timed for setup and hold at the 10 ns period. This includes the step of chain 11 from its ``cfg_clk`` flops through the lockup latch ``scan_lockup_11`` to its ``core_clk`` flops.
 * Paths between the clocks that end at a ``D`` pin keep the functional crossing bound of 709 ps with no hold check, because ``scan_en`` selects ``SI`` at every scan flop while shifting.
 
-The step of chain 11 in the sign-off timing of build r11 runs from its last ``cfg_clk`` flop (``u_regs.status_held[3]``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_core.u_angle.u_rotation.u_multiplier.high_q[21]``):
+The step of chain 11 in the sign-off timing of build r12 runs from its last ``cfg_clk`` flop (``u_regs.status_held[3]``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_core.u_angle.u_rotation.u_multiplier.high_q[21]``):
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +276,8 @@ The step of chain 11 in the sign-off timing of build r11 runs from its last ``cf
    * - ``scan_lockup_11`` to first ``core_clk`` flop
      - 5,109.8 ps
      - 5,072.1 ps
-     - 4,744.3 ps
-     - 4,836.4 ps
+     - 4,744.4 ps
+     - 4,836.5 ps
 
 The chip's test clocking has to bring the two edges to the pins together, and how much skew between them the block tolerates was not measured.
 
@@ -286,7 +286,7 @@ Timing at the ports
 
 Each interface has the budget of the specification's limits. An input delay is the time from the clock edge, taken at the mean arrival at the block's registers, to the data at the pin. An output delay is what the chip keeps for itself from the pin to its register, up to the next edge at that same mean. Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
 
-Worst slack of each interface in functional mode, from the sign-off timing of build r11 at SS and FF:
+Worst slack of each interface in functional mode, from the sign-off timing of build r12 at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -301,56 +301,56 @@ Worst slack of each interface in functional mode, from the sign-off timing of bu
    * - Load stream inputs (``load_valid``, ``load_data``, ``load_last``)
      - core
      - 285 ps in
-     - 10.1 ps
-     - 191.9 ps
-     - 52.0 ps
-     - 25.7 ps
+     - 13.4 ps
+     - 196.1 ps
+     - 45.8 ps
+     - 26.1 ps
    * - ``load_ready``
      - core
      - 285 ps out
-     - 81.6 ps
-     - 250.4 ps
-     - 235.2 ps
-     - 116.5 ps
+     - 83.8 ps
+     - 250.9 ps
+     - 237.1 ps
+     - 116.8 ps
    * - ``unload_ready``
      - core
      - 355 ps in
-     - 9.5 ps
-     - 133.6 ps
-     - 55.0 ps
-     - 34.9 ps
+     - 14.8 ps
+     - 137.7 ps
+     - 43.7 ps
+     - 27.6 ps
    * - Unload outputs and ``done``
      - core
      - 355 ps out
-     - 57.8 ps
-     - 177.9 ps
-     - 129.6 ps
-     - 73.4 ps
+     - 55.9 ps
+     - 172.8 ps
+     - 150.7 ps
+     - 78.1 ps
    * - Register port inputs
      - cfg
      - 1.0 ns in
-     - 520.7 ps
+     - 520.6 ps
      - 750.0 ps
-     - 39.4 ps
-     - 15.2 ps
+     - 44.9 ps
+     - 18.5 ps
    * - Register port outputs
      - cfg
      - 1.0 ns out
-     - 722.1 ps
-     - 860.5 ps
-     - 119.2 ps
-     - 59.5 ps
+     - 721.8 ps
+     - 860.3 ps
+     - 118.1 ps
+     - 58.5 ps
    * - ``scan_in`` but ``scan_in[11]``
      - core
      - 30%, 212.7 ps in
-     - 169.1 ps
-     - 304.7 ps
-     - 43.2 ps
-     - 9.9 ps
+     - 166.8 ps
+     - 304.4 ps
+     - 41.0 ps
+     - 22.4 ps
    * - ``scan_in[11]``
      - cfg
      - 30%, 600 ps in
-     - 1,211.3 ps
+     - 1,211.2 ps
      - 1,296.8 ps
      - 73.5 ps
      - 25.5 ps
@@ -366,24 +366,24 @@ In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither 
      - Hold at FF
    * - ``scan_in`` but ``scan_in[11]``
      - core
-     - 6,672.8 ps
-     - 9.9 ps
+     - 6,670.5 ps
+     - 22.4 ps
    * - ``scan_in[11]``
      - cfg
-     - 6,811.3 ps
+     - 6,811.2 ps
      - 25.5 ps
    * - ``scan_out``
      - core
-     - 6,268.3 ps
-     - 84.3 ps
+     - 6,270.6 ps
+     - 84.6 ps
 
 A hold slack is how far the chip's data may change ahead of the mean edge, for example through skew between the chip's launching register and the engine's mean arrival. These ports have little margin:
 
-* The load stream inputs at SS. The worst path runs from ``load_data[84]`` to ``u_core.u_load.beat_nan_q[1]``, so the chip must meet the 285 ps input delay with less than 11 ps beyond it.
+* The load stream inputs at SS. The worst path runs from ``load_data[80]`` to ``u_core.u_load.beat_data_q[80]``, so the chip must meet the 285 ps input delay with less than 14 ps beyond it.
 * ``unload_ready`` at SS.
-* The register port inputs and ``scan_in`` but ``scan_in[11]`` for hold at FF. The worst path runs from ``scan_in[15]`` to the first flop of chain 15, with 9.9 ps.
+* The register port inputs and ``scan_in`` but ``scan_in[11]`` for hold at FF. The worst path runs from ``cfg_wdata[22]`` to ``u_regs.job_tolerance[54]``, with 18.5 ps, and the worst scan path from ``scan_in[15]`` to the first flop of chain 15, with 22.4 ps.
 
-The Liberty views model the ports as arcs from the clock pins. The table ``liberty_ports.rpt`` of the views compares, for a few ports of each interface, the slack that the views give with the hand-off SDC against the layout and against sign-off. On the stream inputs the views read up to 4.9 ps more setup slack than the layout (``load_data[0]`` and ``load_valid`` at SS), so the chip should not rely on the views at the ps level there and should keep to the budgets above. On the outputs the views read less slack than the layout. The views are written without derates, and the hand-off SDC carries them.
+The Liberty views model the ports as arcs from the clock pins. The table ``liberty_ports.rpt`` of the views compares, for a few ports of each interface, the slack that the views give with the hand-off SDC against the layout and against sign-off. On the stream inputs the views read up to 5.0 ps more setup slack than the layout (``load_valid`` at SS), so the chip should not rely on the views at the ps level there and should keep to the budgets above. On the outputs the views read less slack than the layout. The views are written without derates, and the hand-off SDC carries them.
 
 Resets
 ------
@@ -435,7 +435,7 @@ Every flop but the four release flops of the reset synchronizers is on one of 16
 
 Neither mode times a path from ``scan_en``, so it should change only while both clocks are stopped. ``scan_en`` at 1 opens every clock gate and selects ``SI`` at every scan flop. The reset pins stay released while shifting because the release flops are off the chains. After a shift, the engine is reset as at power-up before functional use, since the shifted state is arbitrary.
 
-The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. The chains of build r11 (``scan_chains.txt``, the clock tree step's log and the shift-mode sign-off timing):
+The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. The chains of build r12 (``scan_chains.txt``, the clock tree step's log and the shift-mode sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -457,12 +457,12 @@ The chains are stitched by location after the first global placement. Once the t
      - yes
      -
 
-Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r11, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
+Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r12, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
 
 Power
 -----
 
-The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build r11, grouped by ``make report-power-groups`` from sign-off's table of instances. The activity comes from a simulation without cell delays, so glitch power is left out.
+The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build r12, grouped by ``make report-power-groups`` from sign-off's table of instances. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +470,7 @@ The table gives the power of the workload run (``test=workload``, functional mod
    * - Part
      - Power
    * - Total (estimate)
-     - 116.9 mW
+     - 117.0 mW
    * - Clock network
      - 10.0 mW
    * - Registers
@@ -478,7 +478,7 @@ The table gives the power of the workload run (``test=workload``, functional mod
    * - Combinational cells
      - 24.2 mW
    * - Hold cells
-     - 0.31 mW
+     - 0.36 mW
    * - Port buffers
      - 0.24 mW
    * - SRAM macros (estimate)
@@ -492,7 +492,7 @@ The table gives the power of the workload run (``test=workload``, functional mod
 
 The SRAM has a typical Liberty view only. Its view gives the twelve macros 10.6 mW in the run, and sign-off adds the specification's 4 mW to each macro on top of that, so the macro part, the total and the IR drop are estimates.
 
-The total is 38.4 mW below the 155.3 mW of release 1.0. Nearly all of the difference is at the SRAM clock pins. The macros' own view gave 47.8 mW in release 1.0, when every macro took every clock edge, and each macro now takes its clock through a gate enabled by its chip enable register.
+The total is 38.3 mW below the 155.3 mW of release 1.0. Nearly all of the difference is at the SRAM clock pins. The macros' own view gave 47.8 mW in release 1.0, when every macro took every clock edge, and each macro now takes its clock through a gate enabled by its chip enable register.
 
 Hand-off views
 --------------
@@ -525,13 +525,36 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice.
 
-The hand-off SPEF is extracted from the routed DEF by the open tool in the way sign-off extracts it, and on build r11 it equals sign-off's own SPEF. Every view is timed on it. The source constraints set port delays against the register nearest the mean clock arrival. The hand-off SDC takes that register's late arrival at SS for maximum delays and its early arrival at FF for minimum ones, added to input delays and taken off output delays, as sign-off's timer counts a reference pin. Its header names the reference registers. The layout program counts output delays from the early arrival instead, less the credit of the shared clock root, and so reads the outputs of the source constraints up to 47 ps more pessimistically than sign-off (``unload_data[108]`` on build r11: +28.4 against +57.8 ps, and +59.7 ps with the hand-off SDC).
+The hand-off SPEF is extracted from the routed DEF by the open tool in the way sign-off extracts it, and on build r11 it equalled sign-off's own SPEF. Every view is timed on it. The source constraints set port delays against the register nearest the mean clock arrival. The hand-off SDC takes that register's late arrival at SS for maximum delays and its early arrival at FF for minimum ones, added to input delays and taken off output delays, as sign-off's timer counts a reference pin. Its header names the reference registers. On build r12 they are sign-off's own at both corners and in both modes (``u_core.u_angle.g_acc[2].u_accumulator.slot_sum[104]`` for ``core_clk`` at SS, 435.7 ps late). The layout program counts output delays from the early arrival instead, less the credit of the shared clock root, and so reads the outputs of the source constraints up to 47 ps more pessimistically than sign-off (``unload_data[108]`` on build r11: +28.4 against +57.8 ps, and +59.7 ps with the hand-off SDC).
 
-``make check-views-sdc`` compares every port's setup at SS and hold at FF with the whole sign-off run. The hand-off SDC, on the layout and on the netlist with SPEF, may read at most 2 ps above sign-off and 15 ps below it. The Liberty views may read 9 ps above and 15 ps below. The views' lumped clock pin is reached late by the SDC's ``BUFx4_ASAP7_75t_L`` (7.0 ps on build fb), so on build r11 they read input setup up to 3.1 ps and output hold up to 3.7 ps optimistic, and the chip should keep 9 ps beyond the views there. The layout program's slowest-condition arcs read up to 11.1 ps pessimistic (``unload_ready``).
+The SDC is resolved in the open tool, on the routed DEF, because the reference register is chosen by the sign-off command's port-budget procedure, which needs the timer's inner commands. The layout program lacks them, and there the procedure chose another register, 2.1 ps later at SS on build r11, so the SDC read 85 outputs up to 2.7 ps above sign-off. In shift mode the open tool passes no clock edge through the clock gates that case analysis holds open, and would count only 1,601 of the 16,157 registers. The shift SDC therefore takes the functional mode's reference registers and arrivals at each corner. The tree is the same in both modes, and sign-off chose the same registers in both.
+
+``make check-views-sdc`` compares every port's setup at SS and hold at FF with the whole sign-off run. The hand-off SDC, on the layout and on the netlist with SPEF, may read at most 2 ps above sign-off and 15 ps below it. The Liberty views may read 9 ps above and 15 ps below. The views' lumped clock pin is reached late by the SDC's ``BUFx4_ASAP7_75t_L`` (7.0 ps on build fb), so on build r12 they read input setup up to 5.3 ps (``scan_in[6]``) and output hold up to 3.7 ps (``unload_data[56]``) optimistic, and the chip should keep 9 ps beyond the views there. The layout program's slowest-condition arcs read up to 8.9 ps pessimistic (``cfg_wdata[11]``). In functional mode the source constraints and the hand-off SDC are also timed side by side in the open tool, and every input must agree within 1 ps.
 
 Sign-off lists one path per endpoint, so an input is compared through the endpoint of its own worst path. Where sign-off's path into that endpoint starts at the input, the slacks are compared directly. Otherwise the input may read no more than 15 ps below sign-off's slack at that endpoint, and no more than the tolerance above any path sign-off lists from it. The resets are judged in the SDC only, since a view's arc cannot carry a bound that ignores clock latency. ``make check-views-sdc-fault`` lowers one output delay by 5 ps and one hold arc of the fast view by 20 ps, and passes only if the check fails on exactly those two ports.
 
-On build r11 ``make check-views-sdc`` fails on output setup at SS, and every other reading is within its bounds. The layout program and sign-off take different ``core_clk`` registers as the one nearest the mean at SS (``u_core.u_angle.g_acc[2].u_accumulator.slot_sum[97]`` and ``u_core.u_lane1.tag_pipe[5][2]``). Their mean arrivals are 0.1 ps apart, but the layout program puts their late arrivals 2.2 ps apart (435.6 against 433.4 ps). The hand-off SDC, on the layout and on the netlist alike, therefore reads 85 outputs in functional mode up to 2.2 ps above sign-off, and 101 outputs in shift mode up to 2.7 ps above it. The error is optimistic, so the chip should keep 3 ps beyond the hand-off SDC for output setup at SS. The fault run flags both of its planted ports but fails as well, because the check already fails on those outputs. A run without sign-off's reports fails, as it should.
+On build r12 ``make check-views-sdc`` passes against its whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup at SS, less sign-off
+     - Hold at FF, less sign-off
+   * - Hand-off SDC, layout and netlist, functional mode
+     - -6.0 to +0.3 ps
+     - -8.9 to +0.2 ps
+   * - Hand-off SDC, layout and netlist, shift mode
+     - -6.0 to +0.6 ps
+     - -8.9 to +0.3 ps
+   * - Liberty views
+     - -7.0 to +5.3 ps
+     - -12.1 to +3.7 ps
+   * - Source constraints against the hand-off SDC, open tool
+     - 0.0 ps
+     - 0.0 ps
+
+The fault run catches both planted ports, and a run without sign-off's reports fails, as it should.
 
 The abstract is read back by its own check:
 
@@ -540,17 +563,17 @@ The abstract is read back by its own check:
 
    * - Target
      - Check
-     - Build r11
+     - Build r12
    * - ``make check-abstract``
      - Every layer of the abstract is open over the keep-out of the routed DEF and closed elsewhere, and every pin stands on its edge and layers. ``make check-abstract-fault`` closes the keep-out on M2 and passes only if the check then fails
-     - pass, fault caught
+     - pass (fault caught on build r11)
 
-The abstract and both Liberty views of build r11 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r11 the check passed on all three views.
+The abstract and both Liberty views of build r12 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r12 the check passed on all three views.
 
 Risks of the specification
 --------------------------
 
-Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build r11.
+Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build r12.
 
 .. list-table::
    :header-rows: 1
@@ -560,10 +583,10 @@ Three parts of the timing at 709 ps were known risks of the specification. Each 
      - Figure
    * - 53-bit multiplier trees at 709 ps, and the SLVT share they need
      - Closed with four multiplier stages. The SLVT share stays within the limit of 25% (``make check-vt``)
-     - 15.1% of the cells (15,860 of 104,823)
+     - 15.0% of the cells (15,848 of 105,468)
    * - Stage map at a fixed lane latency
      - The lane latency is 11 in both lanes, under the cap of 12, and the spare cycle was not needed. Every arithmetic stage ends within the target of 0 to 105 ps at SS (``stage_slack.rpt``, extracted). The operand stage starts at the SRAM read, so its slack is an estimate
-     - +9.0 to +67.1 ps
+     - +8.5 to +67.1 ps
    * - Fanout of cosine, sine, SRAM read data and lane enables
      - The RTL duplicates the drivers (below). The layout program cloned no gate (its repair tables show 0 clones throughout), and no register in the lanes or the angle unit drives more than the limit of 24 loads (``fanout.rpt``)
      - 23 loads at most
@@ -575,4 +598,4 @@ The drivers are duplicated in the RTL, and synthesis keeps the copies:
 * ``svd_core`` gives each lane its own clock gate, whose enable is formed from that lane's issue, angle load and busy signals, and ``svd_sequencer`` keeps one register set of lane inputs for each lane.
 * The accumulators and the tree adder copy their slot and operand selects once for each slice (``entry_slot_copy``, ``select_a_copy``, ``select_b_copy``).
 
-The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build r11, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.
+The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build r12, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.

@@ -246,7 +246,7 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_
 Clock tree
 ~~~~~~~~~~
 
-The tree of each clock is built at SS with its skew bounded to 40 ps and leaf clusters of at most 20 um. The registers on port paths get leaf buffers of their own, so that they stay near the mean arrival that the port budgets count from.
+The tree of each clock is built at SS with its skew bounded to 40 ps and leaf clusters of at most 20 um. The registers on port paths get leaf buffers of their own, so that they stay near the mean arrival that the port budgets count from. After routing, the port clock ECO drives each such leaf buffer from the tree net that brings its registers nearest the mean on the extracted wires. Where no net brings an early unit within 15 ps, its buffers are made one to three sizes weaker in place, which clocks the registers later without moving a cell. The ECO's final repair pads hold to 15 ps on its own extraction, because sign-off read port paths up to 4 ps lower on build r11.
 
 The SRAM clocks are placed ahead of the registers on purpose. The macro's view asks 50 ps of hold and 50 ps of setup at every input, at every corner. Its inputs come straight from the channel registers, whose clock-to-output at FF is 35 to 41 ps, with 6 to 24 ps of wire after it. Hold at a macro input at FF needs
 

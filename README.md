@@ -4,43 +4,41 @@
 
 ![routed layout of release 1.1](runs/release-1.1.png)
 
-The block is **signed off** at release 1.1. The figures below come from build `r11`, whose layout inputs are those of commit a10f94b, rebuilt bit for bit by `make signoff` on a clean checkout and signed off there ([runs/release-1.1.rst](runs/release-1.1.rst)). Release 1.1 recovers area and power from release 1.0 in the same outline and at the same function, frequency and pins: each SRAM macro is clocked through its own clock gate, the SRAM clocks are set ahead of their registers so that the macro inputs meet hold without delay cells, and the scan chains are ordered by clock leaf ([runs/recovery-1.1.rst](runs/recovery-1.1.rst)). The RTL logic changed at commit cc196cc (the macro clock gates) and is otherwise as frozen at 5469e6d; the outline of 285.3 x 167.8 um is derived in the specification. Release 1.0 (build `fb`) is rebuilt from a checkout of commit bd19f0f, as [runs/release-1.0.rst](runs/release-1.0.rst) describes.
+The block is **signed off** at release 1.1. The figures below come from build `r12`, whose layout inputs are those of commit 693727e, rebuilt bit for bit by `make signoff` on a clean checkout and signed off there ([runs/release-1.1.rst](runs/release-1.1.rst)). Release 1.1 recovers area and power from release 1.0 in the same outline and at the same function, frequency and pins: each SRAM macro is clocked through its own clock gate, the SRAM clocks are set ahead of their registers so that the macro inputs meet hold without delay cells, the scan chains are ordered by clock leaf, and the port clock ECO sizes the stream registers' leaf buffers to bring them nearer the mean clock arrival ([runs/recovery-1.1.rst](runs/recovery-1.1.rst)). The RTL logic changed at commit cc196cc (the macro clock gates) and is otherwise as frozen at 5469e6d; the outline of 285.3 x 167.8 um is derived in the specification. Release 1.0 (build `fb`) is rebuilt from a checkout of commit bd19f0f, as [runs/release-1.0.rst](runs/release-1.0.rst) describes.
 
 | Target (specification) | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|
-| core_clk 709 ps at SS, setup | +6.8 ps | +9.5 ps, on `unload_ready` into `u_unload.output_data_q[23]`; +90.9 ps at TT, +133.6 ps at FF | sign-off slack |
-| Hold at FF | +9.3 ps | +9.9 ps, on a scan input in the rotation unit's multiplier | sign-off slack |
-| Shift mode at 10 ns, one shift clock on both clock pins | setup +309.8 ps | setup +419.2 ps, hold +9.9 ps | sign-off slack |
-| Registers on port paths within 35.45 ps of the mean clock arrival | 25.8 ps at SS, 24.1 ps at FF | 31.8 ps at SS, 18.9 ps at FF (303 registers, the first flop of each scan chain included) | sign-off clocks |
+| core_clk 709 ps at SS, setup | +6.8 ps | +13.1 ps, in a lane multiplier's rounding stage (`u_lane1.u_mul0.round_q[56]`); +97.0 ps at TT, +137.7 ps at FF | sign-off slack |
+| Hold at FF | +9.3 ps | +16.7 ps, on a scan step in the rotation unit | sign-off slack |
+| Shift mode at 10 ns, one shift clock on both clock pins | setup +309.8 ps | setup +418.9 ps, hold +16.7 ps | sign-off slack |
+| Registers on port paths within 35.45 ps of the mean clock arrival | 25.8 ps at SS, 24.1 ps at FF | 31.3 ps at SS, 18.8 ps at FF (303 registers, the first flop of each scan chain included) | sign-off clocks |
 | One 64 x 16 sweep within 18,500 cycles | 17,305 cycles | 17,305 cycles | sign-off goals |
 | Outline at most 47,874 um2 | 47,873 um2 | 47,873 um2 | sign-off goals |
 | Lane latency fixed, at most 12 | 11 | 11 in both lanes | `make check-lane-latency`, RTL assertion |
-| Arithmetic stage slack 0 to 105 ps | +5.2 to +58.3 ps | +9.0 to +67.1 ps at SS, extracted | stage slack report |
+| Arithmetic stage slack 0 to 105 ps | +5.2 to +58.3 ps | +8.5 to +67.1 ps at SS, extracted | stage slack report |
 | Register fanout at most 24 | 21 | 23 | fanout report |
-| SLVT at most 25% of cells | 15.6% | 15.1% | final summary, `make check-vt` |
-| Utilization 62% of the free area | 62.8% | 61.6% (15,592 of 25,323 um2) | `make check-floorplan` |
-| About 82,000 cells | 92,246 synthesized, 109,777 routed | 92,911 synthesized, 104,823 routed with taps, scan, tree and repair | sign-off size, final summary |
+| SLVT at most 25% of cells | 15.6% | 15.0% | final summary, `make check-vt` |
+| Utilization 62% of the free area | 62.8% | 61.7% (15,630 of 25,323 um2) | `make check-floorplan` |
+| About 82,000 cells | 92,246 synthesized, 109,777 routed | 92,911 synthesized, 105,468 routed with taps, scan, tree and repair | sign-off size, final summary |
 | Static IR drop at most 3% per rail | 1.69% / 1.65% | 1.34% on VDD, 1.34% on VSS (estimate: typical SRAM view) | sign-off ir |
 | Router DRC, DRC and LVS | 0; pass | 0 router violations; DRC (on 99 of 493 windows) and LVS pass | sign-off drc, lvs |
-| Power on the workload at TT | 155.3 mW | 116.9 mW (estimate: typical SRAM view and 4 mW a macro) | sign-off power |
-| Hold cells (no target) | 7,916 (3,420 at SRAM inputs, 2,587 at scan inputs) | 2,756 (1 at SRAM inputs, 913 at scan inputs) | `make report-hold-cells` |
+| Power on the workload at TT | 155.3 mW | 117.0 mW (estimate: typical SRAM view and 4 mW a macro) | sign-off power |
+| Hold cells (no target) | 7,916 (3,420 at SRAM inputs, 2,587 at scan inputs) | 3,400 (1 at SRAM inputs, 1,533 at scan inputs) | `make report-hold-cells` |
 | Global route overflow (no overflow aimed at) | 253 / 171 tracks | 3 when global routing ends, 2 after its repair | final summary |
 
-The power falls by 38.4 mW, almost all of it in the SRAMs: the twelve macros take 10.6 mW of the model's energy in the workload against 47.8 mW, the clock network 10.0 mW against 10.4, and the hold cells 0.3 mW against 0.8 (`make report-power-groups`, on sign-off's instance table). The cells take 15,592 um2 against 15,905, of which the hold cells 169 um2 against 522.
+The power falls by 38.3 mW, almost all of it in the SRAMs: the twelve macros take 10.6 mW of the model's energy in the workload against 47.8 mW, the clock network 10.0 mW against 10.4, and the hold cells 0.4 mW against 0.8 (`make report-power-groups`, on sign-off's instance table). The cells take 15,630 um2 against 15,905, of which the hold cells 207 um2 against 522.
 
 Open:
 
-- `make signoff` on the clean checkout ended with sign-off passing and every own check passing but one: `check-views-sdc` finds the hand-off SDC reading output setup at SS up to 2.7 ps above sign-off, over its bound of 2 ps, on 85 outputs in functional and 101 in shift mode. The layout program and sign-off's timer pick different registers nearest the mean clock arrival as the port budgets' reference (`check_views_sdc` in `signoff/pending`). The Liberty views are within their bounds.
-
-- Setup at SS holds by 9.5 ps and hold at FF by 9.9 ps, just short of the 10 ps we aimed at. Build r8 of the same recovery read +12.6 ps and +13.7 ps but failed the port register limit on a scan chain's first flop, and the fix cost setup in the ECO (`path_classes_margin` in `signoff/pending`, [runs/recovery-1.1.rst](runs/recovery-1.1.rst)).
 - Global routing ends 3 tracks over the adjusted capacity and its repair leaves 2, at the mouths of two register channels, each one wire over (`flow_grt_overflow` in `signoff/pending`). Detailed routing ends with 0 violations.
+- The hand-off SDC is resolved in the open tool, since the layout program chose other reference registers for the port budgets than sign-off. Shift mode takes the functional mode's reference registers, because the open tool times no register behind a clock gate held open ([tools/README.rst](tools/README.rst), integration notes).
 - The layout uses the small `*xp*` and `*x1p*` sizes that the platform bars to ease congestion, on purpose: with the bar in force release 1.0's layout took 5% more area and missed setup or the port register limit.
 - The sign-off DRC deck runs on 99 of the die's 493 windows a draw; the other windows of this layout were not drawn.
 - Five mutants survive that no port-level test can reach; mutant 20, new with the macro clock gates, keeps every clock gate open and changes only power ([doc/verification.rst](doc/verification.rst)).
 - The macro clock gates remove the SRAM model's idle-edge energy, which is most of the 38 mW saved. A real SRAM's clock power at an idle edge is not known here, so the saving on silicon may be smaller.
 - Clock-gating coverage on the workload leaves about 8 mW in registers clocked while they hold their value (rotation unit, unload buffer, tree, accumulators); gating them more is an RTL change not made here (`make report-gating`).
 - Only the three reset tests start from random flop values. The other nine testbench runs start from zero, and the status-transfer sweep never placed a register port reset in the phase with request and acknowledge both low.
-- The first-reset block of the RTL assertions stands in ten modules, and two reset sweeps of the testbench share their structure. The loop that finds the registers on port paths stands in three flow scripts (`flow/cts_post.tcl`, `flow/eco_port_clock.tcl`, `flow/report_clock.tcl`), `flow/scan_order.tcl` repeats a net-driver procedure of `flow/cts_post.tcl`, and the stage-slack and fanout checks keep report procedures of their own (`duplicates`). These are layout inputs or signed-off checks of the release, left as built.
+- The first-reset block of the RTL assertions stands in ten modules, and two reset sweeps of the testbench share their structure. The stage-slack and fanout checks keep report procedures of their own (`duplicates`). These are the frozen RTL and signed-off checks of the release, left as built.
 - SRAM paths, power and IR drop rest on the macro's typical view only.
 
 ## Using it
