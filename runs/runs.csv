@@ -39,4 +39,5 @@ r11,a10f94b,route,1.5,0.0,14.0,2,0,15384,104823,15.1,only first flops on the pla
 r12a,d9c7fa3,route,1.5,0.0,14.0,2,0,15384,104823,15.1,shared procedures of the flow scripts from the clock tree step; routed DEF bit-identical to r11 (recovery-1.1)
 r12,693727e,route,7.8,0.0,17.4,2,0,15422,105468,15.0,ECO tries weaker leaf buffers on early port register units and pads hold to 15 ps; port registers 30.4 ps; release 1.1 (recovery-1.1)
 r12-full,693727e,signoff,13.1,0.0,16.7,2,0,15423,105468,15.0,whole sign-off run of r12 with --record; SIGNOFF PASS; port registers 31.3 ps at SS; 116.97 mW (recovery-1.1)
-release-1.1,e3a9f4e,signoff,9.5,0.0,9.9,2,0,15384,104823,15.1,make signoff on a clean checkout: build r11 bit for bit; SIGNOFF PASS; port registers 31.8 ps at SS; 116.9 mW; check-views-sdc fails on outputs 2.7 ps over its 2 ps bound (release-1.1)
+release-1.1-r11,e3a9f4e,signoff,9.5,0.0,9.9,2,0,15384,104823,15.1,make signoff on a clean checkout: build r11 bit for bit; SIGNOFF PASS; port registers 31.8 ps at SS; 116.9 mW; check-views-sdc fails on outputs 2.7 ps over its 2 ps bound (release-1.1)
+release-1.1,adeef66,signoff,13.1,0.0,16.7,2,0,15423,105468,15.0,make signoff on a clean checkout: build r12 bit for bit; SIGNOFF PASS and every own check; port registers 31.3 ps at SS; 116.97 mW; signoff run --release passed (release-1.1)
