@@ -7,13 +7,8 @@ set pad_size 16.0
 set point_step 2.0
 set bump_origin {VDD {25.0 25.0} VSS {50.0 50.0}}
 
-set platform $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $platform/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/fakeram_256x128.lef
-read_def $::env(SOURCES_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout_def $::env(SOURCES_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]

@@ -197,8 +197,12 @@ $(REPORTS)/6_final_clock.rpt: $(REPORTS)/6_final_summary.txt flow/report_clock.t
 
 # LAYOUT DEF AND PICTURE OF THE LATER STAGES
 # The technology, cell and SRAM LEFs, with which the open tools read a DEF
+# (flow/read_layout.tcl)
 LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+# run_open_script: script, threads
+run_open_script = env FLOW_HOME=$(FLOW_HOME) LAYOUT_LEFS='$(LAYOUT_LEFS)' openroad -threads $(2) -no_splash -exit $(1)
 
 $(RESULTS)/4_cts.def $(RESULTS)/5_1_grt.def $(RESULTS)/5_route.def: $(RESULTS)/%.def: $(RESULTS)/%.odb
 	env DESIGN_ODB=$< DESIGN_DEF=$@ $(call run_pnr_script,flow/write_def.tcl,$(FLOW_THREADS))
@@ -209,8 +213,8 @@ $(REPORTS)/%.png: $(RESULTS)/%.def scripts/layout_image.py
 # POWER SOURCES
 # The bumps' feed points for signoff's [power] table, from the floorplan's grid.
 power-sources: $(RESULTS)/2_floorplan.def
-	env FLOW_HOME=$(FLOW_HOME) SOURCES_DEF=$< SOURCES_OUT=$(DESIGN_BUILD)/power_sources.toml \
-	    openroad -exit flow/bump_sources.tcl
+	env SOURCES_DEF=$< SOURCES_OUT=$(DESIGN_BUILD)/power_sources.toml \
+	    $(call run_open_script,flow/bump_sources.tcl,$(FLOW_THREADS))
 	cat $(DESIGN_BUILD)/power_sources.toml
 
 # FLOORPLAN CHECK
@@ -220,14 +224,14 @@ power-sources: $(RESULTS)/2_floorplan.def
 FLOORPLAN_CHECK_DEF ?= $(RESULTS)/6_final.def
 
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
-	env FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl
+	env CHECK_DEF=$< $(call run_open_script,scripts/check_floorplan.tcl,$(FLOW_THREADS))
 
 check-floorplan-fault: $(FLOORPLAN_CHECK_DEF)
 	mkdir -p $(DESIGN_BUILD)/check
 	awk '!done && / \+ PLACED \( / { sub(/\( [0-9]+ [0-9]+ \)/, "( 10000 10000 )"); done = 1 } { print }' \
 	    $< > $(DESIGN_BUILD)/check/keepout_fault.def
-	env FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(DESIGN_BUILD)/check/keepout_fault.def \
-	    openroad -exit scripts/check_floorplan.tcl > $(DESIGN_BUILD)/check/keepout_fault.log 2>&1; \
+	env CHECK_DEF=$(DESIGN_BUILD)/check/keepout_fault.def \
+	    $(call run_open_script,scripts/check_floorplan.tcl,$(FLOW_THREADS)) > $(DESIGN_BUILD)/check/keepout_fault.log 2>&1; \
 	    status=$$?; grep -A2 '^FAIL keep-out' $(DESIGN_BUILD)/check/keepout_fault.log; \
 	    if [ $$status -eq 1 ] && grep -q '^FAIL keep-out' $(DESIGN_BUILD)/check/keepout_fault.log; then \
 	        echo "keep-out fault: caught"; else echo "keep-out fault: not caught (exit $$status)"; exit 1; fi
@@ -257,10 +261,7 @@ $(VIEWS)/$(TOP).gds: $(RESULTS)/6_final.gds
 # program's extraction (6_final.spef) has about 15% more net capacitance and
 # put port slacks up to 14 ps away from sign-off's, so every view below is
 # timed on this file.
-def_settings = FLOW_HOME=$(FLOW_HOME) VIEW_LEFS='$(LAYOUT_LEFS)' DESIGN_DEF=$(RESULTS)/6_final.def
-
-# run_open_script: script, threads (the open tool, on the routed DEF)
-run_open_script = openroad -threads $(2) -no_splash -exit $(1)
+def_settings = DESIGN_DEF=$(RESULTS)/6_final.def
 
 $(VIEW_SPEF): $(RESULTS)/6_final.def flow/extract_views.tcl flow/read_layout.tcl
 	mkdir -p $(@D)

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] read_corners.tcl]
 source [file join [file dirname [info script]] read_layout.tcl]
 set corner $::env(VIEW_CORNER)
 read_corners [list $corner]
-read_layout_def
+read_layout_def $::env(DESIGN_DEF)
 read_spef $::env(SPEF)
 
 # CALL RECORD

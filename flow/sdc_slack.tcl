@@ -13,7 +13,7 @@ if {[info exists ::env(DESIGN_ODB)]} {
     read_db $::env(DESIGN_ODB)
 } elseif {[info exists ::env(DESIGN_DEF)]} {
     source [file join [file dirname [info script]] read_layout.tcl]
-    read_layout_def
+    read_layout_def $::env(DESIGN_DEF)
 } else {
     read_verilog $::env(DESIGN_NETLIST)
     link_design $::env(DESIGN_TOP)

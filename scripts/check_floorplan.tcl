@@ -20,13 +20,8 @@ foreach name {DIE_WIDTH DIE_HEIGHT MACRO_HALO_CHANNEL MACRO_HALO_SOUTH} {
 }
 
 # LAYOUT
-set platform $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $platform/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/fakeram_256x128.lef
-read_def $def_file
+source flow/read_layout.tcl
+read_layout_def $def_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
