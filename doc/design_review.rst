@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased. The changes of release 1.1 (a clock gate for each macro, the macro clocks set ahead of their registers, and the scan order by clock leaf) were worked through in the same way and added M1 to M3.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased. The changes of release 1.1 (a clock gate for each macro, the macro clocks set ahead of their registers, and the scan order by clock leaf) were worked through in the same way and added M1 to M3. The plan of release 1.2 (the status bit ``nonfinite_input``, made as a functional ECO on the routed database of release 1.1) was reviewed against the interface note, the load, link and register port RTL and the sign-off command's notes on ECOs and the frozen check, and added E1 to E5.
 
 .. list-table::
    :header-rows: 1
@@ -122,5 +122,31 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The first flops get leaf buffers of their own at the tree step, and the port clock ECO moves them with the other registers on port paths.
      - Sign-off clocks (``port_skew``).
+
+   * - E1
+     - The flag cannot reach the register port. The load unit sits inside ``svd_core``, which has no port for it, and ``svd_engine`` fixes the status word at 16 bits, so every job reads bit 8 as 0 or an undriven net.
+     - serious
+     - A core output ``nonfinite_input``, wired to ``svd_link``, and a status word of 17 bits.
+     - Bench runs that read ``STATUS`` bit 8 set (``special``, ``illegal``, ``registers``). Equivalence of the routed netlist with the resynthesized RTL (sign-off ``equiv``, ``make eqcheck``).
+   * - E2
+     - ``cfg_rdata[8]`` already carries bit 8 of ``TOL_LO`` and ``TOL_HI``, so its read cone changes and cells of release 1.1 are replaced. Repair may resize drivers that gain loads, and the frozen placement item then fails on a removed or resized cell.
+     - serious
+     - The ``[frozen]`` table lists each removed cell and each added flop of release 1.1 by name under ``except``, with its reason. The repair may change new cells only.
+     - Sign-off ``frozen``, judged and passing. The ECO's own account of added, removed, resized and moved cells in its log.
+   * - E3
+     - "Nearest clock leaf" lets a new flop hang on a gated leaf of another unit, where it misses beats, and rerouting moves neighbours and clock trunks. The job flag on a gated SRAM pair leaf is one case.
+     - serious
+     - Each new flop takes the clock net of a register of its own unit on the same source clock net. The port register spread, leaf fanout, clock slew and register fanout are checked over the whole block after the ECO.
+     - Equivalence (clock source and edge of every register). Sign-off ``clocks`` and ``electrical`` and the clock and fanout reports on the ECO layout.
+   * - E4
+     - "A scan chain near them" can put the ``cfg_clk`` flop behind chain 11's lockup latch or on a core chain, and an odd number of added QN-only flops inverts a chain. Shift hold then fails, or the flush reads inverted data.
+     - serious
+     - The ``cfg_clk`` flop joins chain 11 ahead of the lockup latch, the ``core_clk`` flops join core chains, and one flop moves out of chain 11 to keep the chains within one flop. The chain file is written again with each chain's inversion.
+     - Scan shift simulation of all 16 chains on the ECO layout (``make check-scan``). Sign-off shift timing.
+   * - E5
+     - A flag registered from the element without its valid judges the word on the port before the first beat, and misses the last element when ``load_ready`` falls on the final accept. An all-ones idle word sets the bit, or an infinity in the last element is missed.
+     - serious
+     - The flag is set from the beat register while ``beat_valid_q`` is high, where ``load_error`` is set.
+     - Bench runs with an all-ones word on ``load_data`` before the first beat, an infinity in the last element, and a gap in ``load_ready`` with an all-ones word in it. The ECO mutant runs (``make eco-mutants``).
 
 The review also worked through and found sound the rotation formulas and their signs, the norm schedule (48 cycles at 64 rows, the two results of a cycle to different accumulators, at least nine cycles between inputs to one slot), one read per macro per cycle for a pair, the outline arithmetic, the pin counts on both edges, the macro read, stream and register port budgets, the crossing bound of 709 ps, and the sweep budget.

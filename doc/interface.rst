@@ -165,7 +165,7 @@ A transfer is a request and an acknowledge, both in ``cfg_clk``. The host raises
    * - 1
      - ``STATUS``
      - R
-     - bit 0 ``busy``, bit 1 ``done``, bit 2 ``converged``, bit 3 ``load_error``, bit 4 ``norm_error``, bit 5 ``config_error``, bit 6 ``start_refused``, bit 7 ``core_in_reset``
+     - bit 0 ``busy``, bit 1 ``done``, bit 2 ``converged``, bit 3 ``load_error``, bit 4 ``norm_error``, bit 5 ``config_error``, bit 6 ``start_refused``, bit 7 ``core_in_reset``, bit 8 ``nonfinite_input``
      - 0
    * - 2
      - ``SIZE``
@@ -198,13 +198,14 @@ Unused bits and other addresses read as zero, and writes to them are acknowledge
 Status
 ~~~~~~
 
-``STATUS`` and ``SWEEP_COUNT`` come from a status word that the core sends across the clock boundary as a whole, so one read never mixes two states. A new word arrives at most 20 ns after the previous one.
+``STATUS`` and ``SWEEP_COUNT`` come from a 17-bit status word that the core sends across the clock boundary as a whole, so one read never mixes two states. A new word arrives at most 20 ns after the previous one.
 
 After a register port reset, and after the core is seen leaving reset, the register port holds no valid status word. Until the first word whose handshake began after that event arrives, ``busy`` reads 1 and ``done`` reads 0, and a start write is ignored and sets ``start_refused``. While the core is seen in reset, ``busy`` and ``done`` read 0 and ``core_in_reset`` reads 1.
 
 * ``busy`` is high from an accepted start write until the final unload word is taken. It also reads high while a start is pending (below).
 * ``done`` is high once results are ready, until the next accepted start or a core reset. ``busy`` and ``done`` are both high during the unload.
-* ``converged``, ``load_error``, ``norm_error`` and the sweep count belong to the current or last job, and are cleared when a job starts.
+* ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and the sweep count belong to the current or last job, and are cleared when a job starts.
+* ``nonfinite_input`` is set by a taken load beat in which either element has an exponent field of all ones as received, before subnormals are flushed and NaNs made canonical. An infinity or a NaN of either sign, quiet or signalling, sets it. Zeros, subnormals and the largest finite number do not. Every taken beat counts, those of a job that also sets ``load_error`` included, and the identity written into V never sets it. A start that is ignored, or refused for an illegal setting, leaves it as it leaves the other job bits. A job with such an element returns NaN results, so software can test this bit in place of reading every result.
 * ``config_error`` is set when a start is refused for an illegal setting, and cleared by the next accepted start.
 * ``start_refused`` is set when a start write is ignored, or a pending start is withdrawn because the core was reset. It is cleared by the next accepted start.
 * ``core_in_reset`` is high while the core domain is in reset, as seen through a synchronizer.
@@ -214,7 +215,7 @@ Starting a job
 
 A write of 1 to ``CONTROL.start`` is accepted when the engine is not busy, no start is pending, the core is not in reset, and the settings are legal: ``m`` even from 2 to 64, ``n`` even from 2 to 32, the tolerance finite with its sign bit clear, and the sweep limit from 1 to 255. A start while busy, pending, without a valid status word or with the core in reset is ignored and sets ``start_refused``, whatever its settings. Otherwise a start with an illegal setting is refused at once: ``config_error`` is set and nothing else happens.
 
-An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done``, ``converged``, ``load_error``, ``norm_error`` and ``SWEEP_COUNT`` read 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can be read back unless a register port reset has since returned them to their reset values.
+An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done``, ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and ``SWEEP_COUNT`` read 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can be read back unless a register port reset has since returned them to their reset values.
 
 The settings are held in the core for the whole job. A job in the core is not disturbed by writes or by a reset of the register port. A start request that reaches the core while it is busy is acknowledged as not accepted, and the register port then sets ``start_refused``. Each request carries a one-bit tag that the core returns with its acknowledge, so an acknowledge of an older request never completes a newer one.
 

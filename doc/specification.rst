@@ -10,7 +10,7 @@ Function
 
 A job has the sizes ``m`` (rows, even, 2 to 64) and ``n`` (columns, even, 2 to 32), a tolerance ``tau`` and a sweep limit ``L``. A column of A is ``W = m/2`` words and a column of V is ``n/2`` words. A word holds two elements of one column, row ``2k`` in bits 63:0 (``x0``) and row ``2k+1`` in bits 127:64 (``x1``).
 
-#. Load. The engine takes ``n * W`` beats, column by column. Each element is conditioned on the way in (subnormal to zero with its sign, every NaN to the canonical NaN). V is set to the identity.
+#. Load. The engine takes ``n * W`` beats, column by column. Each element is conditioned on the way in (subnormal to zero with its sign, every NaN to the canonical NaN). V is set to the identity. A taken beat with an element whose exponent field is all ones as received (an infinity or a NaN) sets ``nonfinite_input``, since such a job returns NaN results.
 #. ``tau2 = mulX(tau, tau)`` is formed once in the extended format.
 #. Sweeps of ``n - 1`` steps run until a sweep rotates no pair or ``L`` sweeps have run. Each step treats ``n/2`` disjoint pairs of columns, in the tournament order below.
 #. For each pair, a norm pass forms ``alpha``, ``beta`` and ``gamma``. The convergence test decides whether the pair is rotated. If it is, the rotation unit forms ``c`` and ``s`` and the lanes rotate the two columns of A and of V. A skipped pair is copied unchanged.
@@ -136,7 +136,7 @@ Each macro is clocked through a clock gate of its own, enabled by its chip enabl
 
 A step reads set X and writes set Y, and the sets swap after every step. Both columns of a pair are read in the same cycle from the even and the odd macro. The two rotated words of a cycle go to the positions of opposite parity that the tournament gives, so they go to two different macros. No macro is ever read and written, or written twice, in one cycle, and an assertion in ``svd_column_store`` checks this in every simulation.
 
-Load writes A set 0 and the identity into V set 0. The final pass writes the singular values into A set Y (``u_a<Y>_e0``, address ``p`` for pair ``p``), and the unload reads them from there after A and V.
+Load writes A set 0 and the identity into V set 0. The load unit registers every beat from the port and keeps it when ``beat_valid_q`` shows that it was taken. ``nonfinite_input`` is set from that beat register, on the edge after a taken beat whose exponent field of either element is all ones, in the same cycle as ``load_error``, and is cleared with it by the start of a job. The identity for V never passes the beat register. The final pass writes the singular values into A set Y (``u_a<Y>_e0``, address ``p`` for pair ``p``), and the unload reads them from there after A and V.
 
 Lanes
 ~~~~~
@@ -234,7 +234,7 @@ Clocks and resets
 The clocks are asynchronous. Every crossing is a synchronized level or data qualified by one:
 
 * The start request is a four-phase handshake through two-flop synchronizers. The core captures the settings on the synchronized request, and the settings are stable from the request until the acknowledge.
-* The status word crosses as a whole behind its own four-phase handshake. The start acknowledge travels inside it.
+* The 17-bit status word crosses as a whole behind its own four-phase handshake. The start acknowledge travels inside it.
 * The core's reset state crosses as a level.
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` of 709 ps and ``set_false_path -hold``. There are no clock groups and no false paths between the clocks.
@@ -313,9 +313,9 @@ Every flop of the netlist but four is a scan flop on one of 16 chains, ``scan_in
 
 A scan step has no logic between its two flops, so its hold check is paid for by the clock skew between them, which is small inside one leaf of the tree and up to the tree's skew between two leaves. Once the tree is built, each chain keeps its flops, its first and last flop and the flops on both sides of its lockup latch, and the flops between are put in order leaf by leaf, the leaves of one parent buffer together, each entered at its flop nearest the last one. A step then crosses from one leaf to another only where the chain leaves a leaf.
 
-* The chains differ in length by one flop at most (1,019 or 1,020 of 16,307 scan flops).
+* The chains differ in length by one flop at most (1,019 or 1,020 of 16,307 scan flops in release 1.1, 16,310 in release 1.2).
 * ``SDFH`` has only ``QN``, so every flop inverts the shifted bit, and a chain of odd length returns its input inverted.
-* The 152 ``cfg_clk`` flops open chain 11, since the constraints time ``scan_in[11]`` on ``cfg_clk`` and every other scan port on ``core_clk``. Chains are otherwise numbered from south to north, the order of their pins.
+* The ``cfg_clk`` flops (152 in release 1.1, 153 in release 1.2) open chain 11, since the constraints time ``scan_in[11]`` on ``cfg_clk`` and every other scan port on ``core_clk``. Chains are otherwise numbered from south to north, the order of their pins.
 * The ``cfg_clk`` flops open their chain, and ``core_clk`` flops near them fill it behind a lockup latch (``DLLx1_ASAP7_75t_L``). The latch takes the clock of the last ``cfg_clk`` flop and is open while that clock is low, so it holds the bit that the rising ``cfg_clk`` edge launched through the high phase, and the first ``core_clk`` flop can take it up to half a ``cfg_clk`` period late. This is the only crossing on a chain.
 * No chain ends on the first stage of a ``sync_2ff`` (``u_link.u_start_sync``, ``u_link.u_status_ack_sync``, ``u_regs.u_status_req_sync``, ``u_regs.u_core_reset_sync``) or on a sampling flop of a ``reset_sync``, so no port is driven by a flop that can go metastable.
 * ``scan_out[k]`` is the AND of the chain's last ``QN`` with ``scan_en``, so it stays low in functional mode as in the RTL, where the port is tied low.
