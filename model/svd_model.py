@@ -120,6 +120,7 @@ class Result:
     sweeps: int
     load_error: bool
     norm_error: bool
+    nonfinite_input: bool                           # a taken beat held an infinity or a NaN
     rotations: list = field(default_factory=list)   # rotated pairs in each sweep
 
     def unload_words(self):
@@ -129,7 +130,8 @@ class Result:
         return words
 
     def status(self):
-        return int(self.converged) | int(self.load_error) << 1 | int(self.norm_error) << 2 | self.sweeps << 8
+        return (int(self.converged) | int(self.load_error) << 1 | int(self.norm_error) << 2
+                | int(self.nonfinite_input) << 3 | self.sweeps << 8)
 
 
 def run(m, n, tau, limit, beats, last=None):
@@ -142,6 +144,8 @@ def run(m, n, tau, limit, beats, last=None):
     if last is None:
         last = [beat == total_beats - 1 for beat in range(total_beats)]
     load_error = any(bool(flag) != (beat == total_beats - 1) for beat, flag in enumerate(last))
+    # Judged on the raw elements, before conditioning, over every beat taken.
+    nonfinite_input = any(not F64.is_finite(x) for beat in beats for x in split_word(beat))
 
     # load with conditioning, V to identity
     a = []
@@ -187,4 +191,5 @@ def run(m, n, tau, limit, beats, last=None):
         sigma[2 * p + 1] = to64(sqrtX(X(beta)))
 
     return Result(a=a, v=v, sigma=sigma, converged=rotations[-1] == 0, sweeps=len(rotations),
-                  load_error=load_error, norm_error=norm_error, rotations=rotations)
+                  load_error=load_error, norm_error=norm_error, nonfinite_input=nonfinite_input,
+                  rotations=rotations)

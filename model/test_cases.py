@@ -16,7 +16,8 @@ import gen_cases  # noqa: E402
 NAMES = [name for name, _ in gen_cases.BUILDERS]
 REQUIRED = ["workload"] + ["rand%d" % i for i in range(6)] + [
     "special", "range_big", "range_small", "range_mixed", "range_norm",
-    "converge", "ortho", "min", "max", "load_last_error"]
+    "converge", "ortho", "min", "max", "load_last_error",
+    "nonfinite_min", "nonfinite_load_error", "finite_edges"] + ["nonfinite%d" % i for i in range(8)]
 
 
 def read_words(path):
@@ -70,6 +71,9 @@ class CaseFiles(unittest.TestCase):
 
             status = header[2]
             self.assertEqual(status >> 16, 0)
+            self.assertEqual(status >> 4 & 0xF, 0, name)
+            raw = [beat >> shift & (1 << 64) - 1 for beat in beats for shift in (0, 64)]
+            self.assertEqual(status >> 3 & 1, int(any(not F64.is_finite(x) for x in raw)), name)
             self.assertTrue(1 <= status >> 8 <= limit)
             if status & 1 == 0:
                 self.assertEqual(status >> 8, limit, name)

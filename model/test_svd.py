@@ -115,5 +115,66 @@ class JobBehaviour(unittest.TestCase):
             run(4, 4, bits64(-1.0), 1, [0] * 8)
 
 
+class NonfiniteInput(unittest.TestCase):
+
+    KINDS = {
+        "+inf": 0x7FF0000000000000,
+        "-inf": 0xFFF0000000000000,
+        "+quiet NaN": 0x7FF8000000000000,
+        "-quiet NaN": 0xFFFC000000000123,
+        "+signalling NaN": 0x7FF0000000000001,
+        "-signalling NaN": 0xFFF7FFFFFFFFFFFF,
+    }
+    FINITE = {
+        "+0": 0x0000000000000000,
+        "-0": 0x8000000000000000,
+        "smallest subnormal": 0x0000000000000001,
+        "largest subnormal": 0x800FFFFFFFFFFFFF,
+        "largest finite": 0x7FEFFFFFFFFFFFFF,
+        "-largest finite": 0xFFEFFFFFFFFFFFFF,
+        "exponent 0x7FE": 0x7FE0000000000000,
+    }
+
+    def job(self, value, column, row, last=None):
+        rng = random.Random(11)
+        columns = random_columns(rng, 4, 4)
+        columns[column][row] = value
+        return run(4, 4, TAU, 1, load_beats(columns), last)
+
+    def test_every_kind_in_every_place(self):
+        for name, value in self.KINDS.items():
+            for column in range(4):
+                for row in range(4):
+                    result = self.job(value, column, row)
+                    self.assertTrue(result.nonfinite_input, (name, column, row))
+                    self.assertEqual(result.status() >> 3 & 1, 1)
+                    self.assertFalse(result.load_error)
+
+    def test_finite_edges_leave_it_clear(self):
+        for name, value in self.FINITE.items():
+            for column, row in ((0, 0), (3, 3)):
+                result = self.job(value, column, row)
+                self.assertFalse(result.nonfinite_input, name)
+                self.assertEqual(result.status() >> 3 & 1, 0, name)
+
+    def test_random_job_leaves_it_clear(self):
+        rng = random.Random(12)
+        result = run(8, 8, TAU, 3, load_beats(random_columns(rng, 8, 8)))
+        self.assertFalse(result.nonfinite_input)
+        self.assertEqual(result.status() >> 3 & 1, 0)
+
+    def test_conditioned_nan_still_counts(self):
+        result = self.job(0x7FF0000000000ABC, 2, 1)
+        self.assertEqual(result.a[2][1], F64.nan)
+        self.assertTrue(result.nonfinite_input)
+
+    def test_with_load_error(self):
+        last = [False] * 8
+        last[3] = True
+        result = self.job(F64.inf(1), 3, 3, last)
+        self.assertTrue(result.load_error and result.nonfinite_input)
+        self.assertEqual(result.status() & 0b1010, 0b1010)
+
+
 if __name__ == "__main__":
     unittest.main()

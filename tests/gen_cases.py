@@ -4,7 +4,8 @@
 #                0: {32'd0, 32'(unload words), 32'(load beats), 8'(flags), 8'(sweep limit), 8'(n), 8'(m)}
 #                   flags bit 0: the case drives a wrong load_last pattern
 #                1: tau bits in 63:0
-#                2: expected status: bit 0 converged, bit 1 load_error, bit 2 norm_error, 15:8 sweep count
+#                2: expected status: bit 0 converged, bit 1 load_error, bit 2 norm_error,
+#                   bit 3 nonfinite_input, 15:8 sweep count
 #                3: zero
 #   NAME.load    one beat a line, 129 bits: bit 128 = load_last as driven, 127:0 = load_data (raw)
 #   NAME.unload  one expected word a line, 129 bits: bit 128 = unload_last, 127:0 = unload_data
@@ -260,6 +261,59 @@ def norm_overflow(rng):
     return dict(m=m, n=n, tau=TAU_DEFAULT, limit=2, columns=columns)
 
 
+# NON-FINITE INPUT
+# One infinity or NaN each, as value, column and row of a 4 x 4 job. Rows 0 and 1 of
+# column 0 are the first beat, rows 2 and 3 of column 3 the last; even rows are the
+# low half of a word.
+NONFINITE = [
+    (0x7FF0000000000000, 0, 0),     # +inf, first beat, low half
+    (0xFFF0000000000000, 3, 3),     # -inf, the very last element
+    (0x7FF8000000000000, 0, 1),     # +quiet NaN, first beat, high half
+    (0xFFFC000000000123, 3, 2),     # -quiet NaN, last beat, low half
+    (0x7FF0000000000001, 3, 3),     # +signalling NaN, last beat, high half
+    (0xFFF7FFFFFFFFFFFF, 0, 0),     # -signalling NaN, first beat, low half
+    (0xFFF0000000000000, 0, 1),     # -inf, first beat, high half
+    (0x7FF0000000000000, 3, 2),     # +inf, last beat, low half
+]
+
+
+def nonfinite(index):
+    def build(rng):
+        value, column, row = NONFINITE[index]
+        columns = random_matrix(rng, 4, 4)
+        columns[column][row] = value
+        return dict(m=4, n=4, tau=TAU_DEFAULT, limit=1, columns=columns)
+    return build
+
+
+def nonfinite_min(rng):
+    # the settings of min, so a job of either can follow the other without new writes
+    columns = random_matrix(rng, 2, 2)
+    columns[1][0] = 0xFFF8000000000000
+    return dict(m=2, n=2, tau=TAU_DEFAULT, limit=4, columns=columns)
+
+
+def nonfinite_load_error(rng):
+    case = dict(m=4, n=4, tau=TAU_DEFAULT, limit=3, columns=random_matrix(rng, 4, 4))
+    case["columns"][3][3] = F64.inf(1)
+    case["last"] = [beat == 6 for beat in range(8)]
+    return case
+
+
+def finite_edges(rng):
+    # Every exponent field one bit short of all ones, next to zeros, subnormals and the
+    # largest finite number. The largest finite number is in the first and the last beat.
+    m, n = 8, 4
+    values = [F64.zero(0), F64.zero(1), 0x0000000000000001, 0x8000000000000001,
+              0x000FFFFFFFFFFFFF, 0x800FFFFFFFFFFFFF, F64.smallest_normal(0), F64.smallest_normal(1)]
+    values += [F64.pack(bit % 2, F64.exp_all_ones ^ 1 << bit, (1 << 52) - 1) for bit in range(11)]
+    values += [uniform(rng) for _ in range(m * n - 2 - len(values))]
+    rng.shuffle(values)
+    elements = [F64.largest_finite(0)] + values + [F64.largest_finite(1)]
+    columns = [elements[j * m:(j + 1) * m] for j in range(n)]
+    return dict(m=m, n=n, tau=TAU_DEFAULT, limit=1, columns=columns)
+
+
 BUILDERS = [("workload", workload)]
 BUILDERS += [("rand%d" % index, random_size(index)) for index in range(6)]
 BUILDERS += [
@@ -278,6 +332,12 @@ BUILDERS += [
     ("norm_overflow", norm_overflow),
 ]
 BUILDERS += [("sticky_tie%d" % index, sticky_tie(index)) for index in range(7)]
+BUILDERS += [("nonfinite%d" % index, nonfinite(index)) for index in range(len(NONFINITE))]
+BUILDERS += [
+    ("nonfinite_min", nonfinite_min),
+    ("nonfinite_load_error", nonfinite_load_error),
+    ("finite_edges", finite_edges),
+]
 
 
 def check_intent(name, result):
@@ -300,6 +360,14 @@ def check_intent(name, result):
         assert result.rotations == [0] and result.converged, result.rotations
     if name == "norm_overflow":
         assert result.norm_error and F64.is_inf(result.sigma[0]), result.sigma
+    if name.startswith("nonfinite"):
+        assert result.nonfinite_input
+    if name == "nonfinite_load_error":
+        assert result.load_error
+    if name == "special":
+        assert result.nonfinite_input
+    if name == "finite_edges" or not (name.startswith("nonfinite") or name == "special"):
+        assert not result.nonfinite_input, name
 
 
 # FILES
@@ -340,9 +408,10 @@ def main(folder=CASES, report=True):
         case = build(rng)
         result = write_case(folder, name, case)
         if report:
-            print("%-17s %2d x %2d  limit %3d  sweeps %2d  converged %d  load_error %d  norm_error %d  rotations %s"
+            print("%-20s %2d x %2d  limit %3d  sweeps %2d  converged %d  load_error %d  norm_error %d  "
+                  "nonfinite_input %d  rotations %s"
                   % (name, case["m"], case["n"], case["limit"], result.sweeps, result.converged,
-                     result.load_error, result.norm_error, result.rotations))
+                     result.load_error, result.norm_error, result.nonfinite_input, result.rotations))
 
 
 if __name__ == "__main__":
