@@ -24,25 +24,26 @@ UNIT_RUNS := fp_mul_e11 fp_mul_e13 fp_add_e11 fp_add_e13 svd_lane fp_divsqrt svd
     svd_crossing svd_core_min svd_core_special svd_core_rand2
 .PHONY: unit $(addprefix unit-,$(UNIT_RUNS))
 unit: $(addprefix unit-,$(UNIT_RUNS))
+$(addprefix unit-,$(UNIT_RUNS)) bench-run: $(SOURCE_READY)
 
 unit-fp_mul_e11:
-	$(call unit_run,fp_mul_e11,fp_mul_tb,rtl/fp_mul.sv tb/unit/fp_mul_tb.sv,-GEXP=11 +vectors=tests/cases/fp_mul_e11.hex)
+	$(call unit_run,fp_mul_e11,fp_mul_tb,$(RTL_DIR)/fp_mul.sv $(TB_DIR)/unit/fp_mul_tb.sv,-GEXP=11 +vectors=tests/cases/fp_mul_e11.hex)
 unit-fp_mul_e13:
-	$(call unit_run,fp_mul_e13,fp_mul_tb,rtl/fp_mul.sv tb/unit/fp_mul_tb.sv,-GEXP=13 +vectors=tests/cases/fp_mul_e13.hex)
+	$(call unit_run,fp_mul_e13,fp_mul_tb,$(RTL_DIR)/fp_mul.sv $(TB_DIR)/unit/fp_mul_tb.sv,-GEXP=13 +vectors=tests/cases/fp_mul_e13.hex)
 unit-fp_add_e11:
-	$(call unit_run,fp_add_e11,fp_add_tb,rtl/fp_add.sv tb/unit/fp_add_tb.sv,-GEXP=11 +vectors=tests/cases/fp_add_e11.hex)
+	$(call unit_run,fp_add_e11,fp_add_tb,$(RTL_DIR)/fp_add.sv $(TB_DIR)/unit/fp_add_tb.sv,-GEXP=11 +vectors=tests/cases/fp_add_e11.hex)
 unit-fp_add_e13:
-	$(call unit_run,fp_add_e13,fp_add_tb,rtl/fp_add.sv tb/unit/fp_add_tb.sv,-GEXP=13 +vectors=tests/cases/fp_add_e13.hex)
+	$(call unit_run,fp_add_e13,fp_add_tb,$(RTL_DIR)/fp_add.sv $(TB_DIR)/unit/fp_add_tb.sv,-GEXP=13 +vectors=tests/cases/fp_add_e13.hex)
 unit-svd_lane:
-	$(call unit_run,svd_lane,svd_lane_tb,rtl/fp_mul.sv rtl/fp_add.sv rtl/svd_lane.sv tb/unit/svd_lane_tb.sv,)
+	$(call unit_run,svd_lane,svd_lane_tb,$(RTL_DIR)/fp_mul.sv $(RTL_DIR)/fp_add.sv $(RTL_DIR)/svd_lane.sv $(TB_DIR)/unit/svd_lane_tb.sv,)
 unit-fp_divsqrt:
-	$(call unit_run,fp_divsqrt,fp_divsqrt_tb,rtl/fp_divsqrt_select.sv rtl/fp_divsqrt.sv tb/unit/fp_divsqrt_tb.sv,)
+	$(call unit_run,fp_divsqrt,fp_divsqrt_tb,$(RTL_DIR)/fp_divsqrt_select.sv $(RTL_DIR)/fp_divsqrt.sv $(TB_DIR)/unit/fp_divsqrt_tb.sv,)
 unit-svd_angle:
-	$(call unit_run,svd_angle,svd_angle_tb,$(filter-out rtl/svd_engine.sv rtl/svd_core.sv,$(RTL_FILES)) $(UNIT_CELLS) tb/unit/svd_angle_tb.sv,)
+	$(call unit_run,svd_angle,svd_angle_tb,$(filter-out $(RTL_DIR)/svd_engine.sv $(RTL_DIR)/svd_core.sv,$(RTL_FILES)) $(UNIT_CELLS) $(TB_DIR)/unit/svd_angle_tb.sv,)
 unit-svd_crossing:
-	$(call unit_run,svd_crossing,svd_crossing_tb,rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/svd_regs.sv rtl/svd_link.sv $(UNIT_CELLS) tb/unit/svd_crossing_tb.sv,+seed=3)
+	$(call unit_run,svd_crossing,svd_crossing_tb,$(RTL_DIR)/reset_sync.sv $(RTL_DIR)/sync_2ff.sv $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/svd_regs.sv $(RTL_DIR)/svd_link.sv $(UNIT_CELLS) $(TB_DIR)/unit/svd_crossing_tb.sv,+seed=3)
 # Phony targets take no pattern rule, so each core case is written out.
-core_unit = $(call unit_run,svd_core_$(1),svd_core_tb,$(filter-out rtl/svd_engine.sv,$(RTL_FILES)) $(UNIT_CELLS) tb/unit/svd_core_tb.sv,+case=$(1) +load_gap=3 +unload_stall=3 +jobs=2)
+core_unit = $(call unit_run,svd_core_$(1),svd_core_tb,$(filter-out $(RTL_DIR)/svd_engine.sv,$(RTL_FILES)) $(UNIT_CELLS) $(TB_DIR)/unit/svd_core_tb.sv,+case=$(1) +load_gap=3 +unload_stall=3 +jobs=2)
 unit-svd_core_min:
 	$(call core_unit,min)
 unit-svd_core_special:
@@ -56,7 +57,13 @@ unit-svd_core_rand2:
 RUN ?= test=workload
 .PHONY: bench-run
 bench-run:
-	$(call unit_run,bench_$(subst =,_,$(RUN)),svd_engine_tb,$(RTL_FILES) $(UNIT_CELLS) tb/svd_engine_tb.sv,+$(RUN) +period_ns=0.709)
+	$(call unit_run,bench_$(subst =,_,$(RUN)),svd_engine_tb,$(RTL_FILES) $(UNIT_CELLS) $(TB_DIR)/svd_engine_tb.sv,+$(RUN) +period_ns=0.709)
+
+# bench_sim: RTL files, plusargs. One run of the top-level bench in the
+# simulator, compiled and run in one command from the repository root. The
+# exit status is the simulator's, and the log goes to standard output.
+bench_sim = $(SIM_EXE) sim --threads $(UNIT_THREADS) --seed 1 --timescale 1ns/1ps --top svd_engine_tb \
+    $(1) $(UNIT_CELLS) $(TB_DIR)/svd_engine_tb.sv $(2) +period_ns=0.709
 
 # RESETS FROM A RANDOM START: Verilator, two states
 # The top-level bench's three reset runs, built with Verilator as sign-off
@@ -71,7 +78,7 @@ VERILATOR ?= verilator
 RESET_BUILD ?= build/verif_reset
 RESET_SEEDS ?= 1 2 3
 RESET_TESTS := core_reset cfg_reset both_resets
-RESET_BENCH_FILES := $(UNIT_CELLS) tb/svd_engine_tb.sv
+RESET_BENCH_FILES := $(UNIT_CELLS) $(TB_DIR)/svd_engine_tb.sv
 VERILATOR_BENCH_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     --output-groups 4 --output-split-cfuncs 1000 -j 4 --top-module svd_engine_tb -o bench \
@@ -123,7 +130,7 @@ reset-random-fault:
 	@cp $(RTL_FILES) $(RESET_FAULT_BUILD)/rtl/
 	@sed -i 's/ || !reset_seen//' $(RESET_FAULT_BUILD)/rtl/*.sv
 	@! grep -q '!reset_seen' $(RESET_FAULT_BUILD)/rtl/*.sv || { echo "reset-random-fault: edit not made"; exit 1; }
-	$(call verilator_bench,$(RESET_FAULT_BUILD),$(addprefix $(RESET_FAULT_BUILD)/,$(RTL_FILES)))
+	$(call verilator_bench,$(RESET_FAULT_BUILD),$(addprefix $(RESET_FAULT_BUILD)/rtl/,$(notdir $(RTL_FILES))))
 	@if $(MAKE) --no-print-directory reset-random-runs RESET_RUNS_BUILD=$(RESET_FAULT_BUILD); then \
 	    echo "reset-random: fault not caught"; exit 1; else echo "reset-random: fault caught"; fi
 
