@@ -3,6 +3,8 @@ Integration notes
 
 ``svd_engine`` is delivered as one flat hard macro with twelve ``fakeram_256x128`` SRAMs, and the chip places eight of them beside its matrix units. These notes give what the chip needs to place, route, power, clock, time and test each instance from the hand-off views alone. The ports and protocols are in *Interface of the SVD engine*, and the derivation of the outline, the budgets and the scan chains in *Specification of the SVD engine*.
 
+Release 1.2 adds one read-only status bit, ``STATUS`` bit 8 (``nonfinite_input``), which a job sets when a load beat holds an infinity or a NaN. It is made as an ECO on the routed database of release 1.1, so the outline, the pins and their order, the keep-out, the supply grid and the placement of every cell of release 1.1 are unchanged, and a chip floorplan made for release 1.1 takes release 1.2 as it is. The abstract is the same file as that of release 1.1, byte for byte. The timing views are written again, and their arcs move by the small amounts given under Hand-off views. Software that reads ``STATUS`` must ignore bit 8 or use it as *Interface of the SVD engine*, section Status, gives.
+
 Every measured figure comes from build r12, made from the layout inputs of commit 693727e, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r12 is marked as from the build it was read on, build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Outline and pins

@@ -331,7 +331,26 @@ Only these flops are left off the chains:
    * - ``u_core_reset.release_stage[1:0]``, ``u_cfg_reset.release_stage[1:0]``
      - Asynchronous reset (``DFFASRHQNx1``). The library has no scan flop with an asynchronous reset, and a mux in front of them would put test logic in the reset path. The reset pins must stay released while shifting.
 
-The stitch writes ``scan_chains.txt`` beside the layout results (``results/asap7/svd_engine/base`` in the design build), one line a chain: ``chain K length N inverted P lockup L``, with ``P`` 1 where ``scan_out[K]`` is the complement of the bit shifted in and ``L`` 1 on the chain with the lockup latch. Lines starting with ``#`` are comments.
+The stitch writes ``scan_chains.txt`` beside the layout results (``results/asap7/svd_engine/base`` in the design build, and the functional ECO a new one in ``results/asap7/svd_engine/eco``), one line a chain: ``chain K length N inverted P lockup L``, with ``P`` 1 where ``scan_out[K]`` is the complement of the bit shifted in and ``L`` 1 on the chain with the lockup latch. Lines starting with ``#`` are comments.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds ``STATUS.nonfinite_input`` and is made as a functional ECO on the routed and signed-off database of release 1.1, so that its closure is kept. The RTL and testbench of release 1.1 stay in ``rtl/`` and ``tb/``, and the change is the patch ``eco/release-1.2.patch``, which the build applies to a copy in ``build/eco/src``. The changed RTL is small:
+
+* ``svd_load`` sets ``nonfinite_input`` from the beat register while ``beat_valid_q`` is high, beside ``load_error``.
+* ``svd_core`` passes it out, ``svd_link`` sends it as bit 16 of the status word, and ``svd_regs`` holds it in ``status_held[16]`` and shows it as ``STATUS`` bit 8 under ``word_shown``.
+* ``svd_engine`` widens the status word to 17 bits.
+
+The patched RTL is synthesized with the release's synthesis script, and that netlist is the reference for equivalence. Synthesis does not keep the structure of unchanged logic from one netlist to the next (the new netlist has 95,094 cells against 92,923), so the changed registers are found by function. ``flow/eco_cones.py`` simulates both netlists on 16,384 random vectors of every input, register and macro output, paired by name, and compares every register input, clock gate enable, macro input and output port. Exactly four registers differ: the three new ones and ``u_regs.cfg_rdata[8]``, whose read cone now takes the new bit. Their fan-in cones in the new netlist, 56 gates, are copied into the database by ``flow/eco_function.tcl``:
+
+* Every cell of release 1.1 stays where it is. The new cells start at the mean place of the cells they connect and are placed in free sites, and the fillers of release 1.1 come back under their own names wherever no new cell stands.
+* A new register is placed beside the nearest register of its own unit on its source clock net, and takes that register's clock leaf and scan enable. The register port's new flop is thus behind ``u_regs.u_gate``, and the two core flops are on the ungated core tree.
+* The cell that the old ``cfg_rdata[8]`` cone leaves driving nothing is removed.
+* The ``cfg_clk`` flop joins chain 11 behind the nearest ``cfg_clk`` flop, ahead of the lockup latch. The ``core_clk`` flops join the shortest chains behind their nearest flop. One ``core_clk`` flop of chain 11 with 150 ps of setup slack at its output moves to another short chain, so that the chains stay within one flop of each other. The chain file is written again, with each chain's inversion.
+* Only the nets whose pins changed are routed again. Setup and hold are repaired with every cell and net of release 1.1 kept as it is, so the repair sizes and buffers the new logic alone.
+
+The sign-off configuration holds a ``[frozen]`` table against release 1.1's routed DEF: ports, pins, pin order, outline, placement and clock tree are kept, with the new registers and the removed gate listed by name. The check leaves filler cells out, and the 81 fillers that the new cells displaced are listed in the ECO's log.
 
 Sign-off
 --------

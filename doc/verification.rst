@@ -76,6 +76,54 @@ The assertions hold for the engine's schedule, not for every input of the units.
 
 To look for an input that reaches 29 and 102, we ran the mutated design of the sign-off run with case sets outside the committed ones: every even ``m`` from 2 to 64 with ``n`` of 2, 4, 6, 8, 10, 14 and 32, sweep limits up to 3, and tolerances of 1e-12, 0.05, 0.2 and 0.5, which give no skips, mixed skips and mostly skips. The core's timing depends only on ``m``, ``n`` and which pairs are skipped, so these cover the schedules the engine can take. None of 26, 29, 91 or 102 was caught.
 
+Release 1.2 status bit
+----------------------
+
+Sign-off's draw of mutants did not land on the new logic of ``nonfinite_input`` (with the bench of release 1.2 it caught 27 of 30 over all modules and 18 of 20 in control logic, with 20, 26, 29, 91 and 102 the survivors as before). ``make eco-mutants`` therefore plants 13 mutants of that logic, each one ``sed`` edit in a copy of the patched RTL, and runs the top-level bench runs that must catch it in the simulator. It runs in CI in about 25 s, and the copy without a mutant must pass its six runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - Set without ``beat_valid_q``
+     - ``special``
+   * - Judged on ``load_data`` at the port in place of the beat register
+     - ``special``
+   * - Low element only
+     - ``special``
+   * - Infinities only (fraction zero)
+     - ``special``
+   * - Not cleared by an accepted start
+     - ``special``, ``registers``
+   * - Not cleared by a core reset
+     - ``core_reset``
+   * - Cleared by an ignored start
+     - ``illegal``
+   * - Cleared by a start refused for an illegal setting
+     - ``illegal``
+   * - Not masked while a start is pending
+     - ``registers``
+   * - Shown without a valid status word
+     - ``cfg_reset``, ``core_reset``
+   * - Status word bit 16 tied to 0
+     - ``special``
+   * - ``STATUS`` bit 8 read from the start tag bit
+     - ``special``
+   * - ``STATUS`` bit 8 read from the ``load_error`` bit
+     - ``illegal``
+
+The script fails when an edit does not apply, when a run gives no verdict, and when a mutant survives: a trial with ``pending_unmasked`` run on ``sizes`` only failed as a survivor. The mutants run in the four-state simulator, while sign-off runs the bench in Verilator, and the two reset mutants are first caught by unknown values and then by the checks meant for them.
+
+Sign-off's coverage of release 1.2 is 100% of lines and branches, and it reaches the set branch of ``nonfinite_input`` in seven runs. A toggle count of the three new flops over all twelve runs in the simulator (a probe top that is not committed) saw 14 to 17 rises and as many falls of each, from accepted starts and from core resets.
+
+Weaknesses of these tests:
+
+* The interface gives no delay from a taken beat to ``STATUS``, so the bench checks that bit 8 never reads 1 without a cause, its value in every read that shows ``done``, and its value at the end of each job.
+* The RTL never lowers ``load_ready`` inside a load, so a gap in ``load_ready`` with an all-ones word in it is driven only before the first beat and after the last, together with gaps in ``load_valid``.
+* The status transfer sweeps of the top-level bench use the case ``min``, where bit 8 stays 0. That a changing bit 8 crosses whole is checked in the crossing unit bench, whose core side is a model of the bench.
+* That the identity written into V never sets the bit cannot be driven from the ports. It rests on every finite job ending with bit 8 at 0.
+
 Coverage
 --------
 

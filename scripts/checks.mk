@@ -10,12 +10,12 @@ CHECKS_THREADS ?= 4
 # INPUTS
 # The layout and netlist of the flow by default; any placed or routed
 # database, DEF or netlist can be given on the command line.
-CHECK_RESULTS ?= $(DESIGN_BUILD)/results/asap7/svd_engine/base
+CHECK_RESULTS ?= $(RESULTS)
 CHECK_ODB ?= $(CHECK_RESULTS)/3_place.odb
 CHECK_DEF ?= $(CHECK_RESULTS)/3_place.def
-CHECK_NETLIST ?= $(DESIGN_BUILD)/synth/svd_engine.v
+CHECK_NETLIST ?= $(NETLIST)
 CHECK_SDC ?= constraints/svd_engine_func.sdc
-CHECK_RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL_FILES ?= $(RTL_FILES)
 CHECK_MACROS := fakeram_256x128
 
 CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -121,7 +121,7 @@ fault-lane-latency:
 	@mkdir -p $(LATENCY_FAULT_RTL) && rm -f $(CHECK_FAULTS)/lane_latency.rpt
 	cp $(CHECK_RTL_FILES) $(LATENCY_FAULT_RTL)/
 	sed -i -f $(CHECK_FAULT_RECIPES)/lane_latency_add_stage.sed $(LATENCY_FAULT_RTL)/svd_lane.sv
-	! cmp -s rtl/svd_lane.sv $(LATENCY_FAULT_RTL)/svd_lane.sv
+	! cmp -s $(RTL_DIR)/svd_lane.sv $(LATENCY_FAULT_RTL)/svd_lane.sv
 	$(call run_synthesis,svd_engine,$(addprefix $(LATENCY_FAULT_RTL)/,$(notdir $(CHECK_RTL_FILES))),$(CHECK_SDC),$(CHECK_FAULTS)/latency_synth,$(CHECKS_THREADS))
 	@$(call run_lane_latency,$(CHECK_FAULTS)/lane_latency.rpt,$(CHECK_FAULTS)/latency_synth/svd_engine.v,$(LATENCY_FAULT_RTL)); \
 	    status=$$?; $(call fault_verdict,$(CHECK_FAULTS)/lane_latency.rpt,$$status,latency 12 for row 2k)
@@ -132,7 +132,7 @@ fault-reset-x:
 	@mkdir -p $(RESET_FAULT_RTL) && rm -f $(CHECK_FAULTS)/reset_xcheck.rpt
 	cp $(CHECK_RTL_FILES) $(RESET_FAULT_RTL)/
 	sed -i -f $(CHECK_FAULT_RECIPES)/reset_xcheck_load_ready.sed $(RESET_FAULT_RTL)/svd_load.sv
-	! cmp -s rtl/svd_load.sv $(RESET_FAULT_RTL)/svd_load.sv
+	! cmp -s $(RTL_DIR)/svd_load.sv $(RESET_FAULT_RTL)/svd_load.sv
 	@$(call run_reset_xcheck,$(CHECK_FAULTS)/reset_xcheck.rpt,$(addprefix $(RESET_FAULT_RTL)/,$(notdir $(CHECK_RTL_FILES)))); \
 	    status=$$?; $(call fault_verdict,$(CHECK_FAULTS)/reset_xcheck.rpt,$$status,load_ready unknown)
 
