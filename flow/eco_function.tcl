@@ -146,6 +146,21 @@ proc restore_fillers {} {
     puts "function ECO: $restored fillers of the start restored, [llength $displaced] displaced: [join $displaced {, }]"
 }
 
+# The pins of every signal net, for the account of changed nets at the end
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+set start_nets [net_pins]
+
 extract
 timing_line "before the change"
 eco_session_open
@@ -714,5 +729,25 @@ dict for {name entry} $start_cells {
     }
 }
 puts "function ECO: cells $cell_counts"
+
+# Nets that are new, gone or whose pins changed
+set changed_nets 0
+set end_nets [net_pins]
+dict for {name pins} $end_nets {
+    if {![dict exists $start_nets $name]} {
+        puts "function ECO: net added $name"
+        incr changed_nets
+    } elseif {[dict get $start_nets $name] ne $pins} {
+        puts "function ECO: net changed $name"
+        incr changed_nets
+    }
+}
+foreach name [dict keys $start_nets] {
+    if {![dict exists $end_nets $name]} {
+        puts "function ECO: net removed $name"
+        incr changed_nets
+    }
+}
+puts "function ECO: nets $changed_nets added, removed or with other pins"
 
 write_db $::env(ECO_ODB)
