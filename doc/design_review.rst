@@ -127,7 +127,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The flag cannot reach the register port. The load unit sits inside ``svd_core``, which has no port for it, and ``svd_engine`` fixes the status word at 16 bits, so every job reads bit 8 as 0 or an undriven net.
      - serious
      - A core output ``nonfinite_input``, wired to ``svd_link``, and a status word of 17 bits.
-     - Bench runs that read ``STATUS`` bit 8 set (``special``, ``illegal``, ``registers``). Equivalence of the routed netlist with the resynthesized RTL (sign-off ``equiv``, ``make eqcheck``).
+     - Bench runs that read ``STATUS`` bit 8 set (``special``, ``illegal``, ``registers``). Equivalence of the routed netlist with the resynthesized RTL (sign-off ``equiv``, and the project's own equivalence check in CI).
    * - E2
      - ``cfg_rdata[8]`` already carries bit 8 of ``TOL_LO`` and ``TOL_HI``, so its read cone changes and cells of release 1.1 are replaced. Repair may resize drivers that gain loads, and the frozen placement item then fails on a removed or resized cell.
      - serious

@@ -1,0 +1,118 @@
+Release 1.2
+===========
+
+Release 1.2 adds ``STATUS`` bit 8, ``nonfinite_input``, which a job sets when a taken load beat holds an infinity or a NaN (*Interface of the SVD engine*, section Status). It is made as a functional ECO on the routed and signed-off database of release 1.1, so the closure of release 1.1 is kept: pins, pin order and outline are unchanged, no cell of release 1.1 moves, and only the nets that the change touches are routed again. The layout is build r13. Its base variant is release 1.1's layout, the routed DEF of build r12 (SHA-256 d3ba1b52...), which ``rtl/`` and the flow as they stand rebuild, and its variant ``eco`` is the ECO on top (*Specification of the SVD engine*, section Release 1.2 change).
+
+Release 1.1 stays buildable. In this checkout ``make final FLOW_VARIANT=base`` rebuilds its layout, and a checkout of commit 4586da2 rebuilds and signs it off with ``make signoff``.
+
+The change
+----------
+
+The RTL and testbench change is ``eco/release-1.2.patch``. Synthesis of the patched RTL with the release's script gives 95,094 cells against release 1.1's 92,923. Synthesis restructures logic far from the change, so the changed registers were found by function, on 16,384 random vectors of both netlists (``flow/eco_cones.py``, log ``results/asap7/svd_engine/eco/eco_cones.log``)::
+
+    eco cones: 18205 compare points, 4 differ, 4 registers (3 new), 56 gates to copy, 52 leaves
+    eco cones: differs register u_core.u_load.nonfinite_input D
+    eco cones: differs register u_link.status_word[16] D
+    eco cones: differs register u_regs.cfg_rdata[8] D
+    eco cones: differs register u_regs.status_held[16] D
+
+The ECO (``flow/eco_function.tcl``, log ``logs/asap7/svd_engine/eco/5_5_function_eco.log``) copied the 56 gates, added the three flops and removed one gate:
+
+* ``u_core.u_load.nonfinite_input`` stands beside ``u_core.u_load.beat_word_q[0]`` on leaf ``clknet_leaf_33_core_clk`` and joins scan chain 15 behind it.
+* ``u_link.status_word[16]`` stands beside ``u_link.job_cols[4]`` on ``clknet_leaf_47_core_clk`` and joins chain 9.
+* ``u_regs.status_held[16]`` stands beside ``u_regs.status_held[2]`` on ``clknet_leaf_9__017848_``, behind ``u_regs.u_gate``, and joins chain 11 ahead of its lockup latch.
+* ``u_core.u_angle.g_acc[1].u_accumulator.u_adder.y[44]`` moves from chain 11 to chain 7 (20.5 um from its new predecessor), so that the chains stay at 1,019 and 1,020 flops.
+* ``_116553_`` (``AO332x1_ASAP7_75t_R``), the old cone of ``cfg_rdata[8]``, drove nothing after the change and was removed.
+
+========================================  =====================================================
+Cells added (59)                          count and cell
+========================================  =====================================================
+Registers                                 3 ``SDFHx1_ASAP7_75t_L``
+Inverters                                 20 ``INVx1_R``, 1 ``INVx1_L``, 1 ``INVxp67_L``, 1 ``INVx6_SL``
+AND gates                                 8 ``AND2x2_R``, 2 ``AND2x2_L``, 3 ``AND3x1_R``, 4 ``AND4x1_R``, 1 ``AND5x1_R``
+OR and NOR gates                          1 ``OR2x2_R``, 1 ``OR2x2_L``, 3 ``OR4x1_R``, 1 ``OR4x1_L``, 1 ``OR5x1_R``, 1 ``OR5x2_SL``, 1 ``NOR2x1_R``
+AND-OR gates                              5 ``AO32x1_R``, 1 ``AO221x1_R``
+========================================  =====================================================
+
+The setup repair resized three of the new cells (an ``OR5x1_R`` up to ``OR5x2_SL``, and two to another Vt) and inserted none, and hold needed no cell. 59 nets are new, 68 nets of release 1.1 have other pins and one net went with the removed gate. The 68 hold the leaves of the copied cones (the exponent bits of the beat register, the register port's control flops, the buffered ``cfg_addr``, ``cfg_req`` and ``cfg_write`` inputs), the three clock leaves and scan enable nets of the new flops, the scan links that changed, and the data net of ``cfg_rdata[8]``. Sign-off counts 219 nets whose wires differ, the router having moved neighbours of the 128. The new cells displaced 81 fillers, and every other filler came back under its own name and place.
+
+The picture marks the new cells in red: the register port's cluster above the keep-out, and the exponent test in the channels of the memory row beside the load stream's beat register.
+
+.. image:: release-1.2.png
+
+Sign-off of build r13
+---------------------
+
+The whole run (``signoff run signoff/svd_engine.toml --record``, 23 minutes) passed with ``frozen`` judged::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 1 changes
+            note: clock_tree: frozen.except allows 3 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PASS svd_engine: 30 passed; not applicable: antenna, levels, faults, record
+
+Its frozen figures are ``cells_added`` 59, ``cells_removed`` 1, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 219. ``equiv`` proved the routed netlist against the resynthesized RTL, and the project's own equivalence check proved it against the patched RTL in 29 s. The project's own checks on the same layout passed: stage slack +8.5 to +67.1 ps, fanout 23, SLVT 15.02%, lane latency 11, the four-state reset run, the floorplan (utilization 61.7%, 15,636 of 25,323 um2), the scan shift through all 16 chains, the abstract read-back and the hand-off SDC read-back (handoff -8.9 to +0.6 ps, views -12.1 to +5.3 ps of sign-off).
+
+The new paths in sign-off's timing:
+
+==========================================  ===============  ===============
+Endpoint                                    Setup at SS      Hold at FF
+==========================================  ===============  ===============
+``u_core.u_load.nonfinite_input`` D         +45.5 ps         +23.4 ps
+``u_link.status_word[16]`` D                +256.2 ps        +62.7 ps
+``u_regs.status_held[16]`` D (crossing)     +596.0 ps        +44.7 ps
+``u_regs.cfg_rdata[8]`` D                   +818.7 ps        (unchanged)
+New scan links (SI)                         (shift)          +18.4 to +23.7 ps
+==========================================  ===============  ===============
+
+Before and after
+----------------
+
+=====================================  ===============  ===============  ==============
+Figure                                 Release 1.1      Release 1.2      Limit
+=====================================  ===============  ===============  ==============
+Setup at SS, func                      +13.1 ps         +13.1 ps         +10 ps aimed
+Setup at TT and FF, func               +97.0, +137.7    +96.4, +137.3    0
+Hold at FF, func                       +16.7 ps         +16.7 ps         +10 ps aimed
+Setup at SS, shift                     +418.9 ps        +418.8 ps        0
+Port registers from the mean, SS, FF   31.3, 18.8 ps    31.3, 18.8 ps    35.45 ps
+Clock slew                             27.6 ps          27.6 ps          60 ps
+Register fanout                        23               23               24
+Stage slack                            +8.5..+67.1 ps   +8.5..+67.1 ps   0 to 105 ps
+IR drop VDD / VSS                      1.34% / 1.34%    1.35% / 1.34%    3%
+Power on the workload, TT              116.97 mW        116.98 mW        (estimate)
+Cells, routed                          105,468          105,526
+Cells, synthesized                     92,911           95,082 (reference only)
+Cell area with taps                    15,630 um2       15,636 um2
+Utilization of the free area           61.7%            61.7%            62%
+Hold cells                             3,400            3,400
+SLVT share                             15.0%            15.0%            25%
+Global route overflow, after repair    2 tracks         2 tracks         (none aimed at)
+Router violations                      0                0                0
+Sweep of 64 x 16                       17,305 cycles    17,305 cycles    18,500
+Lane latency                           11               11               11
+=====================================  ===============  ===============  ==============
+
+The synthesized count of release 1.2 is that of the resynthesized netlist, which serves only as the reference for equivalence. The routed layout is release 1.1's with 59 cells more and one fewer. The global route overflow is release 1.1's: the ECO routes its nets incrementally, and that session ended with no overflow. The ECO cost no figure: the setup of the new load-unit path is +45.5 ps, and the 0.6 ps that TT setup lost is on a path of release 1.1 whose wires the router moved.
+
+Tests
+-----
+
+The testbench change is part of the patch. Expected values of existing runs and case files that the bit changed:
+
+* ``tests/cases/special.hdr`` line 4, ``...0204`` to ``...020c``: the case holds an infinity.
+* ``tb/svd_engine_tb.sv`` (line numbers of release 1.1): 504, ``status[31:8]`` must be 0, now ``status[31:9]``; 697, ``finish_job`` also compares bit 8; 810, 879, 884, 903 to 906, 914, 915, 1038 and 1533, the register port and reset checks and the status masks take bit 8 (``8'h9f`` to ``9'h19f``, ``0xe3`` to ``0x1e3``); 1272, the second-job loop of ``registers`` runs 12 times in place of 8.
+* ``tb/unit/svd_core_tb.sv`` line 212, the status comparison takes the bit, and ``special`` expects ``0x020c``.
+* ``tb/unit/svd_crossing_tb.sv`` lines 125, 313 and 344, the word is 17 bits; 432, 435, 639, 678, 680, 714, 790, 814, 818, 826, 946, 959, 981, 1000, 1007, 1011 and 1063, the checks and constants take bit 8.
+
+The new checks, the cases and the 13 mutants of ``make eco-mutants`` are in *Verification notes*, section Release 1.2 status bit. Sign-off's bench, coverage (100% of lines and branches) and mutation check (27 of 30 and 18 of 20) passed in the whole run, and ``make unit``, ``make model-test``, ``make cases-check`` and ``make reset-random`` passed on the patched copy.
+
+Not run or resting on estimates
+-------------------------------
+
+- SRAM timing, power and IR drop rest on the macro's typical view, as in release 1.1.
+- The DRC deck ran on 99 of the die's 493 windows.
+- The Liberty views differ from release 1.1's in table values only. The largest change of any table entry is 14.7 ps at SS on ``cfg_addr[2]``, whose buffered net gained the address decode of the new ``cfg_rdata[8]`` cone, and the index of a few tables moved with the slew at their pins. The arcs were not compared point by point beyond that.
+- The toggle count of the new flops comes from a probe that is not committed.
