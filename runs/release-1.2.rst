@@ -95,7 +95,7 @@ Sweep of 64 x 16                       17,305 cycles    17,305 cycles    18,500
 Lane latency                           11               11               11
 =====================================  ===============  ===============  ==============
 
-The synthesized count of release 1.2 is that of the resynthesized netlist, which serves only as the reference for equivalence. The routed layout is release 1.1's with 59 cells more and one fewer. The global route overflow is release 1.1's: the ECO routes its nets incrementally, and that session ended with no overflow. The ECO cost no figure that matters: the setup of the new load-unit path is +45.5 ps. The 0.6 ps that setup lost at TT and the 0.4 ps at FF are on release 1.1's worst path there, from ``unload_ready`` into ``u_core.u_unload.output_data_q[124]``. The three new flops moved the mean clock arrival by 0.03 ps, so the port budgets now count from another register nearest the mean (``u_core.u_lane0.u_mul1.split_rows[1][9]`` in place of ``u_core.u_lane0.u_mul0.split_rows[1][55]``), whose arrival differs from the old one's by that much at those corners.
+The synthesized count of release 1.2 is that of the resynthesized netlist, which serves only as the reference for equivalence. The routed layout is release 1.1's with 59 cells more and one fewer. The global route overflow is release 1.1's: the ECO routes its nets incrementally, and that session ended with no overflow. The ECO cost no figure that matters: the setup of the new load-unit path is +45.5 ps. The 0.6 ps that setup lost at TT and the 0.4 ps at FF are on release 1.1's worst path there, from ``unload_ready`` into ``u_core.u_unload.output_data_q[124]``. The net behind the port's input buffer reads 5.76 fF in place of 5.46 fF, since the router moved its wire among the 219 nets it routed again, and the port budget counts from another register nearest the mean clock arrival (``u_core.u_lane0.u_mul1.split_rows[1][9]`` in place of ``u_core.u_lane0.u_mul0.split_rows[1][55]``, 0.1 ps later at TT), because the three new flops moved the mean by 0.03 ps.
 
 Tests
 -----
