@@ -3,9 +3,9 @@ Integration notes
 
 ``svd_engine`` is delivered as one flat hard macro with twelve ``fakeram_256x128`` SRAMs, and the chip places eight of them beside its matrix units. These notes give what the chip needs to place, route, power, clock, time and test each instance from the hand-off views alone. The ports and protocols are in *Interface of the SVD engine*, and the derivation of the outline, the budgets and the scan chains in *Specification of the SVD engine*.
 
-Release 1.2 adds one read-only status bit, ``STATUS`` bit 8 (``nonfinite_input``), which a job sets when a load beat holds an infinity or a NaN. It is made as an ECO on the routed database of release 1.1, so the outline, the pins and their order, the keep-out, the supply grid and the placement of every cell of release 1.1 are unchanged, and a chip floorplan made for release 1.1 takes release 1.2 as it is. The abstract is the same file as that of release 1.1, byte for byte. The timing views are written again, and their arcs move by the small amounts given under Hand-off views. Software that reads ``STATUS`` must ignore bit 8 or use it as *Interface of the SVD engine*, section Status, gives.
+Release 1.2 adds one read-only status bit, ``STATUS`` bit 8 (``nonfinite_input``), which a job sets when a load beat holds an infinity or a NaN. It is made as an ECO on the routed database of release 1.1, so the outline, the pins and their order, the keep-out, the supply grid and the placement of every cell kept from release 1.1 are unchanged, and a chip floorplan made for release 1.1 takes release 1.2 as it is. The abstract is the same file as that of release 1.1, byte for byte. The timing views are written again, and their arcs move by the amounts given under Hand-off views. Software that reads ``STATUS`` must ignore bit 8 or use it as *Interface of the SVD engine*, section Status, gives.
 
-Every measured figure comes from build r12, made from the layout inputs of commit 693727e, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r12 is marked as from the build it was read on, build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
+Every measured figure comes from build r13, made from the layout inputs of commit 1607eed, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r13 is marked as from the build it was read on, build r12 (the build of release 1.1, whose routed database the ECO starts from), build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Outline and pins
 ----------------
@@ -180,7 +180,7 @@ The block has one supply pair (VDD, VSS). Its IR figures assume the bump model o
 
 The VDD pad at (25, 25) stands over the keep-out and feeds nothing. The figures hold only where every instance sees its pads in this phase, so each engine's south-west corner lies on a point of the chip's VSS bump grid. Engines side by side therefore stand a multiple of 50 um apart, at least 300 um in x and 200 um in y. An engine placed in another phase needs a new IR run with its own pad positions.
 
-The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build r12, from the sign-off report at the workload power of the section Power:
+The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build r13, from the sign-off report at the workload power of the section Power:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ The specification's limit is a static drop of 3% of the supply on each rail. It 
      - Drop (estimate)
      - Worst instance
    * - VDD
-     - 1.34% (9.4 mV)
+     - 1.35% (9.4 mV)
      - ``clkbuf_4_2__f_core_clk`` at (161.082, 140.67)
    * - VSS
      - 1.34% (9.4 mV)
@@ -202,7 +202,7 @@ Clocks
 
 ``core_clk`` (709 ps) and ``cfg_clk`` (2 ns) are asynchronous in functional mode. Every crossing inside the block is synchronized, so the chip needs no phase relation between them.
 
-The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r12. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's.
+The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r13. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's. Sign-off's frozen check finds the clock tree of release 1.1 unchanged apart from the three new flops on their units' leaves.
 
 .. list-table::
    :header-rows: 1
@@ -215,25 +215,25 @@ The insertion delay from each clock pin to the block's registers is given below.
      - Allowed (5% of the period)
    * - ``core_clk``
      - SS
-     - 405.8 ps
-     - 375.6 to 459.0 ps
+     - 405.9 ps
+     - 375.6 to 459.1 ps
      - 31.3 ps
      - 35.45 ps
    * - ``core_clk``
      - FF
-     - 229.8 ps
-     - 210.7 to 258.6 ps
+     - 229.9 ps
+     - 210.8 to 258.6 ps
      - 18.8 ps
      - 35.45 ps
    * - ``cfg_clk``
      - SS
-     - 115.7 ps
-     - 106.1 to 117.5 ps
-     - 2.9 ps
+     - 115.8 ps
+     - 106.2 to 117.5 ps
+     - 3.0 ps
      - 100 ps
    * - ``cfg_clk``
      - FF
-     - 64.7 ps
+     - 64.8 ps
      - 59.0 to 66.2 ps
      - 3.1 ps
      - 100 ps
@@ -241,16 +241,16 @@ The insertion delay from each clock pin to the block's registers is given below.
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure (sign-off, build r12)
+   * - Clock figure (sign-off, build r13)
      - Value
    * - Widest spread of the arrivals at all registers, any clock and corner
-     - 81.3 ps
+     - 81.4 ps
    * - Worst slew at a register clock pin, at TT (measured at TT only)
      - 27.6 ps, limit 60 ps
 
-The twelve SRAM macros are not clocked with the registers. Each macro takes ``core_clk`` through a clock gate of its own, enabled by its chip enable register. The gate hangs on the register tree behind a buffer, which the flow moves up the tree, one parent net at a time, until the macro's inputs meet hold (*Specification of the SVD engine*, section Clock tree). The macros therefore run ahead of the registers. In the layout's clock report of build r12 their clock pins are reached 57.8 to 141.5 ps before the mean of the registers at SS and 30.3 to 76.1 ps before it at FF. These arrivals are not in the table above.
+The twelve SRAM macros are not clocked with the registers. Each macro takes ``core_clk`` through a clock gate of its own, enabled by its chip enable register. The gate hangs on the register tree behind a buffer, which the flow moves up the tree, one parent net at a time, until the macro's inputs meet hold (*Specification of the SVD engine*, section Clock tree). The macros therefore run ahead of the registers. In the layout's clock report of build r13 their clock pins are reached 57.8 to 141.5 ps before the mean of the registers at SS and 30.3 to 76.1 ps before it at FF. These arrivals are not in the table above.
 
-The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views. Their early arcs lie well ahead of the earliest register in build r12 (for ``core_clk`` at SS, 228 ps at the smallest input slew against 375.6 ps). The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
+The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views. Their early arcs lie well ahead of the earliest register (for ``core_clk`` at SS, 228 ps at the smallest input slew in the views of build r13, against 375.6 ps in the clock report). The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
 
 Shift mode
 ~~~~~~~~~~
@@ -260,7 +260,7 @@ For scan shift the tester drives ``core_clk`` and ``cfg_clk`` from one shift clo
 * Every path between the two clocks that ends at a scan input (``SI``) is timed for setup and hold at the 10 ns period. This includes the step of chain 11 from its ``cfg_clk`` flops through the lockup latch ``scan_lockup_11`` to its ``core_clk`` flops.
 * Paths between the clocks that end at a ``D`` pin keep the functional crossing bound of 709 ps with no hold check, because ``scan_en`` selects ``SI`` at every scan flop while shifting.
 
-The step of chain 11 in the sign-off timing of build r12 runs from its last ``cfg_clk`` flop (``u_regs.status_held[3]``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_core.u_angle.u_rotation.u_multiplier.high_q[21]``):
+The step of chain 11 in the sign-off timing of build r13 runs from its last ``cfg_clk`` flop (``u_regs.status_held[3]``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_core.u_angle.u_rotation.u_multiplier.high_q[21]``):
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ The step of chain 11 in the sign-off timing of build r12 runs from its last ``cf
      - 28.0 ps
    * - ``scan_lockup_11`` to first ``core_clk`` flop
      - 5,109.8 ps
-     - 5,072.1 ps
+     - 5,072.0 ps
      - 4,744.4 ps
      - 4,836.5 ps
 
@@ -288,7 +288,7 @@ Timing at the ports
 
 Each interface has the budget of the specification's limits. An input delay is the time from the clock edge, taken at the mean arrival at the block's registers, to the data at the pin. An output delay is what the chip keeps for itself from the pin to its register, up to the next edge at that same mean. Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
 
-Worst slack of each interface in functional mode, from the sign-off timing of build r12 at SS and FF:
+Worst slack of each interface in functional mode, from the sign-off timing of build r13 at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -303,59 +303,59 @@ Worst slack of each interface in functional mode, from the sign-off timing of bu
    * - Load stream inputs (``load_valid``, ``load_data``, ``load_last``)
      - core
      - 285 ps in
-     - 13.4 ps
-     - 196.1 ps
-     - 45.8 ps
+     - 13.7 ps
+     - 196.2 ps
+     - 46.0 ps
      - 26.1 ps
    * - ``load_ready``
      - core
      - 285 ps out
-     - 83.8 ps
-     - 250.9 ps
-     - 237.1 ps
+     - 83.5 ps
+     - 244.4 ps
+     - 244.9 ps
      - 116.8 ps
    * - ``unload_ready``
      - core
      - 355 ps in
-     - 14.8 ps
-     - 137.7 ps
-     - 43.7 ps
-     - 27.6 ps
+     - 14.3 ps
+     - 137.3 ps
+     - 44.7 ps
+     - 28.0 ps
    * - Unload outputs and ``done``
      - core
      - 355 ps out
-     - 55.9 ps
+     - 55.6 ps
      - 172.8 ps
-     - 150.7 ps
-     - 78.1 ps
+     - 150.4 ps
+     - 78.0 ps
    * - Register port inputs
      - cfg
      - 1.0 ns in
-     - 520.6 ps
-     - 750.0 ps
+     - 515.7 ps
+     - 748.7 ps
      - 44.9 ps
      - 18.5 ps
    * - Register port outputs
      - cfg
      - 1.0 ns out
-     - 721.8 ps
-     - 860.3 ps
+     - 714.7 ps
+     - 856.5 ps
      - 118.1 ps
      - 58.5 ps
    * - ``scan_in`` but ``scan_in[11]``
      - core
      - 30%, 212.7 ps in
-     - 166.8 ps
+     - 167.1 ps
      - 304.4 ps
-     - 41.0 ps
+     - 41.3 ps
      - 22.4 ps
    * - ``scan_in[11]``
      - cfg
      - 30%, 600 ps in
      - 1,211.2 ps
-     - 1,296.8 ps
+     - 1,296.9 ps
      - 73.5 ps
-     - 25.5 ps
+     - 25.4 ps
 
 In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither has a timed path. In shift mode every port has 30% of the 10 ns period (3 ns). The scan ports in shift mode, from the same run:
 
@@ -368,16 +368,16 @@ In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither 
      - Hold at FF
    * - ``scan_in`` but ``scan_in[11]``
      - core
-     - 6,670.5 ps
+     - 6,670.8 ps
      - 22.4 ps
    * - ``scan_in[11]``
      - cfg
      - 6,811.2 ps
-     - 25.5 ps
+     - 25.4 ps
    * - ``scan_out``
      - core
-     - 6,270.6 ps
-     - 84.6 ps
+     - 6,270.4 ps
+     - 84.5 ps
 
 A hold slack is how far the chip's data may change ahead of the mean edge, for example through skew between the chip's launching register and the engine's mean arrival. These ports have little margin:
 
@@ -437,7 +437,7 @@ Every flop but the four release flops of the reset synchronizers is on one of 16
 
 Neither mode times a path from ``scan_en``, so it should change only while both clocks are stopped. ``scan_en`` at 1 opens every clock gate and selects ``SI`` at every scan flop. The reset pins stay released while shifting because the release flops are off the chains. After a shift, the engine is reset as at power-up before functional use, since the shifted state is arbitrary.
 
-The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. The chains of build r12 (``scan_chains.txt``, the clock tree step's log and the shift-mode sign-off timing):
+The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. Release 1.2 keeps that order. Its ECO puts each new flop on the chain of the flop it is placed beside, directly behind that flop (``u_core.u_load.nonfinite_input`` on chain 15, ``u_link.status_word[16]`` on chain 9 and ``u_regs.status_held[16]`` on chain 11, ahead of its lockup latch), and moves ``u_core.u_angle.g_acc[1].u_accumulator.u_adder.y[44]`` from chain 11 to chain 7, which keeps every chain at 1,019 or 1,020 flops. The chains of build r13 (``scan_chains.txt``, the ECO step's log, the routed netlist and the shift-mode sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -446,25 +446,25 @@ The chains are stitched by location after the first global placement. Once the t
      - Flops each
      - ``scan_out`` inverted
      - Note
-   * - 0, 2
+   * - 0, 2, 7, 9, 15
      - 1,020
      - no
      -
    * - 11
      - 1,020
      - no
-     - 152 ``cfg_clk`` flops first, then the lockup latch ``scan_lockup_11``, then ``core_clk`` flops
-   * - 1, 3 to 10, 12 to 15
+     - 153 ``cfg_clk`` flops first, then the lockup latch ``scan_lockup_11``, then ``core_clk`` flops
+   * - 1, 3 to 6, 8, 10, 12 to 14
      - 1,019
      - yes
      -
 
-Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r12, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
+Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r13, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
 
 Power
 -----
 
-The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build r12, grouped by ``make report-power-groups`` from sign-off's table of instances. The activity comes from a simulation without cell delays, so glitch power is left out.
+The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build r13, grouped by ``make report-power-groups`` from sign-off's table of instances. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -527,15 +527,22 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice.
 
-The hand-off SPEF is extracted from the routed DEF by the open tool in the way sign-off extracts it, and on build r11 it equalled sign-off's own SPEF. Every view is timed on it. The source constraints set port delays against the register nearest the mean clock arrival. The hand-off SDC takes that register's late arrival at SS for maximum delays and its early arrival at FF for minimum ones, added to input delays and taken off output delays, as sign-off's timer counts a reference pin. Its header names the reference registers. On build r12 they are sign-off's own at both corners and in both modes (``u_core.u_angle.g_acc[2].u_accumulator.slot_sum[104]`` for ``core_clk`` at SS, 435.7 ps late). The layout program counts output delays from the early arrival instead, less the credit of the shared clock root, and so reads the outputs of the source constraints up to 47 ps more pessimistically than sign-off (``unload_data[108]`` on build r11: +28.4 against +57.8 ps, and +59.7 ps with the hand-off SDC).
+The views of release 1.2 are written from the ECO layout. Compared entry by entry with those of build r12, the arcs move as follows:
 
-The SDC is resolved in the open tool, on the routed DEF, because the reference register is chosen by the sign-off command's port-budget procedure, which needs the timer's inner commands. The layout program lacks them, and there the procedure chose another register, 2.1 ps later at SS on build r11, so the SDC read 85 outputs up to 2.7 ps above sign-off. In shift mode the open tool passes no clock edge through the clock gates that case analysis holds open, and would count only 1,601 of the 16,157 registers. The shift SDC therefore takes the functional mode's reference registers and arrivals at each corner. The tree is the same in both modes, and sign-off chose the same registers in both.
+* The setup arcs of ``cfg_addr``, ``cfg_write`` and ``cfg_req`` rise by up to 6.5 ps in the slow view and 3.6 ps in the fast one. Their hold arcs fall by up to 5.3 ps, except the falling hold arc of ``cfg_addr[2]``, which rises by up to 14.7 ps in the slow view and 9.7 ps in the fast one.
+* The clock-to-output arcs of ``unload_valid``, ``load_ready`` and ``cfg_ack`` rise by up to 9.3 ps in the slow view and 7.3 ps in the fast one. The copied cones read the core's sampled reset, which masks ``load_ready`` and ``unload_valid``, and ``cfg_ack`` itself, so those nets gained loads.
+* The minimum period of ``cfg_clk`` rises from 602.0 to 610.0 ps in the slow view and from 302.5 to 308.3 ps in the fast one.
+* Every other arc moves by at most 1.4 ps in the slow view and 2.1 ps in the fast one, and the clock-tree-path arcs by less than 0.1 ps.
 
-``make check-views-sdc`` compares every port's setup at SS and hold at FF with the whole sign-off run. The hand-off SDC, on the layout and on the netlist with SPEF, may read at most 2 ps above sign-off and 15 ps below it. The Liberty views may read 9 ps above and 15 ps below. The views' lumped clock pin is reached late by the SDC's ``BUFx4_ASAP7_75t_L`` (7.0 ps on build fb), so on build r12 they read input setup up to 5.3 ps (``scan_in[6]``) and output hold up to 3.7 ps (``unload_data[56]``) optimistic, and the chip should keep 9 ps beyond the views there. The layout program's slowest-condition arcs read up to 8.9 ps pessimistic (``cfg_wdata[11]``). In functional mode the source constraints and the hand-off SDC are also timed side by side in the open tool, and every input must agree within 1 ps.
+The hand-off SPEF is extracted from the routed DEF by the open tool in the way sign-off extracts it, and on build r11 it equalled sign-off's own SPEF. Every view is timed on it. The source constraints set port delays against the register nearest the mean clock arrival. The hand-off SDC takes that register's late arrival at SS for maximum delays and its early arrival at FF for minimum ones, added to input delays and taken off output delays, as sign-off's timer counts a reference pin. Its header names the reference registers. On build r13 they are sign-off's own at both corners and in both modes (``u_core.u_angle.g_acc[2].u_accumulator.u_adder.align_q[99]`` for ``core_clk`` at SS, 435.5 ps late). The layout program counts output delays from the early arrival instead, less the credit of the shared clock root, and so read the outputs of the source constraints up to 47 ps more pessimistically than sign-off on build r11 (``unload_data[108]``: +28.4 against +57.8 ps, and +59.7 ps with the hand-off SDC).
+
+The SDC is resolved in the open tool, on the routed DEF, because the reference register is chosen by the sign-off command's port-budget procedure, which needs the timer's inner commands. The layout program lacks them, and there the procedure chose another register, 2.1 ps later at SS on build r11, so the SDC read 85 outputs up to 2.7 ps above sign-off. In shift mode the open tool passes no clock edge through the clock gates that case analysis holds open, and on build r12 would count only 1,601 of the 16,157 registers. The shift SDC therefore takes the functional mode's reference registers and arrivals at each corner. The tree is the same in both modes, and sign-off chose the same registers in both.
+
+``make check-views-sdc`` compares every port's setup at SS and hold at FF with the whole sign-off run. The hand-off SDC, on the layout and on the netlist with SPEF, may read at most 2 ps above sign-off and 15 ps below it. The Liberty views may read 9 ps above and 15 ps below. The views' lumped clock pin is reached late by the SDC's ``BUFx4_ASAP7_75t_L`` (7.0 ps on build fb), so on build r13 they read input setup up to 5.3 ps (``scan_in[6]``) and output hold up to 3.7 ps (``unload_data[56]``) optimistic, and the chip should keep 9 ps beyond the views there. The layout program's slowest-condition arcs read up to 8.9 ps pessimistic (``cfg_wdata[11]``). In functional mode the source constraints and the hand-off SDC are also timed side by side in the open tool, and every input must agree within 1 ps.
 
 Sign-off lists one path per endpoint, so an input is compared through the endpoint of its own worst path. Where sign-off's path into that endpoint starts at the input, the slacks are compared directly. Otherwise the input may read no more than 15 ps below sign-off's slack at that endpoint, and no more than the tolerance above any path sign-off lists from it. The resets are judged in the SDC only, since a view's arc cannot carry a bound that ignores clock latency. ``make check-views-sdc-fault`` lowers one output delay by 5 ps and one hold arc of the fast view by 20 ps, and passes only if the check fails on exactly those two ports.
 
-On build r12 ``make check-views-sdc`` passes against its whole sign-off run:
+On build r13 ``make check-views-sdc`` passes against its whole sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +563,7 @@ On build r12 ``make check-views-sdc`` passes against its whole sign-off run:
      - 0.0 ps
      - 0.0 ps
 
-The fault run catches both planted ports, and a run without sign-off's reports fails, as it should.
+On build r13 the fault run caught both planted ports, and a run without sign-off's reports failed, as it should.
 
 The abstract is read back by its own check:
 
@@ -565,17 +572,17 @@ The abstract is read back by its own check:
 
    * - Target
      - Check
-     - Build r12
+     - Build r13
    * - ``make check-abstract``
      - Every layer of the abstract is open over the keep-out of the routed DEF and closed elsewhere, and every pin stands on its edge and layers. ``make check-abstract-fault`` closes the keep-out on M2 and passes only if the check then fails
      - pass (fault caught on build r11)
 
-The abstract and both Liberty views of build r12 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r12 the check passed on all three views.
+The abstract and both Liberty views of build r13 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r13 the check passed on all three views.
 
 Risks of the specification
 --------------------------
 
-Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build r12.
+Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build r13.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +592,7 @@ Three parts of the timing at 709 ps were known risks of the specification. Each 
      - Figure
    * - 53-bit multiplier trees at 709 ps, and the SLVT share they need
      - Closed with four multiplier stages. The SLVT share stays within the limit of 25% (``make check-vt``)
-     - 15.0% of the cells (15,848 of 105,468)
+     - 15.0% of the cells (15,850 of 105,526)
    * - Stage map at a fixed lane latency
      - The lane latency is 11 in both lanes, under the cap of 12, and the spare cycle was not needed. Every arithmetic stage ends within the target of 0 to 105 ps at SS (``stage_slack.rpt``, extracted). The operand stage starts at the SRAM read, so its slack is an estimate
      - +8.5 to +67.1 ps
@@ -600,4 +607,4 @@ The drivers are duplicated in the RTL, and synthesis keeps the copies:
 * ``svd_core`` gives each lane its own clock gate, whose enable is formed from that lane's issue, angle load and busy signals, and ``svd_sequencer`` keeps one register set of lane inputs for each lane.
 * The accumulators and the tree adder copy their slot and operand selects once for each slice (``entry_slot_copy``, ``select_a_copy``, ``select_b_copy``).
 
-The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build r12, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.
+The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build r13, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.

@@ -95,6 +95,8 @@ Sweep of 64 x 16                       17,305 cycles    17,305 cycles    18,500
 Lane latency                           11               11               11
 =====================================  ===============  ===============  ==============
 
+At the ports the ECO costs up to 6.5 ps on ``load_ready`` (+244.4 ps of setup at FF against +250.9) and 7.1 ps on the register port's outputs (+714.7 ps at SS against +721.8), because the copied cones read the core's sampled reset, which masks ``load_ready`` and ``unload_valid``, and ``cfg_ack``, so those nets gained loads. The Liberty views carry the same changes (*Integration notes*, section Hand-off views).
+
 The synthesized count of release 1.2 is that of the resynthesized netlist, which serves only as the reference for equivalence. The routed layout is release 1.1's with 59 cells more and one fewer. The global route overflow is release 1.1's: the ECO routes its nets incrementally, and that session ended with no overflow. The ECO cost no figure that matters: the setup of the new load-unit path is +45.5 ps. The 0.6 ps that setup lost at TT and the 0.4 ps at FF are on release 1.1's worst path there, from ``unload_ready`` into ``u_core.u_unload.output_data_q[124]``. The net behind the port's input buffer reads 5.76 fF in place of 5.46 fF, since the router moved its wire among the 219 nets it routed again, and the port budget counts from another register nearest the mean clock arrival (``u_core.u_lane0.u_mul1.split_rows[1][9]`` in place of ``u_core.u_lane0.u_mul0.split_rows[1][55]``, 0.1 ps later at TT), because the three new flops moved the mean by 0.03 ps.
 
 Tests
@@ -114,5 +116,5 @@ Not run or resting on estimates
 
 - SRAM timing, power and IR drop rest on the macro's typical view, as in release 1.1.
 - The DRC deck ran on 99 of the die's 493 windows.
-- The Liberty views differ from release 1.1's in table values only. The largest change of any table entry is 14.7 ps at SS on ``cfg_addr[2]``, whose buffered net gained the address decode of the new ``cfg_rdata[8]`` cone, and the index of a few tables moved with the slew at their pins. The arcs were not compared point by point beyond that.
+- The Liberty views differ from release 1.1's in table values only, and were compared entry by entry (*Integration notes*, section Hand-off views). The largest change is 14.7 ps, on the falling hold arc of ``cfg_addr[2]`` in the slow view, whose buffered net gained the address decode of the new ``cfg_rdata[8]`` cone.
 - The toggle count of the new flops comes from a probe that is not committed.

@@ -33,7 +33,7 @@ Open:
 
 - The ECO places and routes its edits with a command of the layout program's own ([tools/README.rst](tools/README.rst)), which takes every filler out and moves unfixed neighbours. The ECO holds every old cell fixed and puts back each filler that no new cell displaced (81 were). The frozen check leaves fillers out, so the fillers rest on the ECO's own account in its log.
 - The ECO's timing procedure `extract` and its cell centre stand again in the port clock ECO, and its output-net helper has the shape of one in the scan stitch (`duplicates`). Both are layout inputs of release 1.1, left as built so that its database rebuilds bit for bit.
-- The Liberty views of release 1.2 were compared with release 1.1's by their largest table change per pin only (14.7 ps at SS on `cfg_addr[2]`, which gained loads), not arc by arc.
+- The ECO's copied cones load the core's sampled reset and `cfg_ack`, so `load_ready`, `unload_valid` and `cfg_ack` lose up to 9.3 ps in the Liberty views and `load_ready` 6.5 ps of its setup at FF (still +244.4 ps). The largest change of any Liberty arc is 14.7 ps, on the hold arc of `cfg_addr[2]` (integration notes).
 - Global routing ends 3 tracks over the adjusted capacity and its repair leaves 2, at the mouths of two register channels, each one wire over (`flow_grt_overflow` in `signoff/pending`). Detailed routing ends with 0 violations.
 - The hand-off SDC is resolved in the open tool, since the layout program chose other reference registers for the port budgets than sign-off. Shift mode takes the functional mode's reference registers, because the open tool times no register behind a clock gate held open ([tools/README.rst](tools/README.rst), integration notes).
 - The layout uses the small `*xp*` and `*x1p*` sizes that the platform bars to ease congestion, on purpose: with the bar in force release 1.0's layout took 5% more area and missed setup or the port register limit.
