@@ -109,6 +109,17 @@ $(STAMPS)/synth.sha: $(SOURCE_READY) FORCE
 $(NETLIST): $(STAMPS)/synth.sha
 	$(call run_synthesis,$(TOP),$(RTL_FILES),constraints/svd_engine_func.sdc,$(SYNTH_DIR),$(FLOW_THREADS))
 
+# clock_report: database, report, parasitics (empty for the placement estimate)
+define clock_report
+	rm -f $(2)
+	for corner in slow fast; do \
+	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(1) REPORT=$(2) CORNER=$$corner SPEF=$(3) CLOCK_WIRE_LAYERS='$(CLOCK_WIRE_LAYERS)' \
+	        $(call run_pnr_script,flow/report_clock.tcl,$(FLOW_THREADS)) > $(2:.rpt=_$$corner.log) 2>&1 \
+	        || { tail -20 $(2:.rpt=_$$corner.log); exit 1; }; \
+	done
+	cat $(2)
+endef
+
 ifeq ($(FLOW_VARIANT),base)
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.def
@@ -158,16 +169,6 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-# clock_report: database, report, parasitics (empty for the placement estimate)
-define clock_report
-	rm -f $(2)
-	for corner in slow fast; do \
-	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(1) REPORT=$(2) CORNER=$$corner SPEF=$(3) CLOCK_WIRE_LAYERS='$(CLOCK_WIRE_LAYERS)' \
-	        $(call run_pnr_script,flow/report_clock.tcl,$(FLOW_THREADS)) > $(2:.rpt=_$$corner.log) 2>&1 \
-	        || { tail -20 $(2:.rpt=_$$corner.log); exit 1; }; \
-	done
-	cat $(2)
-endef
 
 $(REPORTS)/4_cts_clock.rpt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/read_corners.tcl flow/clock_nets.tcl $(SDC_FILES)
 	$(call clock_report,$<,$@,)
