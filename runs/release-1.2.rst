@@ -118,3 +118,64 @@ Not run or resting on estimates
 - The DRC deck ran on 99 of the die's 493 windows.
 - The Liberty views differ from release 1.1's in table values only, and were compared entry by entry (*Integration notes*, section Hand-off views). The largest change is 14.7 ps, on the falling hold arc of ``cfg_addr[2]`` in the slow view, whose buffered net gained the address decode of the new ``cfg_rdata[8]`` cone.
 - The toggle count of the new flops comes from a probe that is not committed.
+
+Cells and nets of the ECO
+-------------------------
+
+As the ECO's log lists them (names as in the database, with the brackets of bus registers escaped).
+
+Cells added (59)::
+
+    u_core.u_load.nonfinite_input$_DFFE_PP_ SDFHx1_ASAP7_75t_L, u_link.status_word\[16\]$_DFFE_PP_
+    SDFHx1_ASAP7_75t_L, u_regs.status_held\[16\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L, eco__112189_
+    INVx1_ASAP7_75t_L, eco__112523_ OR2x2_ASAP7_75t_L, eco__108157_ INVx6_ASAP7_75t_SL, eco__128030_
+    AND2x2_ASAP7_75t_L, eco__128032_ INVx1_ASAP7_75t_R, eco__142289_ OR2x2_ASAP7_75t_R, eco__128305_
+    OR4x1_ASAP7_75t_L, eco__128304_ OR4x1_ASAP7_75t_R, eco__128306_ OR5x2_ASAP7_75t_SL, eco__129302_
+    OR4x1_ASAP7_75t_R, eco__129301_ OR4x1_ASAP7_75t_R, eco__129303_ OR5x1_ASAP7_75t_R, eco__156468_
+    AO32x1_ASAP7_75t_R, eco__156469_ INVxp67_ASAP7_75t_L, eco__128029_ AND2x2_ASAP7_75t_L, eco__113296_
+    INVx1_ASAP7_75t_R, eco__156470_ AO32x1_ASAP7_75t_R, eco__127255_ AND2x2_ASAP7_75t_R, eco__112957_
+    INVx1_ASAP7_75t_R, eco__112956_ INVx1_ASAP7_75t_R, eco__112955_ INVx1_ASAP7_75t_R, eco__140591_
+    AND4x1_ASAP7_75t_R, eco__154999_ AND2x2_ASAP7_75t_R, eco__155000_ INVx1_ASAP7_75t_R, eco__112546_
+    INVx1_ASAP7_75t_R, eco__155681_ AO32x1_ASAP7_75t_R, eco__110942_ INVx1_ASAP7_75t_R, eco__110945_
+    INVx1_ASAP7_75t_R, eco__127282_ NOR2x1_ASAP7_75t_R, eco__127286_ AND4x1_ASAP7_75t_R, eco__111273_
+    INVx1_ASAP7_75t_R, eco__111456_ AND3x1_ASAP7_75t_R, eco__110946_ INVx1_ASAP7_75t_R, eco__111457_
+    AND2x2_ASAP7_75t_R, eco__127292_ AND2x2_ASAP7_75t_R, eco__111653_ INVx1_ASAP7_75t_R, eco__110963_
+    INVx1_ASAP7_75t_R, eco__112184_ INVx1_ASAP7_75t_R, eco__112525_ AND3x1_ASAP7_75t_R, eco__112526_
+    AND2x2_ASAP7_75t_R, eco__110943_ INVx1_ASAP7_75t_R, eco__127283_ AND4x1_ASAP7_75t_R, eco__127293_
+    AND2x2_ASAP7_75t_R, eco__127318_ AO32x1_ASAP7_75t_R, eco__110944_ INVx1_ASAP7_75t_R, eco__127288_
+    AND5x1_ASAP7_75t_R, eco__127289_ AND2x2_ASAP7_75t_R, eco__111699_ INVx1_ASAP7_75t_R, eco__127287_
+    AND4x1_ASAP7_75t_R, eco__127294_ AND2x2_ASAP7_75t_R, eco__111667_ INVx1_ASAP7_75t_R, eco__127319_
+    AO221x1_ASAP7_75t_R, eco__112187_ INVx1_ASAP7_75t_R, eco__112522_ AND3x1_ASAP7_75t_R, eco__127352_
+    INVx1_ASAP7_75t_R, eco__127369_ AO32x1_ASAP7_75t_R
+
+Cells removed (1)::
+
+    _116553_ AO332x1_ASAP7_75t_R
+
+Nets added (59)::
+
+    eco__026920_, eco__027262_, eco__022756_, eco__043141_, eco__043143_, eco__057777_, eco__043419_,
+    eco__043418_, eco__043420_, eco__044435_, eco__044434_, eco__044436_, eco__072904_, eco__072905_,
+    eco__043140_, eco_u_core.u_load.nonfinite_input__DFFE_PP__QN, eco__027996_, eco__072906_,
+    eco__042363_, eco__027668_, eco__027667_, eco__027666_, eco__056043_, eco__071342_, eco__071343_,
+    eco_u_link.status_word__16____DFFE_PP__QN, eco__027284_, eco__072079_, eco__025670_, eco__025673_,
+    eco__042390_, eco__042394_, eco__025999_, eco__026184_, eco__025674_, eco__026185_, eco__042400_,
+    eco__026384_, eco_u_regs.status_held__16____DFFE_PP__QN, eco__025690_, eco__026915_, eco__027264_,
+    eco__027265_, eco__025671_, eco__042391_, eco__042401_, eco__042426_, eco__025672_, eco__042396_,
+    eco__042397_, eco__026430_, eco__042395_, eco__042402_, eco__026398_, eco__042427_, eco__026918_,
+    eco__027261_, eco__042460_, eco__042477_
+
+Nets of release 1.1 with other pins (68)::
+
+    _000043_, _000064_, _000078_, _000110_, _002710_, _002819_, _002820_, _002821_, _002822_, _002823_,
+    _002824_, _002825_, _002826_, _002827_, _002828_, _002829_, _002883_, _002884_, _002885_, _002886_,
+    _002887_, _002888_, _002889_, _002890_, _002891_, _002892_, _002893_, _004469_, _011296_, _011297_,
+    _011298_, _013709_, _013900_, _013902_, _014252_, _014253_, _016151_, _016152_, _016153_, _016154_,
+    _016157_, _016158_, _016159_, _016160_, _016161_, _016162_, _016163_, _016202_, _032458_, _032472_,
+    _032488_, _033350_, _033354_, _033356_, net961, net962, net963, net964, net965, net966, net1000,
+    net5705, net11265, net13128, net14836, clknet_leaf_33_core_clk, clknet_leaf_47_core_clk,
+    clknet_leaf_9__017848_
+
+Nets removed (1)::
+
+    _033375_
