@@ -257,6 +257,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/function.sha
 
 $(RESULTS)/scan_chains.txt: $(RESULTS)/5_route.odb ;
 
+# The variant's one netlist of its own is the final one, which the
+# equivalence check takes even before the flow has reached it.
+EQ_STAGE ?= 6_final
+
 # The routed layout with the ECO's cells marked
 $(REPORTS)/6_final_eco.png: $(RESULTS)/6_final.def $(BASE_RESULTS)/6_final.odb scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py --mark-new $(BASE_RESULTS)/6_final.def $< $@ $(LAYOUT_LEFS)
