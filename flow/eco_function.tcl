@@ -190,7 +190,6 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 set added {}
-set removed {}
 
 # NEW REGISTERS
 # Scan twins of the netlist's flops, under its names. Their clocks are
@@ -354,7 +353,6 @@ proc sinks {net} {
 }
 
 proc sweep {nets} {
-    global removed
     while {[llength $nets]} {
         set nets [lassign $nets net]
         if {[sinks $net]} {
@@ -380,7 +378,6 @@ proc sweep {nets} {
                 lappend inputs $input
             }
         }
-        lappend removed "[$driver getName] [[$driver getMaster] getName]"
         set outputs [lmap iterm [$driver getITerms] {
             expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
         }]
