@@ -67,6 +67,36 @@ Endpoint                                    Setup at SS      Hold at FF
 New scan links (SI)                         (shift)          +18.4 to +23.7 ps
 ==========================================  ===============  ===============
 
+make signoff on a clean checkout
+--------------------------------
+
+We cloned commit 9d860b3 afresh, with an empty build folder and an empty ``HOME``, and ran ``make signoff``. It rebuilt release 1.1's layout from ``rtl/`` and the flow (routed DEF SHA-256 d3ba1b52..., bit for bit build r12's), synthesized the patched RTL, ran the ECO and wrote the views. The ECO's routed DEF (SHA-256 d17901d5...) is bit for bit build r13's, and sign-off's rebuilt check found the committed views equal to the rebuilt ones. It took 64 minutes, with ``.ci/run`` and a release run sharing the machine for most of them::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS svd_engine: 30 passed; not applicable: lock, antenna, levels, faults
+    own checks: all passed
+    floorplan: 6 passed, 0 failed
+    scan shift: every chain passed
+    PASS abstract: every layer open over the keep-out and closed elsewhere, every pin on its edge and layer
+    PASS hand-off views: every port within its bounds of sign-off
+    make signoff: all passed
+
+``signoff run signoff/svd_engine.toml --release`` on the same build, in a folder of its own, passed in 22 minutes, with nothing open (the pending list holds only the project's own row ``flow_grt_overflow``)::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS svd_engine: 30 passed; not applicable: lock, antenna, levels, faults
+
+``lock`` has nothing to judge in a clone outside the project's folder. The record check compared the run's figures with those of the whole sign-off of build r13 in ``runs/signoff.csv`` and found all 17 within its 2%. An earlier clean checkout, of ed163ac, whose layout inputs give the same DEF, passed ``make signoff`` in 61 minutes as well, and ``signoff run --release`` on that build passed in 27 minutes.
+
+``.ci/run`` on a clean clone of 9536b67 with an empty ``HOME`` passed in 48 minutes: it rebuilt the same layouts, caught the 13 mutants of ``make eco-mutants``, proved the ECO's routed netlist equivalent to the patched RTL in 32 s and caught the planted fault. Its first run, on ed163ac, failed at the end, because the equivalence check chose its netlist before the flow had run and asked for a placed netlist that the ECO variant never writes; a0c78f6 gives the ECO variant its final netlist.
+
 Before and after
 ----------------
 

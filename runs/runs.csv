@@ -43,3 +43,4 @@ release-1.1-r11,e3a9f4e,signoff,9.5,0.0,9.9,2,0,15384,104823,15.1,make signoff o
 release-1.1,adeef66,signoff,13.1,0.0,16.7,2,0,15423,105468,15.0,make signoff on a clean checkout: build r12 bit for bit; SIGNOFF PASS and every own check; port registers 31.3 ps at SS; 116.97 mW; signoff run --release passed (release-1.1)
 r13,1607eed,route,7.1,0.0,17.4,2,0,15428,105526,15.0,functional ECO of release 1.2 on r12's routed database: 3 flops and 56 gates added, 1 gate removed, none of release 1.1 moved or resized (release-1.2)
 r13-full,1607eed,signoff,13.1,0.0,16.7,2,0,15428,105526,15.0,whole sign-off run of r13 with --record; SIGNOFF PASS with frozen judged (59 added, 1 removed, 219 nets rerouted); port registers 31.3 ps at SS; 116.98 mW (release-1.2)
+release-1.2,9d860b3,signoff,13.1,0.0,16.7,2,0,15428,105526,15.0,make signoff on a clean checkout: release 1.1 and build r13 bit for bit; SIGNOFF PASS with frozen judged and every own check; signoff run --release passed (release-1.2)
