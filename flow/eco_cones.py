@@ -144,11 +144,9 @@ def compile_function(text):
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
     if re.search(r"[^\w\s~&|^()]", expression):
         raise SystemExit(f"cannot read Liberty function {text!r}")
-    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
     expression = re.sub(r"\b0\b", "ZERO", expression)
     expression = re.sub(r"\b1\b", "ONES", expression)
-    code = compile(expression, text, "eval")
-    return names, code
+    return compile(expression, text, "eval")
 
 
 # MODEL OF ONE NETLIST
@@ -157,7 +155,7 @@ class Design:
         self.ports, self.instances = read_netlist(path)
         self.library = library
         self.driver = {}
-        self.loads = defaultdict(list)
+        self.values = {}
         for index, (name, cell, pins) in enumerate(self.instances):
             if cell not in library:
                 raise SystemExit(f"{path}: no Liberty cell {cell} for {name}")
@@ -167,8 +165,6 @@ class Design:
                     pin_bit = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - bit}]"
                     if pin in outputs:
                         self.driver[net] = (index, pin_bit)
-                    else:
-                        self.loads[net].append((index, pin_bit))
 
     @staticmethod
     def source_name(instance):
@@ -176,7 +172,7 @@ class Design:
 
     def is_register(self, cell):
         entry = self.library[cell]
-        return entry["sequential"] and not entry["clock_gate"] and cell in self.library and not self.is_macro(cell)
+        return entry["sequential"] and not entry["clock_gate"] and not self.is_macro(cell)
 
     def is_macro(self, cell):
         return cell.startswith("fakeram")
@@ -222,39 +218,34 @@ class Design:
                     points[f"port {net}"] = net
         return points
 
-    def simulate(self, leaf_value):
-        """Values of every net, given a function from leaf key to a word array."""
-        values = {}
-        order = []
+    def value(self, net, leaf_value):
+        """The value of a net, evaluated back to its leaves, whose values leaf_value gives by key."""
+        values = self.values
         state = {}
-
-        def visit(net):
-            stack = [net]
-            while stack:
-                current = stack[-1]
-                if current in values:
-                    stack.pop()
-                    continue
-                key = self.leaf_key(current)
-                if key is not None:
-                    values[current] = leaf_value(key)
-                    stack.pop()
-                    continue
-                index, pin = self.driver[current]
-                _, cell, pins = self.instances[index]
-                pending = [pins[input_pin][0] for input_pin in self.library[cell]["inputs"]
-                           if input_pin in pins and pins[input_pin] and pins[input_pin][0] not in values]
-                if state.get(current) == "open" and pending:
-                    raise SystemExit(f"combinational loop through {current}")
-                if pending:
-                    state[current] = "open"
-                    stack.extend(pending)
-                    continue
-                self.evaluate(index, values)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
                 stack.pop()
-
-        self.visit = visit
-        return values
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                values[current] = leaf_value(key)
+                stack.pop()
+                continue
+            index, pin = self.driver[current]
+            _, cell, pins = self.instances[index]
+            pending = [pins[input_pin][0] for input_pin in self.library[cell]["inputs"]
+                       if input_pin in pins and pins[input_pin] and pins[input_pin][0] not in values]
+            if state.get(current) == "open" and pending:
+                raise SystemExit(f"combinational loop through {current}")
+            if pending:
+                state[current] = "open"
+                stack.extend(pending)
+                continue
+            self.evaluate(index, values)
+            stack.pop()
+        return values[net]
 
     def evaluate(self, index, values):
         name, cell, pins = self.instances[index]
@@ -272,8 +263,7 @@ class Design:
                 raise SystemExit(f"{cell}.{pin} has no function")
             if function not in FUNCTIONS:
                 FUNCTIONS[function] = compile_function(function)
-            names, code = FUNCTIONS[function]
-            values[nets[0]] = eval(code, {}, scope)
+            values[nets[0]] = eval(FUNCTIONS[function], {}, scope)
 
 
 FUNCTIONS = {}
@@ -347,15 +337,11 @@ def main():
     missing = sorted(set(old_points) - set(new_points))
     if missing:
         raise SystemExit("compare points of the old netlist missing in the new one: " + ", ".join(missing[:10]))
-    old_values = old.simulate(leaf_value)
-    new_values = new.simulate(leaf_value)
     changed = []
     for key in sorted(new_points):
-        new.visit(new_points[key])
-        if key in old_points:
-            old.visit(old_points[key])
-            if np.array_equal(old_values[old_points[key]], new_values[new_points[key]]):
-                continue
+        new_value = new.value(new_points[key], leaf_value)
+        if key in old_points and np.array_equal(old.value(old_points[key], leaf_value), new_value):
+            continue
         changed.append(key)
 
     # Only register pins may change: the ECO rewires registers, never ports or macros.

@@ -426,10 +426,6 @@ proc scan_input {inst} {
     expr {[$inst findITerm SI] ne "NULL" ? [$inst findITerm SI] : [$inst findITerm D]}
 }
 
-proc scan_output {inst} {
-    expr {[$inst findITerm QN] ne "NULL" ? [$inst findITerm QN] : [$inst findITerm Q]}
-}
-
 # Chains as lists of members from scan_in[k], and each chain's inversions on
 # its wires
 proc read_chains {} {
@@ -477,9 +473,9 @@ proc flop_count {members} {
     llength [lmap inst $members {expr {[string match scan_lockup_* [$inst getName]] ? [continue] : 1}}]
 }
 
-# Puts a flop behind a chain member: the flop takes the net that fed the
-# member's successor, and the successor takes the flop's output.
-proc insert_after {member flop successor} {
+# Puts a flop ahead of a chain member: the flop takes the net that fed the
+# member, and the member takes the flop's output.
+proc insert_ahead {successor flop} {
     set input [scan_input $successor]
     set into [$input getNet]
     $input disconnect
@@ -593,7 +589,7 @@ dict for {source inst} $new_registers {
     if {$successor eq ""} {
         error "function ECO: [$member getName] ends chain $chain"
     }
-    insert_after $member $inst $successor
+    insert_ahead $successor $inst
     set chains [read_chains]
     dict set lengths $chain [flop_count [dict get $chains $chain]]
     puts "function ECO: $source joins scan chain $chain behind [$member getName]"
@@ -619,7 +615,7 @@ while {[dict get $lengths 11] - [tcl::mathfunc::min {*}[dict values $lengths]] >
     }
     take_out $best [successor_in $chains $best]
     set chains [read_chains]
-    insert_after $best_member $best [successor_in $chains $best_member]
+    insert_ahead [successor_in $chains $best_member] $best
     set chains [read_chains]
     set lengths [dict map {chain members} $chains {flop_count $members}]
     puts [format "function ECO: %s moves from scan chain 11 to chain %s, behind %s, %.1f um away" [$best getName] \
