@@ -93,7 +93,7 @@ We cloned commit 9d860b3 afresh, with an empty build folder and an empty ``HOME`
     PASS  record       17 of 17 items passed
     SIGNOFF PASS svd_engine: 30 passed; not applicable: lock, antenna, levels, faults
 
-``lock`` has nothing to judge in a clone outside the project's folder. The record check compared the run's figures with those of the whole sign-off of build r13 in ``runs/signoff.csv`` and found all 17 within its 2%. An earlier clean checkout, of ed163ac, whose layout inputs give the same DEF, passed ``make signoff`` in 61 minutes as well, and ``signoff run --release`` on that build passed in 27 minutes.
+``lock`` has nothing to judge in a clone outside the project's folder. Commit 64e79b1, after this run, removes code that nothing used from the two ECO scripts. The ECO ran again from it on build r13 and gave the same cone table, scan chain file and routed DEF byte for byte, and the scan shift and equivalence checks passed; ``make signoff`` was not run again from a clean checkout of it. The record check compared the run's figures with those of the whole sign-off of build r13 in ``runs/signoff.csv`` and found all 17 within its 2%. An earlier clean checkout, of ed163ac, whose layout inputs give the same DEF, passed ``make signoff`` in 61 minutes as well, and ``signoff run --release`` on that build passed in 27 minutes.
 
 ``.ci/run`` on a clean clone of 9536b67 with an empty ``HOME`` passed in 48 minutes: it rebuilt the same layouts, caught the 13 mutants of ``make eco-mutants``, proved the ECO's routed netlist equivalent to the patched RTL in 32 s and caught the planted fault. Its first run, on ed163ac, failed at the end, because the equivalence check chose its netlist before the flow had run and asked for a placed netlist that the ECO variant never writes; a0c78f6 gives the ECO variant its final netlist.
 

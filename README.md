@@ -4,7 +4,7 @@
 
 ![routed layout of release 1.2, with the cells of its ECO in red](runs/release-1.2.png)
 
-The block is **signed off** at release 1.2. Release 1.2 adds one read-only status bit, `STATUS.nonfinite_input` (bit 8), set by a load beat that holds an infinity or a NaN, and is an ECO of release 1.1: its RTL and testbench are release 1.1's with the patch `eco/release-1.2.patch`, and its layout is release 1.1's routed database with 59 cells added and one removed, no cell of release 1.1 moved or resized, the pins, their order and the outline unchanged, and sign-off's frozen check judged and passing ([runs/release-1.2.rst](runs/release-1.2.rst)). The figures below come from build `r13` and its whole sign-off run. `make signoff` on a clean checkout of commit 9d860b3 rebuilt both layouts bit for bit and passed sign-off and every own check, and `signoff run --release` passed on that build; later commits change records and documents only. Release 1.1 (build `r12`, [runs/release-1.1.rst](runs/release-1.1.rst)) recovered area and power from release 1.0 in the same outline and at the same function, frequency and pins, with a clock gate for each SRAM macro, the SRAM clocks set ahead of their registers, the scan chains ordered by clock leaf and the port clock ECO ([runs/recovery-1.1.rst](runs/recovery-1.1.rst)). The RTL of release 1.1 is as frozen at 5469e6d with the macro clock gates of cc196cc; the outline of 285.3 x 167.8 um is derived in the specification. `make final FLOW_VARIANT=base` in this checkout rebuilds release 1.1's layout, and a checkout of commit 4586da2 rebuilds and signs off release 1.1 with `make signoff`. Release 1.0 (build `fb`) is rebuilt from a checkout of commit bd19f0f ([runs/release-1.0.rst](runs/release-1.0.rst)).
+The block is **signed off** at release 1.2. Release 1.2 adds one read-only status bit, `STATUS.nonfinite_input` (bit 8), set by a load beat that holds an infinity or a NaN, and is an ECO of release 1.1: its RTL and testbench are release 1.1's with the patch `eco/release-1.2.patch`, and its layout is release 1.1's routed database with 59 cells added and one removed, no cell of release 1.1 moved or resized, the pins, their order and the outline unchanged, and sign-off's frozen check judged and passing ([runs/release-1.2.rst](runs/release-1.2.rst)). The figures below come from build `r13` and its whole sign-off run. `make signoff` on a clean checkout of commit 9d860b3 rebuilt both layouts bit for bit and passed sign-off and every own check, and `signoff run --release` passed on that build; later commits change records and documents, and 64e79b1 tidies the two ECO scripts, from which the ECO gave the same cone table and routed DEF byte for byte on build r13. Release 1.1 (build `r12`, [runs/release-1.1.rst](runs/release-1.1.rst)) recovered area and power from release 1.0 in the same outline and at the same function, frequency and pins, with a clock gate for each SRAM macro, the SRAM clocks set ahead of their registers, the scan chains ordered by clock leaf and the port clock ECO ([runs/recovery-1.1.rst](runs/recovery-1.1.rst)). The RTL of release 1.1 is as frozen at 5469e6d with the macro clock gates of cc196cc; the outline of 285.3 x 167.8 um is derived in the specification. `make final FLOW_VARIANT=base` in this checkout rebuilds release 1.1's layout, and a checkout of commit 4586da2 rebuilds and signs off release 1.1 with `make signoff`. Release 1.0 (build `fb`) is rebuilt from a checkout of commit bd19f0f ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 | Target (specification) | Release 1.0 | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
