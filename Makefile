@@ -8,7 +8,7 @@ include tools/verify.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/power.mk
--include scripts/eco_mutants.mk
+-include scripts/status_mutants.mk
 
 .PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault route-gate route-gate-fault \
     floorplan-gate signoff
@@ -33,16 +33,16 @@ cases-check:
 
 # FUNCTION
 # The sign-off command's function checks, in a folder of their own.
-function: $(SOURCE_READY)
+function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
-early: $(BASE_RESULTS)/3_place.def $(SOURCE_READY)
+early: $(RESULTS)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # Negative slack after placement fails unless signoff/pending lists it.
-slack-gate: $(BASE_REPORTS)/3_place_timing.rpt
-	$(PYTHON) scripts/slack_gate.py $(BASE_REPORTS)/3_place_summary.txt signoff/pending
+slack-gate: $(REPORTS)/3_place_timing.rpt
+	$(PYTHON) scripts/slack_gate.py $(REPORTS)/3_place_summary.txt signoff/pending
 
 # The gate is seen to fail on a summary with a negative slack and no pending row.
 slack-gate-fault:
@@ -71,7 +71,7 @@ floorplan-gate: $(FLOORPLAN_CHECK_DEF)
 # CI
 # The flow runs at full size through detailed routing, and the checks read
 # its routed layout and last netlist.
-test: model-test cases-check unit eco-mutants reset-random function place early slack-gate slack-gate-fault final route-gate route-gate-fault \
+test: model-test cases-check unit status-mutants reset-random function place early slack-gate slack-gate-fault final route-gate route-gate-fault \
     floorplan-gate check-floorplan-fault check-scan check-scan-fault eqcheck eqcheck-fault
 
 # FULL SIGN-OFF
@@ -82,7 +82,7 @@ test: model-test cases-check unit eco-mutants reset-random function place early 
 SIGNOFF_OWN := own-checks check-floorplan check-scan check-abstract check-views-sdc
 SIGNOFF_OWN_SETTINGS := CHECK_ODB=$(RESULTS)/6_final.odb CHECK_DEF=$(RESULTS)/6_final.def
 
-signoff: final views $(SOURCE_READY)
+signoff: final views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/svd_engine || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_OWN); do \

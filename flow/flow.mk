@@ -6,38 +6,16 @@ PYTHON ?= python3
 
 TOP := svd_engine
 DESIGN_BUILD ?= build/$(TOP)
-
-# RELEASES
-# Release 1.1 is the flow from the RTL to the routed layout (variant base).
-# Release 1.2 (variant eco) is release 1.1's routed database with a
-# functional ECO: its RTL and testbench are release 1.1's with the patch in
-# eco/ applied, in a copy under build/eco/src.
-FLOW_VARIANT ?= eco
-variant_folder = $(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
-SYNTH_DIR := $(DESIGN_BUILD)/synth$(variant_folder)
-STAMPS := $(DESIGN_BUILD)/stamps$(variant_folder)
-RESULTS := $(DESIGN_BUILD)/results/asap7/$(TOP)/$(FLOW_VARIANT)
-REPORTS := $(DESIGN_BUILD)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
-LOGS := $(DESIGN_BUILD)/logs/asap7/$(TOP)/$(FLOW_VARIANT)
+SYNTH_DIR := $(DESIGN_BUILD)/synth
+STAMPS := $(DESIGN_BUILD)/stamps
+RESULTS := $(DESIGN_BUILD)/results/asap7/$(TOP)/base
+REPORTS := $(DESIGN_BUILD)/reports/asap7/$(TOP)/base
+LOGS := $(DESIGN_BUILD)/logs/asap7/$(TOP)/base
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-BASE_RESULTS := $(DESIGN_BUILD)/results/asap7/$(TOP)/base
-BASE_REPORTS := $(DESIGN_BUILD)/reports/asap7/$(TOP)/base
-BASE_NETLIST := $(DESIGN_BUILD)/synth/$(TOP).v
 
-ECO_SOURCE := build/eco/src
-ECO_PATCH := eco/release-1.2.patch
-ifeq ($(FLOW_VARIANT),base)
-DESIGN_JSON := design.json
-SOURCE_ROOT := .
-SOURCE_READY :=
-else
-DESIGN_JSON := eco/design.json
-SOURCE_ROOT := $(ECO_SOURCE)
-SOURCE_READY := $(ECO_SOURCE)/applied
-endif
-RTL_DIR := $(SOURCE_ROOT)/rtl
-TB_DIR := $(SOURCE_ROOT)/tb
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DIR := rtl
+TB_DIR := tb
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/svd_engine_func.sdc constraints/svd_engine_shift.sdc constraints/svd_engine_common.sdc
 
 # Cells the layout must not add. The list goes on the command line, since
@@ -51,7 +29,7 @@ SDC_FILES := constraints/svd_engine_func.sdc constraints/svd_engine_shift.sdc co
 LAYOUT_DONT_USE := FAx1_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(DESIGN_BUILD)) FLOW_VARIANT=$(FLOW_VARIANT) \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(DESIGN_BUILD)) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
     SCAN_CHAINS=$(abspath $(RESULTS))/scan_chains.txt
 
@@ -81,46 +59,18 @@ show_settings = printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))')
 config_before = awk '/^\# $(1)$$/ { exit } { print }' flow/config.mk
 config_section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(1)") } on' flow/config.mk
 
-.PHONY: synth floorplan place cts grt route final power-sources check-floorplan check-floorplan-fault source FORCE
-
-# RELEASE 1.2 SOURCES
-# The patch applies to a fresh copy of the RTL and testbench. The stamp is
-# written first, so that the copied files are never older than it.
-source: $(SOURCE_READY)
-
-$(ECO_SOURCE)/applied: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv tb/cells/*.sv)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	touch $@.new
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
-	mv $@.new $@
-
-ifneq ($(FLOW_VARIANT),base)
-$(RTL_FILES): $(SOURCE_READY) ;
-endif
+.PHONY: synth floorplan place cts grt route final power-sources check-floorplan check-floorplan-fault FORCE
 
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sha: $(SOURCE_READY) FORCE
+$(STAMPS)/synth.sha: FORCE
 	$(call stamp,sha256sum $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk; \
 	    echo '$(SYNTH_VERSION) $(SYNTH_EFFORT)')
 
 $(NETLIST): $(STAMPS)/synth.sha
 	$(call run_synthesis,$(TOP),$(RTL_FILES),constraints/svd_engine_func.sdc,$(SYNTH_DIR),$(FLOW_THREADS))
 
-# clock_report: database, report, parasitics (empty for the placement estimate)
-define clock_report
-	rm -f $(2)
-	for corner in slow fast; do \
-	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(1) REPORT=$(2) CORNER=$$corner SPEF=$(3) CLOCK_WIRE_LAYERS='$(CLOCK_WIRE_LAYERS)' \
-	        $(call run_pnr_script,flow/report_clock.tcl,$(FLOW_THREADS)) > $(2:.rpt=_$$corner.log) 2>&1 \
-	        || { tail -20 $(2:.rpt=_$$corner.log); exit 1; }; \
-	done
-	cat $(2)
-endef
-
-ifeq ($(FLOW_VARIANT),base)
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.def
 
@@ -169,6 +119,16 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
+# clock_report: database, report, parasitics (empty for the placement estimate)
+define clock_report
+	rm -f $(2)
+	for corner in slow fast; do \
+	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(1) REPORT=$(2) CORNER=$$corner SPEF=$(3) CLOCK_WIRE_LAYERS='$(CLOCK_WIRE_LAYERS)' \
+	        $(call run_pnr_script,flow/report_clock.tcl,$(FLOW_THREADS)) > $(2:.rpt=_$$corner.log) 2>&1 \
+	        || { tail -20 $(2:.rpt=_$$corner.log); exit 1; }; \
+	done
+	cat $(2)
+endef
 
 $(REPORTS)/4_cts_clock.rpt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/read_corners.tcl flow/clock_nets.tcl $(SDC_FILES)
 	$(call clock_report,$<,$@,)
@@ -197,7 +157,6 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # On the routed database, the leaf buffers of the core_clk registers on port
 # paths are driven from other tree nets where extraction finds them far from
 # the mean arrival. The result takes the place of the flow's 5_route.odb.
-ROUTE_STAMP := eco.sha
 ECO_FILES := flow/eco_port_clock.tcl flow/read_corners.tcl flow/clock_nets.tcl
 
 $(STAMPS)/eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
@@ -211,70 +170,15 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	    > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
 	grep -E 'port clock ECO: .*(before|after),' $(LOGS)/5_4_eco.log
 
-else
-# RELEASE 1.1 LAYOUT
-# The variant's flow asks for release 1.1's results from a make of its own,
-# which redoes only what changed.
-BASE_TARGETS := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/2_floorplan.def $(BASE_RESULTS)/3_place.def \
-    $(BASE_REPORTS)/3_place_timing.rpt $(BASE_NETLIST)
-$(BASE_TARGETS): FORCE
-	$(MAKE) --no-print-directory FLOW_VARIANT=base $@
-
-place: $(BASE_RESULTS)/3_place.def $(BASE_REPORTS)/3_place_timing.rpt
-
-# CHANGED REGISTERS AND THEIR CONES
-# Compared by simulation between release 1.1's netlist and the new one.
-ECO_CONES := $(RESULTS)/eco_cones.tsv
-ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
-    AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-    SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
-    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-
-$(ECO_CONES): $(BASE_NETLIST) $(NETLIST) flow/eco_cones.py
-	mkdir -p $(@D)
-	$(PYTHON) flow/eco_cones.py $(BASE_NETLIST) $(NETLIST) $@ $(addprefix --liberty ,$(ECO_LIBERTY)) > $(@:.tsv=.log) \
-	    || { tail -20 $(@:.tsv=.log); exit 1; }
-	cat $(@:.tsv=.log)
-
-# FUNCTIONAL ECO
-# On release 1.1's routed database. The result takes the place of the flow's
-# 5_route.odb in this variant, with its own scan chain file.
-FUNCTION_ECO_FILES := flow/eco_function.tcl flow/read_corners.tcl flow/clock_nets.tcl $(PNR_ECO_STEPS) $(SDC_FILES)
-ROUTE_STAMP := function.sha
-
-$(STAMPS)/function.sha: $(BASE_RESULTS)/6_final.odb $(ECO_CONES) FORCE
-	$(call stamp,cat $(DESIGN_BUILD)/stamps/final.sha; sha256sum < $(ECO_CONES); sha256sum $(FUNCTION_ECO_FILES); \
-	    $(call show_settings,LAYOUT_DONT_USE FLOW_THREADS))
-
-$(RESULTS)/5_route.odb: $(STAMPS)/function.sha
-	mkdir -p $(LOGS) $(REPORTS) $(DESIGN_BUILD)/eco/function
-	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(BASE_RESULTS)/6_final.odb ECO_CONES=$(ECO_CONES) ECO_ODB=$@ ECO_STEPS=$(PNR_ECO_STEPS) \
-	    ECO_DIR=$(DESIGN_BUILD)/eco/function ECO_DRC=$(REPORTS)/5_route_drc.rpt SCAN_CHAINS_OUT=$(RESULTS)/scan_chains.txt \
-	    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(call run_pnr_script,flow/eco_function.tcl,$(FLOW_THREADS)) \
-	    > $(LOGS)/5_5_function_eco.log 2>&1 || { tail -20 $(LOGS)/5_5_function_eco.log; exit 1; }
-	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
-	grep -E 'function ECO: (before|after|cells|routed)' $(LOGS)/5_5_function_eco.log
-
-$(RESULTS)/scan_chains.txt: $(RESULTS)/5_route.odb ;
-
-# The variant's one netlist of its own is the final one, which the
-# equivalence check takes even before the flow has reached it.
-EQ_STAGE ?= 6_final
-
-# The routed layout with the ECO's cells marked
-$(REPORTS)/6_final_eco.png: $(RESULTS)/6_final.def $(BASE_RESULTS)/6_final.odb scripts/layout_image.py
-	$(PYTHON) scripts/layout_image.py --mark-new $(BASE_RESULTS)/6_final.def $< $@ $(LAYOUT_LEFS)
-endif
-
 # FINAL REPORT AND GDS
 # The flow writes its DEF without routing obstructions and streams the GDS
 # from it. The DEF is then written again from the database, with the
 # keep-out's obstructions, which the floorplan check and the chip read.
-final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/6_final_summary.txt \
-    $(if $(filter base,$(FLOW_VARIANT)),$(REPORTS)/4_cts_clock.rpt) $(REPORTS)/6_final_clock.rpt
+final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/6_final_summary.txt $(REPORTS)/4_cts_clock.rpt \
+    $(REPORTS)/6_final_clock.rpt
 
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,cat $(STAMPS)/$(ROUTE_STAMP); sha256sum $(FINAL_FILES); $(call config_section,FINISHING))
+	$(call stamp,cat $(STAMPS)/eco.sha; sha256sum $(FINAL_FILES); $(call config_section,FINISHING))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-final
@@ -285,7 +189,7 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb ;
 
 $(REPORTS)/6_final_summary.txt: $(RESULTS)/6_final.odb flow/report_final.tcl flow/read_corners.tcl $(SDC_FILES)
 	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SUMMARY=$@ SPEF=$(RESULTS)/6_final.spef \
-	    GRT_CONGESTION=$(BASE_REPORTS)/congestion_post_recover_power.rpt DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	    GRT_CONGESTION=$(REPORTS)/congestion_post_recover_power.rpt DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	    $(call run_pnr_script,flow/report_final.tcl,$(FLOW_THREADS)) > $(@:.txt=.log) 2>&1 \
 	    || { tail -20 $(@:.txt=.log); exit 1; }
 	cat $@
@@ -310,7 +214,7 @@ $(REPORTS)/%.png: $(RESULTS)/%.def scripts/layout_image.py
 
 # POWER SOURCES
 # The bumps' feed points for signoff's [power] table, from the floorplan's grid.
-power-sources: $(BASE_RESULTS)/2_floorplan.def
+power-sources: $(RESULTS)/2_floorplan.def
 	env SOURCES_DEF=$< SOURCES_OUT=$(DESIGN_BUILD)/power_sources.toml \
 	    $(call run_open_script,flow/bump_sources.tcl,$(FLOW_THREADS))
 	cat $(DESIGN_BUILD)/power_sources.toml
@@ -338,7 +242,7 @@ check-floorplan-fault: $(FLOORPLAN_CHECK_DEF)
 # GDS, abstract, Liberty at SS and FF, netlist, extracted parasitics and the
 # constraints by mode, from the routed layout, with the per-stage slack and
 # fanout reports of the same layout.
-VIEWS ?= $(DESIGN_BUILD)/views$(if $(filter base,$(FLOW_VARIANT)),-base)
+VIEWS ?= $(DESIGN_BUILD)/views
 VIEW_MODES := func shift
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEW_SPEF := $(VIEWS)/$(TOP).spef

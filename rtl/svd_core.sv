@@ -18,6 +18,7 @@ module svd_core #(
   output logic         results_ready,
   output logic         converged,
   output logic         load_error,
+  output logic         nonfinite_input,
   output logic         norm_error,
   output logic [7:0]   sweep_count,
 
@@ -83,6 +84,7 @@ module svd_core #(
     .loading          (loading),
     .finished         (load_finished),
     .load_error       (load_error),
+    .nonfinite_input  (nonfinite_input),
     .load_valid       (load_valid),
     .load_data        (load_data),
     .load_last        (load_last),

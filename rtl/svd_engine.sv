@@ -30,7 +30,7 @@ module svd_engine (
 );
 
   localparam int LANES = 2;
-  localparam int STATUS_WIDTH = 16;
+  localparam int STATUS_WIDTH = 17;
 
   // RESETS
   logic core_reset_n;
@@ -92,6 +92,7 @@ module svd_engine (
   logic        results_ready;
   logic        converged;
   logic        load_error;
+  logic        nonfinite_input;
   logic        norm_error;
   logic [7:0]  sweep_count;
 
@@ -113,6 +114,7 @@ module svd_engine (
     .results_ready    (results_ready),
     .converged        (converged),
     .load_error       (load_error),
+    .nonfinite_input  (nonfinite_input),
     .norm_error       (norm_error),
     .sweep_count      (sweep_count),
     .status_req       (status_req),
@@ -134,6 +136,7 @@ module svd_engine (
     .results_ready (results_ready),
     .converged     (converged),
     .load_error    (load_error),
+    .nonfinite_input (nonfinite_input),
     .norm_error    (norm_error),
     .sweep_count   (sweep_count),
     .load_valid    (load_valid),

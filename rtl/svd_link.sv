@@ -20,11 +20,12 @@ module svd_link (
   input  logic        results_ready,
   input  logic        converged,
   input  logic        load_error,
+  input  logic        nonfinite_input,
   input  logic        norm_error,
   input  logic [7:0]  sweep_count,
 
   output logic        status_req,
-  output logic [15:0] status_word,
+  output logic [16:0] status_word,
   input  logic        status_ack
 );
 
@@ -122,7 +123,7 @@ module svd_link (
 
   always_ff @(posedge clk) begin
     if (send_open) begin
-      status_word <= {start_tag, start_accepted, start_seen, sweep_count, norm_error, load_error,
+      status_word <= {nonfinite_input, start_tag, start_accepted, start_seen, sweep_count, norm_error, load_error,
                       converged, results_ready, busy | job_start};
     end
   end

@@ -10,6 +10,7 @@ module svd_load (
   output logic         loading,        // from the start until A and V are written
   output logic         finished,       // one-cycle pulse at the end of loading
   output logic         load_error,
+  output logic         nonfinite_input,
 
   // stream
   input  logic         load_valid,
@@ -37,6 +38,10 @@ module svd_load (
   // Subnormals become zero with their sign, every NaN the canonical NaN.
   function automatic logic flushed(logic [63:0] x);
     return x[62:52] == 11'h000;
+  endfunction
+
+  function automatic logic exponent_all_ones(logic [63:0] x);
+    return x[62:52] == 11'h7FF;
   endfunction
 
   function automatic logic not_a_number(logic [63:0] x);
@@ -170,6 +175,10 @@ module svd_load (
   // COMPLETION AND ERROR
   logic loading_q;
   logic beats_done_q;
+  logic beat_nonfinite;
+
+  // Judged on the beat register as received, ahead of the conditioning.
+  assign beat_nonfinite = exponent_all_ones(beat_data_q[127:64]) | exponent_all_ones(beat_data_q[63:0]);
 
   assign loading = loading_q;
 
@@ -178,6 +187,7 @@ module svd_load (
       loading_q <= 1'b0;
       beats_done_q <= 1'b0;
       load_error <= 1'b0;
+      nonfinite_input <= 1'b0;
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
@@ -185,12 +195,16 @@ module svd_load (
         loading_q <= 1'b1;
         beats_done_q <= 1'b0;
         load_error <= 1'b0;
+        nonfinite_input <= 1'b0;
       end else begin
         if (beat_valid_q && beat_final_q) begin
           beats_done_q <= 1'b1;
         end
         if (beat_valid_q && beat_last_q != beat_final_q) begin
           load_error <= 1'b1;
+        end
+        if (beat_valid_q && beat_nonfinite) begin
+          nonfinite_input <= 1'b1;
         end
         if (loading_q && beats_done_q && !identity_active_q) begin
           loading_q <= 1'b0;

@@ -19,7 +19,7 @@ module svd_regs (
   output logic [7:0]  job_limit,
 
   input  logic        status_req,
-  input  logic [15:0] status_word,
+  input  logic [16:0] status_word,
   output logic        status_ack,
   input  logic        core_reset
 );
@@ -43,6 +43,7 @@ module svd_regs (
   localparam int WORD_START_ACK   = 13;
   localparam int WORD_START_TAKEN = 14;
   localparam int WORD_START_TAG   = 15;
+  localparam int WORD_NONFINITE   = 16;
 
   typedef enum logic [1:0] {
     START_IDLE,
@@ -67,7 +68,7 @@ module svd_regs (
   logic         status_capture;
   logic         status_new;
   logic         status_valid;
-  logic [15:0]  status_held;
+  logic [16:0]  status_held;
 
   start_state_t start_state;
   start_state_t start_state_next;
@@ -83,7 +84,7 @@ module svd_regs (
   logic         core_acked;
   logic         core_released;
   logic         word_shown;
-  logic [7:0]   status_view;
+  logic [8:0]   status_view;
   logic [7:0]   sweep_view;
 
   // SYNCHRONIZERS
@@ -308,11 +309,12 @@ module svd_regs (
   assign status_view[5] = config_error;
   assign status_view[6] = start_refused | (pending & core_in_reset);
   assign status_view[7] = core_in_reset;
+  assign status_view[8] = word_shown & status_held[WORD_NONFINITE];
   assign sweep_view = word_shown ? status_held[WORD_SWEEPS_LSB +: 8] : 8'd0;
 
   always_comb begin
     case (cfg_addr)
-      ADDR_STATUS:      read_value = {24'd0, status_view};
+      ADDR_STATUS:      read_value = {23'd0, status_view};
       ADDR_SIZE:        read_value = {18'd0, job_cols, 1'b0, job_rows};
       ADDR_TOL_LO:      read_value = job_tolerance[31:0];
       ADDR_TOL_HI:      read_value = job_tolerance[63:32];

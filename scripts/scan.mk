@@ -7,7 +7,7 @@ include tools/checks_tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 DESIGN_BUILD ?= build/svd_engine
-RESULTS ?= $(DESIGN_BUILD)/results/asap7/svd_engine/$(FLOW_VARIANT)
+RESULTS ?= $(DESIGN_BUILD)/results/asap7/svd_engine/base
 SCAN_BUILD := $(DESIGN_BUILD)/scansim
 SCAN_THREADS ?= 4
 

@@ -1,27 +1,14 @@
 include = ["signoff/svd_engine.limits.toml", "signoff/power_sources.toml"]
-design = "eco/design.json"
+design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/svd_engine/results/asap7/svd_engine/eco/6_final"
+layout = "build/svd_engine/results/asap7/svd_engine/base/6_final"
 
 [files]
-synth = "build/svd_engine/synth/eco/svd_engine.v"
+synth = "build/svd_engine/synth/svd_engine.v"
 def = "$layout.def"
 gds = "$layout.gds"
-
-# Release 1.2 is a functional ECO on release 1.1's routed database.
-[frozen]
-start = "build/svd_engine/results/asap7/svd_engine/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    # new registers, hung on their units' clock leaves
-    "u_core.u_load.nonfinite_input$_DFFE_PP_", "u_link.status_word[16]$_DFFE_PP_",
-    "u_regs.status_held[16]$_DFFE_PP_",
-    # the old gate of the cfg_rdata[8] cone, left driving nothing
-    "_116553_",
-]
-reason = "the nonfinite_input status bit adds three registers on the clock leaves of their units and the cones of four registers, and removes the one gate of the old cfg_rdata[8] cone that then drives nothing; no other cell of release 1.1 moves or changes"
 
 [[mode]]
 name = "func"

@@ -19,6 +19,7 @@ module svd_engine_tb;
   localparam int CONFIG_ERROR  = 5;
   localparam int START_REFUSED = 6;
   localparam int CORE_IN_RESET = 7;
+  localparam int NONFINITE     = 8;
 
   localparam logic [31:0] SIZE_RESET        = 32'h0000_2040;
   localparam logic [31:0] SWEEP_LIMIT_RESET = 32'd16;
@@ -44,6 +45,10 @@ module svd_engine_tb;
   localparam int START_ACCEPTED = 0;
   localparam int START_IGNORED  = 1;
   localparam int START_ILLEGAL  = 2;
+
+  localparam int POISON_NONE  = 0;
+  localparam int POISON_VALID = 1;  // load_valid high while load_ready is low
+  localparam int POISON_GAPS  = 2;  // load_valid low
 
   // DUT PORTS
   logic         core_clk;
@@ -133,7 +138,7 @@ module svd_engine_tb;
   int           case_beats;
   int           case_words;
   logic [63:0]  case_tau;
-  logic [15:0]  case_status;
+  logic [15:0]  case_status;   // bit 0 converged, 1 load_error, 2 norm_error, 3 nonfinite_input, 15:8 sweeps
 
   // job as the monitors see it
   bit           job_active       = 1'b0;
@@ -151,6 +156,8 @@ module svd_engine_tb;
   bit           prev_req         = 1'b0;
   bit           prev_ack         = 1'b0;
   int           status_rule      = RULE_NONE;
+  bit           nonfinite_taken  = 1'b0;  // a taken beat of the current or last job had an all-ones exponent
+  bit           nonfinite_before = 1'b0;  // the same, before the last accepted start
   int           expect_config_error  = DONT_CARE;
   int           expect_start_refused = DONT_CARE;
 
@@ -173,6 +180,7 @@ module svd_engine_tb;
   bit           unload_stop;
   bit           cfg_holding;
   bit           randomizing;
+  bit           unload_read;
 
   // CLOCKS
   initial begin : core_clock
@@ -269,6 +277,22 @@ module svd_engine_tb;
 
   function automatic logic [127:0] random_data();
     return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // ELEMENT CLASSES
+  function automatic bit exponent_all_ones(input logic [63:0] element);
+    return element[62:52] === 11'h7ff;
+  endfunction
+
+  function automatic bit word_nonfinite(input logic [127:0] word);
+    return exponent_all_ones(word[127:64]) || exponent_all_ones(word[63:0]);
+  endfunction
+
+  // A word whose two elements are infinities or NaNs of either sign.
+  function automatic logic [127:0] poison_word();
+    logic [63:0] kinds [4];
+    kinds = '{64'h7ff0_0000_0000_0000, 64'hfff0_0000_0000_0000, 64'h7ff8_0000_0000_0000, 64'hfff0_0000_0000_0001};
+    return {kinds[random_below(4)], kinds[random_below(4)]};
   endfunction
 
   // Random point inside a cycle, clear of both clock edges.
@@ -382,6 +406,8 @@ module svd_engine_tb;
                        beats_taken, case_beats, job_active));
       else if (load_valid === 1'b1) begin
         beats_taken++;
+        if (word_nonfinite(load_data))
+          nonfinite_taken = 1'b1;
         if (beats_taken == case_beats)
           last_beat_edge = core_cycles + 1;
       end
@@ -500,13 +526,23 @@ module svd_engine_tb;
     cfg_wdata = random_word();
   endtask
 
+  // nonfinite_input reads as the other job bits do: low in a core reset, low after an
+  // accepted start until the job has taken a beat with an infinity or a NaN, and equal
+  // to what the taken beats held in every word that shows done.
   function automatic void check_status_rules(input logic [31:0] status);
-    if ($isunknown(status) || status[31:8] != 24'd0)
+    if ($isunknown(status) || status[31:9] != 23'd0)
       fail($sformatf("STATUS %h has unknown or unused bits set", status));
     if (status[CORE_IN_RESET] === 1'b1 && (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0))
       fail($sformatf("STATUS %h shows core_in_reset with busy or done set", status));
+    if (status[CORE_IN_RESET] === 1'b1 && status[NONFINITE] !== 1'b0)
+      fail($sformatf("STATUS %h shows core_in_reset with nonfinite_input set", status));
     if (status_rule == RULE_RUN && (status[BUSY] !== 1'b1 || status[DONE] !== 1'b0 || status[CORE_IN_RESET] !== 1'b0))
       fail($sformatf("STATUS %h after an accepted start, expected busy 1 and done 0", status));
+    if (status_rule == RULE_RUN && !nonfinite_taken && status[NONFINITE] !== 1'b0)
+      fail($sformatf("STATUS %h after an accepted start shows nonfinite_input, but the job has taken no infinity or NaN",
+                     status));
+    if (status[DONE] === 1'b1 && status[CORE_IN_RESET] === 1'b0 && status[NONFINITE] !== nonfinite_taken)
+      fail($sformatf("STATUS %h with done, expected nonfinite_input %0d from the beats taken", status, nonfinite_taken));
     if (expect_config_error != DONT_CARE && status[CONFIG_ERROR] !== expect_config_error[0])
       fail($sformatf("STATUS %h, expected config_error %0d", status, expect_config_error));
     if (expect_start_refused != DONT_CARE && status[START_REFUSED] !== expect_start_refused[0])
@@ -582,6 +618,8 @@ module svd_engine_tb;
       words_taken = 0;
       done_may_fall = 1'b1;
       load_ready_seen = 1'b0;
+      nonfinite_before = nonfinite_taken;
+      nonfinite_taken = 1'b0;
     end
     cfg_transfer(1'b1, ADDR_CONTROL, 32'd1, unused, ok, chain);
     if (!clear || reset_count != resets_before)
@@ -678,6 +716,45 @@ module svd_engine_tb;
     load_valid = 1'b0;
   endtask
 
+  // Beats go out only in cycles with load_ready high, and every other cycle carries
+  // an all-ones-exponent word, before the first beat, after the last and in gaps.
+  // It runs beside the start write, so the word is on the port before the load
+  // phase begins.
+  task automatic drive_load_poisoned(input int poison, input int gap_percent);
+    int index;
+    int waited;
+    index = 0;
+    waited = 0;
+    core_tick();
+    while (index < case_beats && !load_stop) begin
+      if (load_ready !== 1'b1 || (gap_percent > 0 && random_below(100) < gap_percent)) begin
+        load_valid = poison == POISON_VALID && load_ready !== 1'b1;
+        load_data = poison_word();
+        load_last = random_bit();
+        core_tick();
+        waited = load_ready === 1'b1 ? 0 : waited + 1;
+        if (waited > LOAD_WAIT) begin
+          fail($sformatf("%s: load_ready low for %0d cycles with %0d of %0d beats taken", case_name, LOAD_WAIT,
+                         index, case_beats));
+          break;
+        end
+        continue;
+      end
+      load_valid = 1'b1;
+      load_data = case_load[index][127:0];
+      load_last = case_load[index][128];
+      core_tick();
+      index++;
+    end
+    load_valid = poison == POISON_VALID;
+    load_data = poison_word();
+    load_last = random_bit();
+    core_wait(8);
+    load_valid = 1'b0;
+    load_data = random_data();
+    load_last = random_bit();
+  endtask
+
   // JOBS
   task automatic finish_job();
     logic [31:0] status;
@@ -694,9 +771,13 @@ module svd_engine_tb;
     if (status[BUSY] !== 1'b0)
       fail($sformatf("%s: STATUS %h, busy still set after the final unload word", case_name, status));
     else if (status[DONE] !== 1'b1 || status[CONVERGED] !== case_status[0] || status[LOAD_ERROR] !== case_status[1]
-             || status[NORM_ERROR] !== case_status[2] || status[CORE_IN_RESET] !== 1'b0)
-      fail($sformatf("%s: STATUS %h, expected done 1 converged %b load_error %b norm_error %b",
-                     case_name, status, case_status[0], case_status[1], case_status[2]));
+             || status[NORM_ERROR] !== case_status[2] || status[NONFINITE] !== case_status[3]
+             || status[CORE_IN_RESET] !== 1'b0)
+      fail($sformatf("%s: STATUS %h, expected done 1 converged %b load_error %b norm_error %b nonfinite_input %b",
+                     case_name, status, case_status[0], case_status[1], case_status[2], case_status[3]));
+    if (nonfinite_taken !== case_status[3])
+      fail($sformatf("%s: the taken beats %s an infinity or a NaN, but the case header gives nonfinite_input %b",
+                     case_name, nonfinite_taken ? "hold" : "hold no", case_status[3]));
     reg_read(ADDR_SWEEP_COUNT, count);
     if (count !== {24'd0, case_status[15:8]})
       fail($sformatf("%s: SWEEP_COUNT %0d, expected %0d", case_name, count, case_status[15:8]));
@@ -722,6 +803,55 @@ module svd_engine_tb;
     finish_job();
     $display("case %s: %0d x %0d, sweep limit %0d, %0d words compared, %0d errors",
              name, case_m, case_n, case_limit, words_taken, errors - errors_before);
+  endtask
+
+  // One job with STATUS read from the start write to the end of the unload. The
+  // unload stops halfway until a read has shown busy and done together.
+  task automatic run_case_polled(input string name, input int poison = POISON_NONE, input int gap_percent = 0);
+    logic [31:0] status;
+    bit ok;
+    int errors_before;
+    int reads;
+    errors_before = errors;
+    read_case(name);
+    if (!case_ok)
+      return;
+    configure_case();
+    unload_read = 1'b0;
+    if (poison != POISON_NONE) begin
+      load_valid = poison == POISON_VALID;
+      load_data = poison_word();
+    end
+    fork
+      begin
+        write_start(START_ACCEPTED, ok);
+        reads = 0;
+        while (words_taken < case_words && reads < job_cycle_bound()) begin
+          reg_read(ADDR_STATUS, status);
+          reads++;
+          if (status[BUSY] === 1'b1 && status[DONE] === 1'b1 && !unload_read) begin
+            if (status[NONFINITE] !== case_status[3])
+              fail($sformatf("%s: STATUS %h during the unload, expected nonfinite_input %b", name, status, case_status[3]));
+            unload_read = 1'b1;
+          end
+        end
+        if (!unload_read)
+          fail($sformatf("%s: no STATUS read showed busy and done during the unload", name));
+        unload_read = 1'b1;
+      end
+      if (poison == POISON_NONE)
+        drive_load(0, case_beats, gap_percent, 1'b0);
+      else
+        drive_load_poisoned(poison, gap_percent);
+      begin
+        drive_unload(case_words / 2, 100, job_cycle_bound());
+        wait (unload_read);
+        drive_unload(case_words, 30, job_cycle_bound());
+      end
+    join
+    finish_job();
+    $display("case %s: %0d x %0d, %0d STATUS reads during the job, nonfinite_input %b, %0d errors",
+             name, case_m, case_n, reads, case_status[3], errors - errors_before);
   endtask
 
   // RESETS
@@ -808,6 +938,8 @@ module svd_engine_tb;
       reads++;
       if (status[DONE] !== 1'b0)
         fail($sformatf("%s: STATUS %h after the core reset, done set", what, status));
+      if (status[NONFINITE] !== 1'b0)
+        fail($sformatf("%s: STATUS %h after the core reset, nonfinite_input set", what, status));
     end while ((status[CORE_IN_RESET] !== 1'b0 || status[BUSY] !== 1'b0) && reads < 40);
     if (status[CORE_IN_RESET] !== 1'b0 || status[BUSY] !== 1'b0)
       fail($sformatf("%s: STATUS %h after the core reset, expected core_in_reset and busy to clear", what, status));
@@ -877,11 +1009,14 @@ module svd_engine_tb;
         fresh = 1'b1;
       else if (status[BUSY] !== 1'b1 || status[DONE] !== 1'b0)
         fail($sformatf("STATUS %h after a register port reset with the last job done, expected busy 1 done 0 or busy 0 done 1", status));
+      else if (status[NONFINITE] !== 1'b0)
+        fail($sformatf("STATUS %h after a register port reset, nonfinite_input set before a fresh status word", status));
       else if ($realtime - CFG_SKEW_NS - CFG_PERIOD_NS - cfg_release_ns > 20.0 + 4.0 * CFG_PERIOD_NS)
         fail($sformatf("STATUS %h %0.1f ns after the register port reset ended, still without a fresh status word",
                        status, $realtime - cfg_release_ns));
     end while (!fresh && reads < 20);
-    if (fresh && (status[CONVERGED] !== case_status[0] || status[LOAD_ERROR] !== case_status[1] || status[NORM_ERROR] !== case_status[2]))
+    if (fresh && (status[CONVERGED] !== case_status[0] || status[LOAD_ERROR] !== case_status[1] || status[NORM_ERROR] !== case_status[2]
+                  || status[NONFINITE] !== case_status[3]))
       fail($sformatf("STATUS %h after the register port reset does not show the last job", status));
     expect_reg(ADDR_SWEEP_COUNT, {24'd0, case_status[15:8]}, "SWEEP_COUNT after the register port reset");
     expect_reg(ADDR_SWEEP_LIMIT, 32'd77, "write in the first cycle after the register port reset");
@@ -900,19 +1035,20 @@ module svd_engine_tb;
   // either domain falling in each of these cycles meets every cycle of a
   // transfer. The last job (min) has done and converged set and two sweeps,
   // so a word that mixes it with the idle core's shows in one read.
-  localparam logic [7:0] VIEW_LAST_JOB = 8'h06;   // done, converged
-  localparam logic [7:0] VIEW_NO_WORD  = 8'h01;   // busy until a fresh word arrives
-  localparam logic [7:0] VIEW_IN_RESET = 8'h80;   // core_in_reset
-  localparam logic [7:0] VIEW_IDLE     = 8'h00;   // the core after its reset
+  localparam logic [8:0] VIEW_MASK     = 9'h19f;  // all but config_error and start_refused
+  localparam logic [8:0] VIEW_LAST_JOB = 9'h006;  // done, converged
+  localparam logic [8:0] VIEW_NO_WORD  = 9'h001;  // busy until a fresh word arrives
+  localparam logic [8:0] VIEW_IN_RESET = 9'h080;  // core_in_reset
+  localparam logic [8:0] VIEW_IDLE     = 9'h000;  // the core after its reset
 
   // One STATUS read: config_error and start_refused are the register port's
   // own and are left out. With core_states the core is reset in the sweep,
   // and once a read has shown it in or after that reset, the last job's
   // word must not come back.
   function automatic void check_sweep_view(input string what, input logic [31:0] status, input bit core_states);
-    logic [7:0] view;
-    view = status[7:0] & 8'h9f;
-    if ($isunknown(status) || status[31:8] != 24'd0)
+    logic [8:0] view;
+    view = status[8:0] & VIEW_MASK;
+    if ($isunknown(status) || status[31:9] != 23'd0)
       fail($sformatf("%s: STATUS %h has unknown or unused bits set", what, status));
     else if (view == VIEW_LAST_JOB) begin
       if (sweep_new_state)
@@ -1035,7 +1171,7 @@ module svd_engine_tb;
         cfg_transfer(1'b0, ADDR_STATUS, 32'd0, status, ok);
         reads++;
         check_sweep_view(what, status, 1'b0);
-        if ((status[7:0] & 8'h9f) == VIEW_LAST_JOB)
+        if ((status[8:0] & VIEW_MASK) == VIEW_LAST_JOB)
           fresh = 1'b1;
         else if ($realtime - CFG_SKEW_NS - CFG_PERIOD_NS - cfg_release_ns > 20.0 + 4.0 * CFG_PERIOD_NS)
           fail($sformatf("%s: STATUS %h %0.1f ns after the release, still without a fresh status word",
@@ -1082,6 +1218,20 @@ module svd_engine_tb;
     run_case("tolerance_edge");
     for (int index = 0; index < 7; index++)
       run_case($sformatf("sticky_tie%0d", index));
+    test_nonfinite_loads();
+  endtask
+
+  // Each kind of infinity and NaN in the first and the last beat and in both halves
+  // of a word, one a job. Each half is followed by a job of finite extremes with an
+  // all-ones word on the port in every cycle without a taken beat, whose reads from
+  // the start write on must show nonfinite_input clear.
+  task automatic test_nonfinite_loads();
+    for (int index = 0; index < 4; index++)
+      run_case_polled($sformatf("nonfinite%0d", index));
+    run_case_polled("finite_edges", POISON_VALID, 0);
+    for (int index = 4; index < 8; index++)
+      run_case_polled($sformatf("nonfinite%0d", index));
+    run_case_polled("finite_edges", POISON_GAPS, 30);
   endtask
 
   task automatic test_sizes();
@@ -1213,6 +1363,38 @@ module svd_engine_tb;
       fail("the load_last_error case does not drive a wrong load_last pattern");
     run_case("load_last_error");
     run_case("min");
+
+    // nonfinite_input with load_error, kept through an ignored start mid-unload and a
+    // start refused for an illegal setting, then cleared by an accepted start
+    read_case("nonfinite_load_error");
+    if (case_ok) begin
+      configure_case();
+      write_start(START_ACCEPTED, ok);
+      fork
+        drive_load(0, case_beats, 0, 1'b0);
+        drive_unload(case_words / 2, 100, job_cycle_bound());
+      join
+      waited = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        waited++;
+      end while (status[DONE] !== 1'b1 && waited < 40);
+      write_start(START_IGNORED, ok);
+      reg_read(ADDR_STATUS, status);
+      if (status[BUSY] !== 1'b1 || status[DONE] !== 1'b1 || status[START_REFUSED] !== 1'b1
+          || status[LOAD_ERROR] !== 1'b1 || status[NONFINITE] !== 1'b1)
+        fail($sformatf("start written mid-unload of %s: STATUS %h, expected busy, done, start_refused, load_error and nonfinite_input",
+                       case_name, status));
+      drive_unload(case_words, 100, job_cycle_bound());
+      finish_job();
+      configure(3, 2, case_tau, case_limit);
+      write_start(START_ILLEGAL, ok);
+      core_wait(60);
+      reg_read(ADDR_STATUS, status);
+      if (status[CONFIG_ERROR] !== 1'b1 || status[BUSY] !== 1'b0 || status[DONE] !== 1'b1 || status[NONFINITE] !== 1'b1)
+        fail($sformatf("start with m = 3 after %s: STATUS %h, expected config_error, done and nonfinite_input", case_name, status));
+      run_case_polled("min");
+    end
   endtask
 
   task automatic test_registers();
@@ -1221,6 +1403,7 @@ module svd_engine_tb;
     logic [31:0] shadow [32];
     logic [31:0] patterns [6];
     logic [31:0] status;
+    string       settings;
     bit ok;
     real sample_ns;
     real phase;
@@ -1265,11 +1448,21 @@ module svd_engine_tb;
     // Every STATUS read after a start write shows the new job, also while
     // the last job's done is still set. The chained and the unchained start
     // put the reads on odd and even cycles after the write.
+    read_case("nonfinite_min");
+    if (!case_ok)
+      return;
+    settings = $sformatf("%0d x %0d, tau %h, limit %0d", case_m, case_n, case_tau, case_limit);
     read_case("min");
     if (!case_ok)
       return;
+    if (settings != $sformatf("%0d x %0d, tau %h, limit %0d", case_m, case_n, case_tau, case_limit))
+      fail($sformatf("nonfinite_min (%s) and min differ in their settings", settings));
     configure_case();
-    for (int iteration = 0; iteration < 8; iteration++) begin
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      // The last four alternate with nonfinite_min, so that the reads after two of
+      // the starts follow a job that set nonfinite_input.
+      if (iteration >= 8)
+        read_case(iteration % 2 == 0 ? "nonfinite_min" : "min");
       core_wait(random_below(4));
       cfg_wait(random_below(6));
       write_start(START_ACCEPTED, ok, iteration % 2 == 0);
@@ -1285,8 +1478,8 @@ module svd_engine_tb;
       end
       load_and_unload(0, 100);
       finish_job();
-      $display("second job %0d: start write sampled %0d ps after a core edge, 24 STATUS reads from cycle %0d",
-               iteration, $rtoi(phase * 1000.0), 3 + iteration % 2);
+      $display("second job %0d (%s): start write sampled %0d ps after a core edge, 24 STATUS reads from cycle %0d",
+               iteration, case_name, $rtoi(phase * 1000.0), 3 + iteration % 2);
     end
   endtask
 
@@ -1368,19 +1561,26 @@ module svd_engine_tb;
     join
     check_after_core_reset("start written during the core reset", 1'b1, refused);
 
+    // nonfinite_input reads 0 after a core reset, both from a finished job and from a
+    // load that has taken an infinity
+    run_case("nonfinite_min");
+    core_reset_now("core reset with nonfinite_input set");
+    read_case("nonfinite0");
+    if (case_ok) begin
+      configure_case();
+      write_start(START_ACCEPTED, ok);
+      drive_load(0, case_beats / 2, 0, 1'b0);
+      core_reset_now("core reset after a load beat with an infinity");
+    end
+
     run_case("rand2");
   endtask
 
-  task automatic test_cfg_reset();
-    logic [31:0] status;
+  task automatic cfg_reset_mid_load(input string name);
     bit ok;
-    string outcome;
-
-    read_case("rand2");
+    read_case(name);
     if (!case_ok)
       return;
-
-    // mid-load: the load goes on through the register port reset
     configure_case();
     write_start(START_ACCEPTED, ok);
     drive_load(0, case_beats / 2, 0, 1'b0);
@@ -1392,6 +1592,17 @@ module svd_engine_tb;
     finish_job();
     core_wait(120);
     $display("case %s: unloaded correctly after a register port reset mid-load", case_name);
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] status;
+    bit ok;
+    string outcome;
+
+    // mid-load: the load goes on through the register port reset
+    cfg_reset_mid_load("rand2");
+    if (!case_ok)
+      return;
 
     // mid-compute
     configure_case();
@@ -1409,6 +1620,12 @@ module svd_engine_tb;
     $display("case %s: unloaded correctly after a register port reset mid-compute and a refused start", case_name);
 
     // with the job done
+    cfg_reset_when_done();
+    core_wait(120);
+
+    // nonfinite_input set by the last element of a load that a register port reset
+    // interrupts, and shown again with the last job after another reset
+    cfg_reset_mid_load("nonfinite1");
     cfg_reset_when_done();
     core_wait(120);
 
@@ -1442,6 +1659,7 @@ module svd_engine_tb;
         beats_taken = case_beats;
         words_taken = case_words;
         done_may_fall = 1'b0;
+        nonfinite_taken = nonfinite_before;
         reads = 0;
         do begin
           reg_read(ADDR_STATUS, status);
@@ -1530,8 +1748,8 @@ module svd_engine_tb;
       join
       wait_quiet($sformatf("both resets, round %0d", round));
       reg_read(ADDR_STATUS, status);
-      if ((status & 32'h0000_00e3) !== 32'd0)
-        fail($sformatf("both resets, round %0d: STATUS %h, expected busy, done, config_error, start_refused and core_in_reset low",
+      if ((status & 32'h0000_01e3) !== 32'd0)
+        fail($sformatf("both resets, round %0d: STATUS %h, expected busy, done, config_error, start_refused, core_in_reset and nonfinite_input low",
                        round, status));
       expect_reset_values($sformatf("both resets, round %0d", round));
       core_wait(60);

@@ -36,6 +36,7 @@ module svd_core_tb;
   logic         results_ready;
   logic         converged;
   logic         load_error;
+  logic         nonfinite_input;
   logic         norm_error;
   logic [7:0]   sweep_count;
   logic         load_valid = 1'b0;
@@ -61,6 +62,7 @@ module svd_core_tb;
     .results_ready (results_ready),
     .converged     (converged),
     .load_error    (load_error),
+    .nonfinite_input (nonfinite_input),
     .norm_error    (norm_error),
     .sweep_count   (sweep_count),
     .load_valid    (load_valid),
@@ -209,9 +211,9 @@ module svd_core_tb;
   // STATUS
   task automatic check_status();
     logic [15:0] status;
-    status = {sweep_count, 5'd0, norm_error, load_error, converged};
+    status = {sweep_count, 4'd0, nonfinite_input, norm_error, load_error, converged};
     if (status !== expected_status) begin
-      fail($sformatf("status %04h, expected %04h (sweeps, norm_error, load_error, converged)",
+      fail($sformatf("status %04h, expected %04h (sweeps, nonfinite_input, norm_error, load_error, converged)",
                      status, expected_status));
     end
   endtask
@@ -227,7 +229,7 @@ module svd_core_tb;
     if (!rst_n && !rst_n_seen && (done || busy || results_ready)) begin
       fail("done, busy or results_ready high in reset");
     end
-    if (rst_n && $isunknown({busy, results_ready, converged, load_error, norm_error, sweep_count,
+    if (rst_n && $isunknown({busy, results_ready, converged, load_error, nonfinite_input, norm_error, sweep_count,
                              load_ready, unload_valid, done})) begin
       fail("control output unknown after reset");
     end

@@ -12,6 +12,7 @@ module svd_crossing_tb;
   localparam int CONFIG_ERROR  = 5;
   localparam int START_REFUSED = 6;
   localparam int CORE_IN_RESET = 7;
+  localparam int NONFINITE     = 8;
 
   localparam logic [4:0] CONTROL     = 5'd0;
   localparam logic [4:0] STATUS      = 5'd1;
@@ -122,7 +123,7 @@ module svd_crossing_tb;
   settings_t   job;
   logic        job_start;
   logic        status_req;
-  logic [15:0] status_word;
+  logic [16:0] status_word;
   logic        status_ack;
 
   logic        core_busy;
@@ -130,6 +131,7 @@ module svd_crossing_tb;
   logic        core_ready;
   logic        core_converged;
   logic        core_load_error;
+  logic        core_nonfinite;
   logic        core_norm_error;
   logic [7:0]  core_sweeps;
 
@@ -173,6 +175,7 @@ module svd_crossing_tb;
     .results_ready    (core_ready),
     .converged        (core_converged),
     .load_error       (core_load_error),
+    .nonfinite_input  (core_nonfinite),
     .norm_error       (core_norm_error),
     .sweep_count      (core_sweeps),
     .status_req       (status_req),
@@ -214,12 +217,16 @@ module svd_crossing_tb;
   // A job runs for run_cycles, then holds results_ready with busy for unload_cycles. The final
   // status bits are derived from the captured settings, so a read of them checks both crossings.
   // spurious_busy makes the link see a busy core that the register side has not been told of.
+  // nonfinite_input rises halfway through the run, as the load stream would set it, so that it
+  // changes apart from the other bits of the word.
   int      run_cycles = 120;
   int      unload_cycles = 12;
   int      run_left;
   int      unload_left;
+  int      nonfinite_at;
   realtime ready_time = 1.0e9;
   realtime idle_time = 1.0e9;
+  realtime nonfinite_time = 1.0e9;
 
   always @(posedge core_clk) begin
     if (!core_rst_sync) begin
@@ -227,6 +234,7 @@ module svd_crossing_tb;
       core_ready <= 1'b0;
       core_converged <= 1'b0;
       core_load_error <= 1'b0;
+      core_nonfinite <= 1'b0;
       core_norm_error <= 1'b0;
       core_sweeps <= 8'd0;
       run_left <= 0;
@@ -236,13 +244,20 @@ module svd_crossing_tb;
       core_ready <= 1'b0;
       core_converged <= 1'b0;
       core_load_error <= 1'b0;
+      core_nonfinite <= 1'b0;
       core_norm_error <= 1'b0;
       core_sweeps <= 8'd0;
       run_left <= run_cycles;
+      nonfinite_at <= run_cycles / 2;
       ready_time <= 1.0e9;
       idle_time <= 1.0e9;
+      nonfinite_time <= 1.0e9;
     end else if (core_busy && run_left > 0) begin
       run_left <= run_left - 1;
+      if (run_left == nonfinite_at && job.limit[0]) begin
+        core_nonfinite <= 1'b1;
+        nonfinite_time <= $realtime;
+      end
       if (run_left % 8 == 0 && core_sweeps < job.limit - 8'd1) begin
         core_sweeps <= core_sweeps + 8'd1;
       end
@@ -310,7 +325,7 @@ module svd_crossing_tb;
   logic      request_before;
   logic      sampling_before;
   logic      core_sampling;
-  logic [15:0] word_before;
+  logic [16:0] word_before;
   logic      word_quiet_before;
   logic      word_quiet;
 
@@ -341,7 +356,7 @@ module svd_crossing_tb;
   // A reset that drops status_req can leave the register side sampling the word for about
   // 4.75 ns more, so the word must hold for QUIET_CYCLES core edges after such a fall.
   int          hold_edges = QUIET_CYCLES;
-  logic [15:0] word_at_hold;
+  logic [16:0] word_at_hold;
 
   always @(posedge core_clk) begin
     if (core_alive && hold_edges < QUIET_CYCLES && word_at_hold !== 'x && status_word !== word_at_hold) begin
@@ -394,11 +409,11 @@ module svd_crossing_tb;
   // Every STATUS read that shows a word must match the status the core sent at some instant of
   // the last WORD_AGE_NS. The view of a pending start or of a missing word (busy alone) and the
   // view of a core in reset are exempt.
-  logic [4:0] core_view;
+  logic [5:0] core_view;
   realtime    view_time[$];
-  logic [4:0] view_value[$];
+  logic [5:0] view_value[$];
 
-  assign core_view = {core_norm_error, core_load_error, core_converged, core_ready,
+  assign core_view = {core_nonfinite, core_norm_error, core_load_error, core_converged, core_ready,
                       core_busy | spurious_busy | job_start};
 
   always @(core_view) begin
@@ -410,7 +425,7 @@ module svd_crossing_tb;
     end
   end
 
-  function automatic logic core_showed(input logic [4:0] shown, input realtime at);
+  function automatic logic core_showed(input logic [5:0] shown, input realtime at);
     for (int index = view_time.size() - 1; index >= 0; index--) begin
       if (view_time[index] <= at) begin
         if (view_value[index] === shown) begin
@@ -429,11 +444,11 @@ module svd_crossing_tb;
       return;
     end
     if (data[CORE_IN_RESET] === 1'b1) begin
-      if (data[4:0] !== 5'd0) begin
-        fail($sformatf("status %h shows a word while the core is in reset", data[7:0]));
+      if ({data[NONFINITE], data[4:0]} !== 6'd0) begin
+        fail($sformatf("status %h shows a word while the core is in reset", data[8:0]));
       end
-    end else if (data[4:0] !== 5'b00001 && !core_showed(data[4:0], at)) begin
-      fail($sformatf("status %h shows no state of the core from the last %0.0f ns", data[7:0],
+    end else if ({data[NONFINITE], data[4:0]} !== 6'b000001 && !core_showed({data[NONFINITE], data[4:0]}, at)) begin
+      fail($sformatf("status %h shows no state of the core from the last %0.0f ns", data[8:0],
                      WORD_AGE_NS));
     end
   endtask
@@ -636,13 +651,14 @@ module svd_crossing_tb;
     expect_reg(SWEEP_LIMIT, {24'd0, value.limit}, what);
   endtask
 
-  function automatic logic [7:0] final_status(input settings_t value);
-    logic [7:0] bits;
-    bits = 8'd0;
+  function automatic logic [8:0] final_status(input settings_t value);
+    logic [8:0] bits;
+    bits = 9'd0;
     bits[DONE] = 1'b1;
     bits[CONVERGED] = value.cols[1];
     bits[LOAD_ERROR] = value.rows[1];
     bits[NORM_ERROR] = value.tolerance[52];
+    bits[NONFINITE] = value.limit[0];
     return bits;
   endfunction
 
@@ -675,9 +691,9 @@ module svd_crossing_tb;
     start_write(EXPECT_ACCEPT, value);
     #((run_cycles + unload_cycles) * 0.709 + 120.0);
     @(negedge cfg_clk);
-    expect_reg(STATUS, {24'd0, final_status(value)}, {what, ", first read"});
+    expect_reg(STATUS, {23'd0, final_status(value)}, {what, ", first read"});
     wait_idle(what);
-    expect_reg(STATUS, {24'd0, final_status(value)}, what);
+    expect_reg(STATUS, {23'd0, final_status(value)}, what);
     expect_reg(SWEEP_COUNT, {24'd0, value.limit}, what);
   endtask
 
@@ -700,6 +716,9 @@ module svd_crossing_tb;
       if (sample_time < ready_time && data[4:2] !== 3'd0) begin
         fail($sformatf("%s: results of the previous job visible (%h)", what, data[7:0]));
       end
+      if (sample_time < nonfinite_time && data[NONFINITE] !== 1'b0) begin
+        fail($sformatf("%s: nonfinite_input read before the new job set it (%h)", what, data[8:0]));
+      end
       if (data[START_REFUSED] !== 1'b0 || data[CONFIG_ERROR] !== 1'b0) begin
         fail($sformatf("%s: error flags set after an accepted start (%h)", what, data[7:0]));
       end
@@ -711,8 +730,8 @@ module svd_crossing_tb;
         fail($sformatf("%s: busy fell before the core finished", what));
       end
     end while ((data[BUSY] !== 1'b0) && reads < 2000);
-    if (data !== {24'd0, final_status(value)}) begin
-      fail($sformatf("%s: final status %h, expected %h", what, data[7:0], final_status(value)));
+    if (data !== {23'd0, final_status(value)}) begin
+      fail($sformatf("%s: final status %h, expected %h", what, data[8:0], final_status(value)));
     end
     expect_reg(SWEEP_COUNT, {24'd0, value.limit}, what);
   endtask
@@ -787,8 +806,8 @@ module svd_crossing_tb;
             in_reset_seen = 1'b1;
             core_reset_read = 1'b1;
           end
-          if (core_reset_read && data[4:1] !== 4'd0) begin
-            fail($sformatf("%s: status %h during or after the core reset", what, data[7:0]));
+          if (core_reset_read && {data[NONFINITE], data[4:1]} !== 5'd0) begin
+            fail($sformatf("%s: status %h during or after the core reset", what, data[8:0]));
           end
         end
       end
@@ -811,19 +830,19 @@ module svd_crossing_tb;
     // A withdrawn start sets start_refused; one that completed before the core reset may not
     read_reg(STATUS, data);
     if (cfg_side && core_side) begin
-      if (data[7:0] !== 8'd0) begin
-        fail($sformatf("%s: status %h after both resets", what, data[7:0]));
+      if (data[8:0] !== 9'd0) begin
+        fail($sformatf("%s: status %h after both resets", what, data[8:0]));
       end
     end else if (core_side) begin
-      if (data[5:0] !== 6'd0 || data[CORE_IN_RESET] !== 1'b0) begin
-        fail($sformatf("%s: status %h after the core reset", what, data[7:0]));
+      if (data[5:0] !== 6'd0 || data[CORE_IN_RESET] !== 1'b0 || data[NONFINITE] !== 1'b0) begin
+        fail($sformatf("%s: status %h after the core reset", what, data[8:0]));
       end
       if (!job_taken && data[START_REFUSED] !== 1'b1) begin
         fail($sformatf("%s: start withdrawn without start_refused", what));
       end
     end else if (job_taken) begin
       wait_idle(what);
-      expect_reg(STATUS, {24'd0, (start_after ? 8'h40 : 8'h00) | final_status(value)},
+      expect_reg(STATUS, {23'd0, (start_after ? 9'h040 : 9'h000) | final_status(value)},
                  {what, ", job across the reset"});
       expect_reg(SWEEP_COUNT, {24'd0, value.limit}, what);
     end else begin
@@ -943,8 +962,8 @@ module svd_crossing_tb;
     start_write(EXPECT_IGNORE, SET_A);
     write_reg(TOL_HI, 32'h1234_5678);
     read_reg(STATUS, data);
-    if (data[7:0] !== 8'h41) begin
-      fail($sformatf("start while pending: status %h", data[7:0]));
+    if (data[8:0] !== 9'h041) begin
+      fail($sformatf("start while pending: status %h", data[8:0]));
     end
     idle_cycles(50);
     write_reg(SWEEP_LIMIT, 32'd99);
@@ -956,7 +975,10 @@ module svd_crossing_tb;
       fail($sformatf("start while busy: status %h", data[7:0]));
     end
     wait_idle("job after refused starts");
-    expect_reg(STATUS, {24'd0, 8'h40 | final_status(SET_A)}, "job after refused starts");
+    expect_reg(STATUS, {23'd0, 9'h040 | final_status(SET_A)}, "job after refused starts");
+    write_settings('{rows: 7'd7, cols: 6'd4, tolerance: 64'd0, limit: 8'd1});
+    start_write(EXPECT_ILLEGAL, SET_A);
+    expect_reg(STATUS, {23'd0, 9'h060 | final_status(SET_A)}, "illegal start after a job");
     write_settings(SET_B);
     expect_settings(SET_B, "writes after the job");
     run_job(SET_B, "start after refused starts");
@@ -978,7 +1000,7 @@ module svd_crossing_tb;
       end while (data[START_REFUSED] !== 1'b1 && polls < 100);
       spurious_busy = 1'b0;
       wait_idle("start refused by the core");
-      expect_reg(STATUS, {24'd0, 8'h40 | final_status(SET_B)}, "start refused by the core");
+      expect_reg(STATUS, {23'd0, 9'h040 | final_status(SET_B)}, "start refused by the core");
       if (jobs_started != jobs_before) begin
         fail("start refused by the core: a job started");
       end
@@ -997,18 +1019,18 @@ module svd_crossing_tb;
       wait_cfg_release();
       if (round % 2 == 1) begin
         read_reg(STATUS, data);
-        if (data[7:0] !== 8'h01) begin
+        if (data[8:0] !== 9'h001) begin
           fail($sformatf("first read after a register port reset, round %0d: status %h", round,
-                         data[7:0]));
+                         data[8:0]));
         end
       end
       start_write(EXPECT_REFUSE, DEFAULTS);
       read_reg(STATUS, data);
-      if (data[7:0] !== 8'h41) begin
-        fail($sformatf("start after a register port reset, round %0d: status %h", round, data[7:0]));
+      if (data[8:0] !== 9'h041) begin
+        fail($sformatf("start after a register port reset, round %0d: status %h", round, data[8:0]));
       end
       wait_idle("start after a register port reset");
-      expect_reg(STATUS, {24'd0, 8'h40 | final_status(SET_A)},
+      expect_reg(STATUS, {23'd0, 9'h040 | final_status(SET_A)},
                  $sformatf("start after a register port reset, round %0d", round));
       expect_settings(DEFAULTS, "start after a register port reset");
     end
@@ -1060,8 +1082,8 @@ module svd_crossing_tb;
       expect_reg(STATUS, 32'h0000_0001, $sformatf("first read after a core reset, round %0d", round));
       for (int index = 0; index < 20; index++) begin
         read_reg(STATUS, data);
-        if (data[7:1] !== 7'd0) begin
-          fail($sformatf("read %0d after a core reset, round %0d: status %h", index, round, data[7:0]));
+        if (data[8:1] !== 8'd0) begin
+          fail($sformatf("read %0d after a core reset, round %0d: status %h", index, round, data[8:0]));
         end
       end
       expect_reg(STATUS, 32'h0000_0000, $sformatf("after a core reset, round %0d", round));

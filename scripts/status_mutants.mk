@@ -1,5 +1,5 @@
-ifndef ECO_MUTANTS_MK
-ECO_MUTANTS_MK := 1
+ifndef STATUS_MUTANTS_MK
+STATUS_MUTANTS_MK := 1
 
 include tools/verify.mk
 
@@ -7,12 +7,12 @@ include tools/verify.mk
 # Each mutant is one sed substitution in a copy of one RTL file, with @ as the
 # delimiter, and names the top-level bench runs that must catch it. A mutant
 # is caught when one of its runs fails on a check of the bench. The copy with
-# no edit must pass every run in ECO_CLEAN_RUNS.
-ECO_BUILD ?= build/eco_mutants
-ECO_RUN_SECONDS ?= 300
-ECO_CLEAN_RUNS := special illegal registers core_reset cfg_reset both_resets
+# no edit must pass every run in STATUS_CLEAN_RUNS.
+STATUS_BUILD ?= build/status_mutants
+STATUS_RUN_SECONDS ?= 300
+STATUS_CLEAN_RUNS := special illegal registers core_reset cfg_reset both_resets
 
-ECO_MUTANTS := without_valid from_port low_only infinities_only no_start_clear no_reset_clear \
+STATUS_MUTANTS := without_valid from_port low_only infinities_only no_start_clear no_reset_clear \
     ignored_start_clears refused_start_clears pending_unmasked shown_without_word \
     word_bit_dropped start_tag_bit load_error_bit
 
@@ -95,13 +95,13 @@ load_error_bit.match   := status_held\[WORD_NONFINITE\]
 load_error_bit.replace := status_held[WORD_LOAD_ERROR]
 load_error_bit.runs    := illegal
 
-# eco_run: folder, run. Runs the bench on the RTL copy in the folder and sets
+# status_run: folder, run. Runs the bench on the RTL copy in the folder and sets
 # the shell variable verdict to pass, fail (a check of the bench failed, or
 # its watchdog fired) or none (no verdict: the build or the simulator failed,
 # or the run timed out).
-define eco_run
+define status_run
 log=$(1)/$(2).log; start=$$(date +%s%N); \
-timeout $(ECO_RUN_SECONDS) $(call bench_sim,$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),+test=$(2)) > $$log 2>&1; status=$$?; \
+timeout $(STATUS_RUN_SECONDS) $(call bench_sim,$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),+test=$(2)) > $$log 2>&1; status=$$?; \
 ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|^ERROR' $$log; then verdict=pass; \
 elif [ $$status -ne 124 ] && grep -qE 'BENCH FAIL|^ERROR' $$log; then verdict=fail; \
@@ -109,61 +109,61 @@ else verdict=none; fi; \
 printf '  %-12s %-5s %6s ms  %s\n' $(2) $$verdict $$ms $$log
 endef
 
-# eco_copy: folder. A fresh copy of the RTL files.
-define eco_copy
+# status_copy: folder. A fresh copy of the RTL files.
+define status_copy
 	@rm -rf $(1) && mkdir -p $(1)/rtl
 	@cp $(RTL_FILES) $(1)/rtl/
 endef
 
-# eco_mutant: name. Plants the mutant, fails when the file is unchanged, then
+# status_mutant: name. Plants the mutant, fails when the file is unchanged, then
 # fails unless one of its runs catches it.
-define eco_mutant
-	$(call eco_copy,$(ECO_BUILD)/$(1))
-	@sed -i "s@$($(1).match)@$($(1).replace)@$($(1).flags)" $(ECO_BUILD)/$(1)/rtl/$($(1).file)
-	@if cmp -s $(RTL_DIR)/$($(1).file) $(ECO_BUILD)/$(1)/rtl/$($(1).file); then \
-	    echo "eco mutant $(1): FAIL, the edit did not apply to $($(1).file)"; exit 1; fi
-	@diff $(RTL_DIR)/$($(1).file) $(ECO_BUILD)/$(1)/rtl/$($(1).file) > $(ECO_BUILD)/$(1)/edit.diff; \
-	echo "eco mutant $(1) ($($(1).file)):"; sed -n 's/^[<>]  */    &/p' $(ECO_BUILD)/$(1)/edit.diff; \
+define status_mutant
+	$(call status_copy,$(STATUS_BUILD)/$(1))
+	@sed -i "s@$($(1).match)@$($(1).replace)@$($(1).flags)" $(STATUS_BUILD)/$(1)/rtl/$($(1).file)
+	@if cmp -s $(RTL_DIR)/$($(1).file) $(STATUS_BUILD)/$(1)/rtl/$($(1).file); then \
+	    echo "status mutant $(1): FAIL, the edit did not apply to $($(1).file)"; exit 1; fi
+	@diff $(RTL_DIR)/$($(1).file) $(STATUS_BUILD)/$(1)/rtl/$($(1).file) > $(STATUS_BUILD)/$(1)/edit.diff; \
+	echo "status mutant $(1) ($($(1).file)):"; sed -n 's/^[<>]  */    &/p' $(STATUS_BUILD)/$(1)/edit.diff; \
 	caught=""; \
 	for run in $($(1).runs); do \
-	    $(call eco_run,$(ECO_BUILD)/$(1),$$run); \
+	    $(call status_run,$(STATUS_BUILD)/$(1),$$run); \
 	    case $$verdict in \
 	        fail) caught="$$caught $$run";; \
-	        none) echo "eco mutant $(1): FAIL, run $$run gave no verdict"; tail -5 $$log; exit 1;; \
+	        none) echo "status mutant $(1): FAIL, run $$run gave no verdict"; tail -5 $$log; exit 1;; \
 	    esac; \
 	done; \
-	if [ -n "$$caught" ]; then echo "eco mutant $(1): caught by$$caught"; \
-	else echo "eco mutant $(1): FAIL, survived $($(1).runs)"; exit 1; fi
+	if [ -n "$$caught" ]; then echo "status mutant $(1): caught by$$caught"; \
+	else echo "status mutant $(1): FAIL, survived $($(1).runs)"; exit 1; fi
 endef
 
-define eco_mutant_rule
-.PHONY: eco-mutant-$(1)
-eco-mutant-$(1): $$(SOURCE_READY)
-	$$(call eco_mutant,$(1))
+define status_mutant_rule
+.PHONY: status-mutant-$(1)
+status-mutant-$(1):
+	$$(call status_mutant,$(1))
 endef
 
-$(foreach mutant,$(ECO_MUTANTS),$(eval $(call eco_mutant_rule,$(mutant))))
+$(foreach mutant,$(STATUS_MUTANTS),$(eval $(call status_mutant_rule,$(mutant))))
 
-.PHONY: eco-mutants eco-mutant-clean
-eco-mutant-clean: $(SOURCE_READY)
-	$(call eco_copy,$(ECO_BUILD)/clean)
-	@echo "eco mutants: RTL without a mutant"; failed=""; \
-	for run in $(ECO_CLEAN_RUNS); do \
-	    $(call eco_run,$(ECO_BUILD)/clean,$$run); \
+.PHONY: status-mutants status-mutant-clean
+status-mutant-clean:
+	$(call status_copy,$(STATUS_BUILD)/clean)
+	@echo "status mutants: RTL without a mutant"; failed=""; \
+	for run in $(STATUS_CLEAN_RUNS); do \
+	    $(call status_run,$(STATUS_BUILD)/clean,$$run); \
 	    [ $$verdict = pass ] || failed="$$failed $$run"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "eco mutants: FAIL, runs failed without a mutant:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "status mutants: FAIL, runs failed without a mutant:$$failed"; exit 1; fi
 
 # Every mutant is tried, then the target fails if the clean copy failed or
 # any mutant survived or could not be planted.
-eco-mutants:
+status-mutants:
 	@start=$$(date +%s); failed=""; \
-	$(MAKE) --no-print-directory eco-mutant-clean || failed="$$failed clean"; \
-	for mutant in $(ECO_MUTANTS); do \
-	    $(MAKE) --no-print-directory eco-mutant-$$mutant || failed="$$failed $$mutant"; \
+	$(MAKE) --no-print-directory status-mutant-clean || failed="$$failed clean"; \
+	for mutant in $(STATUS_MUTANTS); do \
+	    $(MAKE) --no-print-directory status-mutant-$$mutant || failed="$$failed $$mutant"; \
 	done; \
-	echo "eco mutants: $$(( $$(date +%s) - start )) s"; \
-	if [ -n "$$failed" ]; then echo "eco mutants failed:$$failed"; exit 1; fi; \
-	echo "eco mutants: every mutant caught, the clean RTL passes"
+	echo "status mutants: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "status mutants failed:$$failed"; exit 1; fi; \
+	echo "status mutants: every mutant caught, the clean RTL passes"
 
 endif
