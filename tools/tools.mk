@@ -22,9 +22,6 @@ endef
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VERSION = $(shell $(PNR_EXE) -version 2>&1)
 
-# The functional ECO's steps that use the layout program's own commands
-PNR_ECO_STEPS := tools/eco_steps.tcl
-
 # run_pnr_script: script, threads
 run_pnr_script = $(PNR_EXE) -threads $(2) -no_splash -exit $(1)
 

@@ -24,7 +24,6 @@ UNIT_RUNS := fp_mul_e11 fp_mul_e13 fp_add_e11 fp_add_e13 svd_lane fp_divsqrt svd
     svd_crossing svd_core_min svd_core_special svd_core_rand2
 .PHONY: unit $(addprefix unit-,$(UNIT_RUNS))
 unit: $(addprefix unit-,$(UNIT_RUNS))
-$(addprefix unit-,$(UNIT_RUNS)) bench-run: $(SOURCE_READY)
 
 unit-fp_mul_e11:
 	$(call unit_run,fp_mul_e11,fp_mul_tb,$(RTL_DIR)/fp_mul.sv $(TB_DIR)/unit/fp_mul_tb.sv,-GEXP=11 +vectors=tests/cases/fp_mul_e11.hex)
