@@ -306,6 +306,71 @@ The memory row does not depend on the height, and on its width only through the 
 * Signals route on M1 to M7. M8 and M9 carry the chip's power. The grid has M1 and M2 rails, M5 and M6 straps, and M7 to M9 straps, denser over the memory row.
 * For static IR the chip's bumps are 16 um pads on a 50 um grid for each rail, each feeding the M9 straps under its pad. Each macro draws 4 mW. The drop must stay within 3% of the supply on each rail.
 
+Spare cells
+~~~~~~~~~~~
+
+The chip carries eight engines, so a fault found after the base masks are made must be fixable in metal alone. From release 1.3 the layout holds clusters of spare cells for that. A cluster has 15 LVT cells, 6.16 um of row and 1.66 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied to
+   * - inverter
+     - ``INVx2``
+     - 2
+     - tie-low
+   * - buffer
+     - ``BUFx2``
+     - 2
+     - tie-low
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - tie-high
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - tie-low
+   * - AOI22
+     - ``AOI22x1``
+     - 1
+     - tie-high
+   * - OAI22
+     - ``OAI22x1``
+     - 1
+     - tie-low
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+     - tie-high
+   * - AO22 (a 2:1 select with an inverter)
+     - ``AO22x1``
+     - 1
+     - tie-high
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+     - tie-low (``CLK``, ``D``, ``SE``, ``SI``)
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 
+
+The spares are LVT, the base Vt of the logic, so they never count against the SLVT share, and no ``xp`` size is used. Each cluster's tie-high cell holds 14 inputs and its tie-low cell 16, within the fanout limit. No spare input is on a rail or a signal net, and every spare output is open. The spare flop's clock, ``SE`` and ``SI`` are tied, so it is on no clock tree and in no scan chain. A flop that is put to use joins a clock leaf and a chain in metal. The cells are named ``spare_<cluster>_<kind><n>``, and the tie nets ``spare_<cluster>_high`` and ``spare_<cluster>_low``.
+
+The clusters are placed from the free area that the script finds in the block (rows, macro halos, keep-out, fixed cells), with no coordinate typed in:
+
+* Each register channel and each end strip of the memory row is about 86 um tall and narrow, so it gets two clusters, at a quarter and three quarters of its height. A cluster in an end strip, whose rows hold 4 um between their taps, spreads over several rows. These clusters serve the stream and port registers and are always whole.
+* The logic band gets a lattice of clusters that keeps every logic cell within 40 um (Manhattan) of a cluster centre. Diamonds of the pitch as radius, in rows one pitch apart and shifted by one pitch from row to row, cover the plane with half the centres of a square grid. Band points that the channel and strip clusters already cover need no band cluster.
+* The sequencer, the register port, the load and unload units and the link, which took the release 1.2 change, get one more cluster each, at the median place of the unit's cells.
+
+The spares are inserted after the first global placement and the scan stitch, placed on free sites nearest their cluster's centre and fixed, so that the detailed placer legalizes the logic round them. The gates and the tie nets are dont_touch. The flop is not, because a dont_touch flop stops the clock tree builder, and its tied clock pin keeps the tree away from it anyway. Repair, the clock tree, hold repair and the port clock ECO never use, move, resize or remove a spare. Fill follows.
+
+Utilization stays at most 62.0% of the free area with the spares counted, because the mission's figure governs. The budget comes from the layout of the same netlist without spares. Where the room is short, the band's pitch widens first, up to 60 um, and then the band's clusters drop their ``XOR2x1`` and one ``BUFx2``. The channel and strip clusters stay whole. ``make report-spares`` reads the routed DEF and lists each cluster's place and kinds, fails on a spare input off its cluster's tie net or a spare output that is connected, and gives the largest distance from a logic cell (taps, fill and spares left out) to its nearest cluster in each region, with the spares' count, area and share.
+
 Scan
 ----
 
@@ -313,9 +378,9 @@ Every flop of the netlist but four is a scan flop on one of 16 chains, ``scan_in
 
 A scan step has no logic between its two flops, so its hold check is paid for by the clock skew between them, which is small inside one leaf of the tree and up to the tree's skew between two leaves. Once the tree is built, each chain keeps its flops, its first and last flop and the flops on both sides of its lockup latch, and the flops between are put in order leaf by leaf, the leaves of one parent buffer together, each entered at its flop nearest the last one. A step then crosses from one leaf to another only where the chain leaves a leaf.
 
-* The chains differ in length by one flop at most (1,019 or 1,020 of 16,307 scan flops in release 1.1, 16,310 in release 1.2).
+* The chains differ in length by one flop at most (1,019 or 1,020 of 16,307 scan flops in release 1.1, 16,310 from release 1.2; the spare flops are on no chain).
 * ``SDFH`` has only ``QN``, so every flop inverts the shifted bit, and a chain of odd length returns its input inverted.
-* The ``cfg_clk`` flops (152 in release 1.1, 153 in release 1.2) open chain 11, since the constraints time ``scan_in[11]`` on ``cfg_clk`` and every other scan port on ``core_clk``. Chains are otherwise numbered from south to north, the order of their pins.
+* The ``cfg_clk`` flops (152 in release 1.1, 153 from release 1.2) open chain 11, since the constraints time ``scan_in[11]`` on ``cfg_clk`` and every other scan port on ``core_clk``. Chains are otherwise numbered from south to north, the order of their pins.
 * The ``cfg_clk`` flops open their chain, and ``core_clk`` flops near them fill it behind a lockup latch (``DLLx1_ASAP7_75t_L``). The latch takes the clock of the last ``cfg_clk`` flop and is open while that clock is low, so it holds the bit that the rising ``cfg_clk`` edge launched through the high phase, and the first ``core_clk`` flop can take it up to half a ``cfg_clk`` period late. This is the only crossing on a chain.
 * No chain ends on the first stage of a ``sync_2ff`` (``u_link.u_start_sync``, ``u_link.u_status_ack_sync``, ``u_regs.u_status_req_sync``, ``u_regs.u_core_reset_sync``) or on a sampling flop of a ``reset_sync``, so no port is driven by a flop that can go metastable.
 * ``scan_out[k]`` is the AND of the chain's last ``QN`` with ``scan_en``, so it stays low in functional mode as in the RTL, where the port is tied low.
@@ -331,26 +396,18 @@ Only these flops are left off the chains:
    * - ``u_core_reset.release_stage[1:0]``, ``u_cfg_reset.release_stage[1:0]``
      - Asynchronous reset (``DFFASRHQNx1``). The library has no scan flop with an asynchronous reset, and a mux in front of them would put test logic in the reset path. The reset pins must stay released while shifting.
 
-The stitch writes ``scan_chains.txt`` beside the layout results (``results/asap7/svd_engine/base`` in the design build, and the functional ECO a new one in ``results/asap7/svd_engine/eco``), one line a chain: ``chain K length N inverted P lockup L``, with ``P`` 1 where ``scan_out[K]`` is the complement of the bit shifted in and ``L`` 1 on the chain with the lockup latch. Lines starting with ``#`` are comments.
+The stitch writes ``scan_chains.txt`` beside the layout results (``results/asap7/svd_engine/base`` in the design build), one line a chain: ``chain K length N inverted P lockup L``, with ``P`` 1 where ``scan_out[K]`` is the complement of the bit shifted in and ``L`` 1 on the chain with the lockup latch. Lines starting with ``#`` are comments.
 
-Release 1.2 change
-------------------
+Releases
+--------
 
-Release 1.2 adds ``STATUS.nonfinite_input`` and is made as a functional ECO on the routed and signed-off database of release 1.1, so that its closure is kept. The RTL and testbench of release 1.1 stay in ``rtl/`` and ``tb/``, and the change is the patch ``eco/release-1.2.patch``, which the build applies to a copy in ``build/eco/src``. The changed RTL is small:
+Release 1.1 is the layout of the RTL frozen at commit 5469e6d. Release 1.2 added ``STATUS.nonfinite_input`` as a functional ECO on release 1.1's routed database, with the RTL and testbench change as a patch. Release 1.3 folds that patch into ``rtl/`` and ``tb/`` and lays the design out anew with spare cells. The RTL change of release 1.2 is small:
 
 * ``svd_load`` sets ``nonfinite_input`` from the beat register while ``beat_valid_q`` is high, beside ``load_error``.
 * ``svd_core`` passes it out, ``svd_link`` sends it as bit 16 of the status word, and ``svd_regs`` holds it in ``status_held[16]`` and shows it as ``STATUS`` bit 8 under ``word_shown``.
 * ``svd_engine`` widens the status word to 17 bits.
 
-The patched RTL is synthesized with the release's synthesis script, and that netlist is the reference for equivalence. Synthesis does not keep the structure of unchanged logic from one netlist to the next (the new netlist has 95,094 cells against 92,923), so the changed registers are found by function. ``flow/eco_cones.py`` simulates both netlists on 16,384 random vectors of every input, register and macro output, paired by name, and compares every register input, clock gate enable, macro input and output port. Exactly four registers differ: the three new ones and ``u_regs.cfg_rdata[8]``, whose read cone now takes the new bit. Their fan-in cones in the new netlist, 56 gates, are copied into the database by ``flow/eco_function.tcl``:
-
-* Every cell of release 1.1 stays where it is. The new cells start at the mean place of the cells they connect and are placed in free sites, and the fillers of release 1.1 come back under their own names wherever no new cell stands.
-* A new register is placed beside the nearest register of its own unit on its source clock net, and takes that register's clock leaf and scan enable. The register port's new flop is thus behind ``u_regs.u_gate``, and the two core flops are on the ungated core tree.
-* The cell that the old ``cfg_rdata[8]`` cone leaves driving nothing is removed.
-* The ``cfg_clk`` flop joins chain 11 behind the nearest ``cfg_clk`` flop, ahead of the lockup latch. The ``core_clk`` flops join the shortest chains behind their nearest flop. One ``core_clk`` flop of chain 11 with 150 ps of setup slack at its output moves to another short chain, so that the chains stay within one flop of each other. The chain file is written again, with each chain's inversion.
-* Only the nets whose pins changed are routed again. Setup and hold are repaired with every cell and net of release 1.1 kept as it is, so the repair sizes and buffers the new logic alone.
-
-The sign-off configuration holds a ``[frozen]`` table against release 1.1's routed DEF: ports, pins, pin order, outline, placement and clock tree are kept, with the new registers and the removed gate listed by name. The check leaves filler cells out, and the 81 fillers that the new cells displaced are listed in the ECO's log.
+Synthesis does not keep the structure of unchanged logic from one netlist to the next. The synthesized netlist of release 1.2's RTL has 95,094 cells against release 1.1's 92,923, and the difference lies in the datapath units that the change does not touch (``scripts/module_cells.py``; runs/release-1.3.rst has the table).
 
 Sign-off
 --------

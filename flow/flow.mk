@@ -46,7 +46,7 @@ endef
 FLOORPLAN_FILES := flow/memory_row.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/keepout.tcl \
     flow/floorplan_pre.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CHANNEL_WIDTH LAYOUT_DONT_USE FLOW_THREADS
-PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl
+PLACE_FILES := flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/port_buffers.tcl
 PLACE_SETTINGS := LAYOUT_DONT_USE FLOW_THREADS
 CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/clock_nets.tcl
 CLOCK_WIRE_LAYERS ?= M4 M3
@@ -211,6 +211,10 @@ $(RESULTS)/4_cts.def $(RESULTS)/5_1_grt.def $(RESULTS)/5_route.def: $(RESULTS)/%
 
 $(REPORTS)/%.png: $(RESULTS)/%.def scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $< $@ $(LAYOUT_LEFS)
+
+# The routed layout with the spare cells marked
+$(REPORTS)/6_final_spares.png: $(RESULTS)/6_final.def scripts/layout_image.py
+	$(PYTHON) scripts/layout_image.py --mark spare_ $< $@ $(LAYOUT_LEFS)
 
 # POWER SOURCES
 # The bumps' feed points for signoff's [power] table, from the floorplan's grid.

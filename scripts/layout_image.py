@@ -19,7 +19,7 @@ MACRO_COLOR = 0x404040
 DIE_COLOR = 0x000000
 BLOCKAGE_COLOR = 0xff40ff
 MARK_COLOR = 0xff0000
-MARK_HALF_UM = 2.0  # a cell of an ECO is drawn as a square of 4 um, to be seen at this scale
+MARK_HALF_UM = 2.0  # a marked cell is drawn as a square of 4 um, to be seen at this scale
 
 
 def read_def(path):
@@ -51,11 +51,10 @@ def master_sizes(lef_paths):
 
 def main():
     arguments = sys.argv[1:]
-    start_names = None
-    if "--mark-new" in arguments:
-        index = arguments.index("--mark-new")
-        _, _, start_places, _ = read_def(arguments[index + 1])
-        start_names = {name for name, *_ in start_places}
+    mark_prefix = None
+    if "--mark" in arguments:
+        index = arguments.index("--mark")
+        mark_prefix = arguments[index + 1]
         del arguments[index:index + 2]
     def_path, png_path = arguments[0], arguments[1]
     lef_paths = arguments[2:]
@@ -92,12 +91,12 @@ def main():
             color = next((c for prefix, c in GROUPS if plain.startswith(prefix)), OTHER_COLOR)
         top.shapes(layer(color)).insert(box)
 
-    # CELLS OF AN ECO
-    # Cells that the start layout lacks, fillers aside, drawn last and on top
-    if start_names is not None:
+    # MARKED CELLS
+    # Cells whose names begin with the prefix, drawn last and on top
+    if mark_prefix is not None:
         half = round(MARK_HALF_UM * units)
         for name, master, x, y, orient in places:
-            if name in start_names or master not in sizes or "FILLER" in master or "DECAP" in master:
+            if not name.startswith(mark_prefix) or master not in sizes:
                 continue
             centre_x = int(x) + round(sizes[master][0] * units / 2)
             centre_y = int(y) + round(sizes[master][1] * units / 2)
