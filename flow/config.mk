@@ -74,8 +74,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Leaf clusters of at most 20 um keep the leaf wires short. Against the
 # default clusters, extracted setup on register paths went from -2.4 to
-# +6.5 ps and the global route's overflow from 142 to 10 tracks.
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -sink_clustering_max_diameter 20
+# +6.5 ps and the global route's overflow from 142 to 10 tracks. The tree is
+# built of plain buffers alone. Left free, the builder also took the delay
+# cells HB1xp67 and HB2xp67, and on the netlist of release 1.2 one of them
+# put the load unit's port registers 90 ps behind the mean arrival at SS,
+# where the builder's own estimate gave a skew of 17 ps. The port clock ECO
+# could not bring them back without losing setup (runs/release-1.3.rst).
+CTS_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -sink_clustering_max_diameter 20 \
+    -buf_list {$(CTS_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/svd_engine_func.sdc)
 export HOLD_SLACK_MARGIN = 10
