@@ -9,6 +9,7 @@ include tools/verify.mk
 -include scripts/scan.mk
 -include scripts/power.mk
 -include scripts/status_mutants.mk
+-include scripts/spares.mk
 
 .PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault route-gate route-gate-fault \
     floorplan-gate signoff
@@ -72,14 +73,14 @@ floorplan-gate: $(FLOORPLAN_CHECK_DEF)
 # The flow runs at full size through detailed routing, and the checks read
 # its routed layout and last netlist.
 test: model-test cases-check unit status-mutants reset-random function place early slack-gate slack-gate-fault final route-gate route-gate-fault \
-    floorplan-gate check-floorplan-fault check-scan check-scan-fault eqcheck eqcheck-fault
+    floorplan-gate check-floorplan-fault report-spares report-spares-fault check-scan check-scan-fault eqcheck eqcheck-fault
 
 # FULL SIGN-OFF
 # The layout is rebuilt to GDS where its inputs changed and the hand-off
 # views are written from it, then the sign-off command runs, then the
 # project's own checks on the routed layout. Every part runs even when an
 # earlier one fails.
-SIGNOFF_OWN := own-checks check-floorplan check-scan check-abstract check-views-sdc
+SIGNOFF_OWN := own-checks check-floorplan report-spares check-scan check-abstract check-views-sdc
 SIGNOFF_OWN_SETTINGS := CHECK_ODB=$(RESULTS)/6_final.odb CHECK_DEF=$(RESULTS)/6_final.def
 
 signoff: final views
