@@ -61,6 +61,14 @@ set options {}
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
     lappend options -stages $::env(SYNTH_STAGES)
 }
+
+# A change of the source draws the cells anew, far from the change too: the
+# RTL of release 1.2 gave 2,171 more cells than release 1.1's, almost all in
+# the datapath units that it left alone. The operators are therefore built as
+# the synthesis of release 1.1 built them, wherever they are unchanged.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    lappend options -like $::env(SYNTH_LIKE)
+}
 synthesize -effort $::env(SYNTH_EFFORT) {*}$options
 
 # RESULTS
@@ -72,3 +80,4 @@ report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record $out_dir/synth_registers.tsv
+report_choices > $out_dir/synth_choices.txt
