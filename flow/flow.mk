@@ -65,7 +65,7 @@ config_section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(1)") } on' flow/
 synth: $(NETLIST)
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,sha256sum $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk; \
+	$(call stamp,sha256sum $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIKE); \
 	    echo '$(SYNTH_VERSION) $(SYNTH_EFFORT)')
 
 $(NETLIST): $(STAMPS)/synth.sha
