@@ -56,11 +56,6 @@ export SKIP_REPORT_METRICS = 1
 # repair and legalization see their wires. The spare cells are placed and
 # fixed next, so that the detailed placer legalizes the logic round them.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-# Spare clusters over the logic band keep every logic cell within this
-# Manhattan distance (um) of one. SPARE_BAND_REDUCED = 1 takes XOR2x1 and one
-# BUFx2 out of the band's clusters.
-export SPARE_BAND_PITCH ?= 40
-export SPARE_BAND_REDUCED ?= 0
 # Setup is repaired once more on the legal placement, where the wires are
 # known.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

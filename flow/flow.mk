@@ -28,10 +28,20 @@ SDC_FILES := constraints/svd_engine_func.sdc constraints/svd_engine_shift.sdc co
 # slew and capacitance checks pass (runs/closure-margin.rst).
 LAYOUT_DONT_USE := FAx1_ASAP7_75t_R
 
+# SPARE CELLS
+# The band's clusters keep every logic cell within SPARE_BAND_PITCH um
+# (Manhattan) of a cluster centre. The netlist of release 1.2 left no room
+# under 62% for the spares (runs/release-1.3.rst), so the band takes the
+# widest pitch that the plan allows, and its clusters go without XOR2x1 and
+# one BUFx2 (SPARE_BAND_REDUCED). The channel and strip clusters stay whole.
+SPARE_BAND_PITCH ?= 60
+SPARE_BAND_REDUCED ?= 1
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(DESIGN_BUILD)) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-    SCAN_CHAINS=$(abspath $(RESULTS))/scan_chains.txt
+    SCAN_CHAINS=$(abspath $(RESULTS))/scan_chains.txt \
+    SPARE_BAND_PITCH=$(SPARE_BAND_PITCH) SPARE_BAND_REDUCED=$(SPARE_BAND_REDUCED)
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes: each stamp
@@ -47,7 +57,7 @@ FLOORPLAN_FILES := flow/memory_row.tcl flow/outline.tcl flow/pins.tcl flow/macro
     flow/floorplan_pre.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CHANNEL_WIDTH LAYOUT_DONT_USE FLOW_THREADS
 PLACE_FILES := flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/port_buffers.tcl
-PLACE_SETTINGS := LAYOUT_DONT_USE FLOW_THREADS
+PLACE_SETTINGS := LAYOUT_DONT_USE FLOW_THREADS SPARE_BAND_PITCH SPARE_BAND_REDUCED
 CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/clock_nets.tcl
 CLOCK_WIRE_LAYERS ?= M4 M3
 GRT_FILES := flow/grt_pre.tcl

@@ -28,14 +28,9 @@ set spare_kinds {
 }
 set tie_cells {high {tiehi0 TIEHIx1_ASAP7_75t_L H} low {tielo0 TIELOx1_ASAP7_75t_L L}}
 
-# Kinds that the band's clusters drop first when the room is short
-set band_reduced_kinds {xor0 buf1}
-if {[info exists ::env(SPARE_BAND_REDUCED)] && $::env(SPARE_BAND_REDUCED)} {
-    set band_drop $band_reduced_kinds
-} else {
-    set band_drop {}
-}
-set band_pitch [expr {[info exists ::env(SPARE_BAND_PITCH)] ? $::env(SPARE_BAND_PITCH) : 40.0}]
+# Kinds that the band's clusters drop where the room is short
+set band_drop [expr {$::env(SPARE_BAND_REDUCED) ? {xor0 buf1} : {}}]
+set band_pitch $::env(SPARE_BAND_PITCH)
 
 # CLUSTER CENTRES
 # Register channels and end strips, each 86 um tall: two clusters at a
@@ -153,7 +148,9 @@ foreach point [lsort -real -index 0 [lsort -real -index 1 $best]] {
 }
 
 # Units that took the release 1.2 change, and the sequencer: one cluster at
-# the median place of each unit's cells
+# the median place of each unit's registers, moved into the logic band where
+# it falls in a channel. The channels hold two clusters each already, and a
+# third there crowded the router.
 set units {
     seq    u_core.u_sequencer.*
     regs   u_regs.*
@@ -175,7 +172,8 @@ foreach {name pattern} $units {
         error "spares: no cell of unit $name ($pattern)"
     }
     set middle [expr {[llength $xs] / 2}]
-    dict set centres $name [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle] unit]
+    set point [into_band [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle] $geometry]
+    dict set centres $name [list {*}$point unit]
 }
 
 # FREE SITES

@@ -12,7 +12,7 @@ LAYOUT_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
 # The DEF is not a prerequisite, because make would otherwise run the flow
 # again to bring it up to date.
 SPARE_DEF ?= $(RESULTS)/6_final.def
-SPARE_MAX_DISTANCE ?= 40
+SPARE_MAX_DISTANCE ?= $(SPARE_BAND_PITCH)
 SPARES_BUILD = $(DESIGN_BUILD)/spares
 
 # spare_report: DEF, report, further options
