@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased. The changes of release 1.1 (a clock gate for each macro, the macro clocks set ahead of their registers, and the scan order by clock leaf) were worked through in the same way and added M1 to M3. The plan of release 1.2 (the status bit ``nonfinite_input``, made as a functional ECO on the routed database of release 1.1) was reviewed against the interface note, the load, link and register port RTL and the sign-off command's notes on ECOs and the frozen check, and added E1 to E5.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased. The changes of release 1.1 (a clock gate for each macro, the macro clocks set ahead of their registers, and the scan order by clock leaf) were worked through in the same way and added M1 to M3. The plan of release 1.2 (the status bit ``nonfinite_input``, made as a functional ECO on the routed database of release 1.1) was reviewed against the interface note, the load, link and register port RTL and the sign-off command's notes on ECOs and the frozen check, and added E1 to E5. The plan of release 1.3 (spare cells for metal-only changes, in a new layout of release 1.2's function) was read against the floorplan, scan and clock tree sections of the specification, the flow scripts and the release 1.2 record, and added P1 and P2.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,16 @@ The plan was reviewed against the requirements before design work began, by work
      - A flag registered from the element without its valid judges the word on the port before the first beat, and misses the last element when ``load_ready`` falls on the final accept. An all-ones idle word sets the bit, or an infinity in the last element is missed.
      - serious
      - The flag is set from the beat register while ``beat_valid_q`` is high, where ``load_error`` is set.
-     - Bench runs with an all-ones word on ``load_data`` before the first beat, an infinity in the last element, and a gap in ``load_ready`` with an all-ones word in it. The ECO mutant runs (``make eco-mutants``).
+     - Bench runs with an all-ones word on ``load_data`` before the first beat, an infinity in the last element, and a gap in ``load_ready`` with an all-ones word in it. The mutant runs of the status bit (``make status-mutants``).
+   * - P1
+     - One cluster in each register channel and none in the end strips cannot keep every logic cell within 40 um of a cluster. Channel rows run 86 um from the band's top to the north edge, so a cluster at mid-height is 42.8 um from the top row, where the first and last stream registers sit under the north pins. The channels stand 45.44 um apart, so a 40 um band grid mostly misses them. The end strips hold logic up to the north edge and lie at least 24 um sideways from channel 0. A distance measured from every standard cell also counts the channel taps.
+     - serious
+     - Two clusters in each channel at a quarter and three quarters of its height, two in each end strip spread over two or more rows, about 40 clusters in all. The report measures from logic cells only (taps, fill and spares left out).
+     - ``make report-spares`` on the routed DEF, with the largest distance from a logic cell to its nearest cluster in each region, and its fault run (``make report-spares-fault``).
+   * - P2
+     - The area budget rested on release 1.2's ECO layout, not on the layout that release 1.3 builds. 61.7% is release 1.1's placement of 92,911 cells plus the ECO's 59, while the resynthesized netlist of release 1.2 has 95,082 (+2,171, about 320 um2 at the mean cell size), which alone may take utilization near 63%. 40 clusters take 66 um2 against 64 um2 of room even on release 1.2's layout, and builds r8 to r12 of one RTL spread by 47 um2. The recovery that the plan named (scan input hold cells, the 15 ps hold padding) is what holds hold at +10 ps.
+     - serious
+     - The folded netlist is laid out without spares first, its utilization recorded and the extra cells traced by unit. The spares are sized from the measured room. The order in which the plan gives way is fixed: the band's pitch up to 60 um, then band clusters without ``XOR2x1`` and one ``BUFx2``. Channel and strip clusters stay whole.
+     - The layout without spares in runs/release-1.3.rst, with the synthesis cell counts by unit (``scripts/module_cells.py``), and ``make check-floorplan`` utilization on the release layout.
 
 The review also worked through and found sound the rotation formulas and their signs, the norm schedule (48 cycles at 64 rows, the two results of a cycle to different accumulators, at least nine cycles between inputs to one slot), one read per macro per cycle for a pair, the outline arithmetic, the pin counts on both edges, the macro read, stream and register port budgets, the crossing bound of 709 ps, and the sweep budget.

@@ -205,7 +205,7 @@ After a register port reset, and after the core is seen leaving reset, the regis
 * ``busy`` is high from an accepted start write until the final unload word is taken. It also reads high while a start is pending (below).
 * ``done`` is high once results are ready, until the next accepted start or a core reset. ``busy`` and ``done`` are both high during the unload.
 * ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and the sweep count belong to the current or last job, and are cleared when a job starts.
-* ``nonfinite_input`` is set by a taken load beat in which either element has an exponent field of all ones as received, before subnormals are flushed and NaNs made canonical. An infinity or a NaN of either sign, quiet or signalling, sets it. Zeros, subnormals and the largest finite number do not. Every taken beat counts, those of a job that also sets ``load_error`` included, and the identity written into V never sets it. A start that is ignored, or refused for an illegal setting, leaves it as it leaves the other job bits. A job with such an element returns NaN results, so software can test this bit in place of reading every result.
+* ``nonfinite_input`` is set by a taken load beat in which either element has an exponent field of all ones as received, before subnormals are flushed and NaNs made canonical. An infinity or a NaN of either sign, quiet or signalling, sets it. Zeros, subnormals and the largest finite number do not. Every taken beat counts, those of a job that also sets ``load_error`` included, and the identity written into V never sets it. A start that is ignored, or refused for an illegal setting, leaves it as it leaves the other job bits. A job with such an element returns NaN results, so software can test this bit in place of reading every result. No delay from the beat is given other than through ``done``. After an accepted start the bit reads 0 until the job has taken such a beat, and it then reads 1 in each read that shows ``done``, the first one included, while a read in between may show either value. The top-level testbench checks both rules in all its ``STATUS`` reads, the first most closely in ``+test=special`` and ``registers`` and the second in ``special``, ``illegal`` and ``cfg_reset``. It does not check how soon the bit shows, although in the RTL the bit is set on the ``core_clk`` edge after the one that takes the beat and goes out in the next status word.
 * ``config_error`` is set when a start is refused for an illegal setting, and cleared by the next accepted start.
 * ``start_refused`` is set when a start write is ignored, or a pending start is withdrawn because the core was reset. It is cleared by the next accepted start.
 * ``core_in_reset`` is high while the core domain is in reset, as seen through a synchronizer.

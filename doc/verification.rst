@@ -79,7 +79,7 @@ To look for an input that reaches 29 and 102, we ran the mutated design of the s
 Release 1.2 status bit
 ----------------------
 
-Sign-off's draw of mutants did not land on the new logic of ``nonfinite_input`` (with the bench of release 1.2 it caught 27 of 30 over all modules and 18 of 20 in control logic, with 20, 26, 29, 91 and 102 the survivors as before). ``make eco-mutants`` therefore plants 13 mutants of that logic, each one ``sed`` edit in a copy of the patched RTL, and runs the top-level bench runs that must catch it in the simulator. It runs in CI in about 25 s, and the copy without a mutant must pass its six runs.
+Sign-off's draw of mutants did not land on the new logic of ``nonfinite_input`` (with the bench of release 1.2 it caught 27 of 30 over all modules and 18 of 20 in control logic, with 20, 26, 29, 91 and 102 the survivors as before). ``make status-mutants`` therefore plants 13 mutants of that logic, each one ``sed`` edit in a copy of the RTL, and runs the top-level bench runs that must catch it in the simulator. It runs in CI in about 22 s, and the copy without a mutant must pass its six runs.
 
 .. list-table::
    :header-rows: 1
