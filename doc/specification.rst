@@ -301,7 +301,7 @@ The memory row does not depend on the height, and on its width only through the 
 
 * A keep-out at the south-west corner, one fifth of the width by one third of the height, holds the chip's thermal and process monitor. It takes no cell, row, signal or power shape on any layer.
 * The twelve macros stand upright along the north edge (R0 and MY only, since their pins lie on M4 on one vertical edge), as six facing pairs with a register channel between the two macros of a pair. From west to east: V set 0, A set 0 half 0, A set 0 half 1, A set 1 half 0, A set 1 half 1, V set 1. A script places a tap at both ends of every channel row, since those rows are shorter than the flow's tap spacing.
-* The lanes sit at the centre of the logic band below the macros, the accumulators and the rotation unit west of them, and the sequencer, register port and synchronizers above the keep-out near the west pins.
+* No fence holds a unit in place, so the placer decides where the logic goes. In release 1.1 the lanes sat at the centre of the logic band, the accumulators and the rotation unit west of them, and the sequencer, register port and synchronizers above the keep-out near the west pins. In release 1.3 (build r19) the lanes sit in the east half of the band, the rotation unit in its middle and south, the accumulators west of it above the keep-out, and the sequencer, register port and synchronizers in the middle of the band below the memory row.
 * Both streams have their pins on the north edge over the channels. The register port, ``done`` and the scan pins are on the west edge above the keep-out.
 * Signals route on M1 to M7. M8 and M9 carry the chip's power. The grid has M1 and M2 rails, M5 and M6 straps, and M7 to M9 straps, denser over the memory row.
 * For static IR the chip's bumps are 16 um pads on a 50 um grid for each rail, each feeding the M9 straps under its pad. Each macro draws 4 mW. The drop must stay within 3% of the supply on each rail.
@@ -364,12 +364,12 @@ The spares are LVT, the base Vt of the logic, so they never count against the SL
 The clusters are placed from the free area that the script finds in the block (rows, macro halos, keep-out, fixed cells), with no coordinate typed in:
 
 * Each register channel and each end strip of the memory row is about 86 um tall and narrow, so it gets two clusters, at a quarter and three quarters of its height. A cluster in an end strip, whose rows hold 4 um between their taps, spreads over several rows. These clusters serve the stream and port registers and are always whole.
-* The logic band gets a lattice of clusters that keeps every logic cell within 40 um (Manhattan) of a cluster centre. Diamonds of the pitch as radius, in rows one pitch apart and shifted by one pitch from row to row, cover the plane with half the centres of a square grid. Band points that the channel and strip clusters already cover need no band cluster.
-* The sequencer, the register port, the load and unload units and the link, which took the release 1.2 change, get one more cluster each, at the median place of the unit's cells.
+* The logic band gets a lattice of clusters that keeps every logic cell within the lattice's pitch (Manhattan) of a cluster centre, 40 um by plan. Diamonds of the pitch as radius, in rows one pitch apart and shifted by one pitch from row to row, cover the plane with half the centres of a square grid. Band points that the channel and strip clusters already cover need no band cluster.
+* The sequencer, the register port, the load and unload units and the link, which took the release 1.2 change, get one more cluster each, at the median place of the unit's registers. A centre that falls in a channel moves to the band's edge below it, since the channel holds its own two clusters.
 
 The spares are inserted after the first global placement and the scan stitch, placed on free sites nearest their cluster's centre and fixed, so that the detailed placer legalizes the logic round them. The gates and the tie nets are dont_touch. The flop is not, because a dont_touch flop stops the clock tree builder, and its tied clock pin keeps the tree away from it anyway. Repair, the clock tree, hold repair and the port clock ECO never use, move, resize or remove a spare. Fill follows.
 
-Utilization stays at most 62.0% of the free area with the spares counted, because the mission's figure governs. The budget comes from the layout of the same netlist without spares. Where the room is short, the band's pitch widens first, up to 60 um, and then the band's clusters drop their ``XOR2x1`` and one ``BUFx2``. The channel and strip clusters stay whole. ``make report-spares`` reads the routed DEF and lists each cluster's place and kinds, fails on a spare input off its cluster's tie net or a spare output that is connected, and gives the largest distance from a logic cell (taps, fill and spares left out) to its nearest cluster in each region, with the spares' count, area and share.
+Utilization stays at most 62.0% of the free area with the spares counted, because the mission's figure governs. The budget comes from the layout of the same netlist without spares. Where the room is short, the band's pitch widens first, up to 60 um, and then the band's clusters drop their ``XOR2x1`` and one ``BUFx2``. The channel and strip clusters stay whole. Release 1.2's netlist took 62.7% without a spare, so release 1.3 takes both steps (``SPARE_BAND_PITCH`` of 60 um and ``SPARE_BAND_REDUCED`` in ``flow/flow.mk``): 27 clusters, 393 cells and 43.4 um2, at 62.0% on build r19. ``make report-spares`` reads the routed DEF and lists each cluster's place and kinds, fails on a spare input off its cluster's tie net or a spare output that is connected, and gives the largest distance from a logic cell (taps, fill and spares left out) to its nearest cluster in each region, with the spares' count, area and share.
 
 Scan
 ----

@@ -44,3 +44,8 @@ release-1.1,adeef66,signoff,13.1,0.0,16.7,2,0,15423,105468,15.0,make signoff on 
 r13,1607eed,route,7.1,0.0,17.4,2,0,15428,105526,15.0,functional ECO of release 1.2 on r12's routed database: 3 flops and 56 gates added, 1 gate removed, none of release 1.1 moved or resized (release-1.2)
 r13-full,1607eed,signoff,13.1,0.0,16.7,2,0,15428,105526,15.0,whole sign-off run of r13 with --record; SIGNOFF PASS with frozen judged (59 added, 1 removed, 219 nets rerouted); port registers 31.3 ps at SS; 116.98 mW (release-1.2)
 release-1.2,9d860b3,signoff,13.1,0.0,16.7,2,0,15428,105526,15.0,make signoff on a clean checkout: release 1.1 and build r13 bit for bit; SIGNOFF PASS with frozen judged and every own check; signoff run --release passed (release-1.2)
+r14n,cc78fc3,route,6.2,0.0,17.3,15,0,15664,109429,18.9,release 1.2's netlist folded and laid out anew without spares: utilization 62.7%; port registers 98.5 ps after the port clock ECO behind a delay cell of the clock tree (release-1.3)
+r14,7d33522,route,14.7,0.0,17.3,3,0,15668,109064,19.8,34 spare clusters (510 cells) and a clock tree of plain buffers: port registers 33.3 ps; utilization 62.7% (release-1.3)
+r18,-,route,15.1,0.0,17.3,2,0,15578,107753,20.1,synthesis following release 1.1's operators from a copy of the script at 7 threads with 34 clusters: port registers 16.8 ps; utilization 62.3% (release-1.3)
+r19,7d8fcd2,route,15.7,0.0,17.3,1,0,15503,107215,19.7,27 clusters with the band at 60 um and without XOR2x1 and one BUFx2: utilization 62.0% (62.04%); spare report passes (release-1.3)
+r19-full,7d8fcd2,signoff,18.6,0.0,16.9,1,0,15503,107215,19.7,make signoff on build r19 in the working tree: SIGNOFF PASS and every own check; port registers 20.1 ps at SS; 117.26 mW (release-1.3)
