@@ -8,9 +8,9 @@ source [file join [file dirname [info script]] outline.tcl]
 set db [ord::get_db]
 
 # CLUSTER
-# Kind, master and the tie cell that holds its inputs. Gates whose output is
-# low with every input high go on the tie-high cell, the rest on the
-# tie-low cell, so that each carries about half of the 30 inputs.
+# Kind, master and the tie cell that holds its inputs. The NAND, AOI, XOR
+# and AO gates go on the tie-high cell and the rest on the tie-low cell, so
+# that each carries about half of the 30 inputs.
 set spare_kinds {
     inv0  INVx2_ASAP7_75t_L   low
     inv1  INVx2_ASAP7_75t_L   low
