@@ -3,9 +3,9 @@ Integration notes
 
 ``svd_engine`` is delivered as one flat hard macro with twelve ``fakeram_256x128`` SRAMs, and the chip places eight of them beside its matrix units. These notes give what the chip needs to place, route, power, clock, time and test each instance from the hand-off views alone. The ports and protocols are in *Interface of the SVD engine*, and the derivation of the outline, the budgets and the scan chains in *Specification of the SVD engine*.
 
-Release 1.2 adds one read-only status bit, ``STATUS`` bit 8 (``nonfinite_input``), which a job sets when a load beat holds an infinity or a NaN. It is made as an ECO on the routed database of release 1.1, so the outline, the pins and their order, the keep-out, the supply grid and the placement of every cell kept from release 1.1 are unchanged, and a chip floorplan made for release 1.1 takes release 1.2 as it is. The abstract is the same file as that of release 1.1, byte for byte. The timing views are written again, and their arcs move by the amounts given under Hand-off views. Software that reads ``STATUS`` must ignore bit 8 or use it as *Interface of the SVD engine*, section Status, gives.
+Release 1.3 is a new layout of release 1.2's function, which added one read-only status bit, ``STATUS`` bit 8 (``nonfinite_input``), set by a job when a load beat holds an infinity or a NaN. The layout carries clusters of spare cells for metal-only changes (section Spare cells). The outline, the pins and their order, the keep-out, the macro places and the supply grid are those of release 1.2, and the abstract is the same file as release 1.2's, byte for byte, so a chip floorplan made for release 1.2 takes release 1.3 as it is. The timing views are new, and the chip must time the engine with them (section Hand-off views). Software that reads ``STATUS`` must ignore bit 8 or use it as *Interface of the SVD engine*, section Status, gives. Release 1.2 itself was an ECO on the routed database of release 1.1, and the run record *Release 1.2* describes it.
 
-Every measured figure comes from build r13, made from the layout inputs of commit 1607eed, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r13 is marked as from the build it was read on, build r12 (the build of release 1.1, whose routed database the ECO starts from), build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
+Every measured figure comes from build r19, made from the layout inputs of commit 7d8fcd2, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r19 is marked as from the build it was read on, build r13 (the build of release 1.2), build r12 (the build of release 1.1), build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Outline and pins
 ----------------
@@ -180,7 +180,7 @@ The block has one supply pair (VDD, VSS). Its IR figures assume the bump model o
 
 The VDD pad at (25, 25) stands over the keep-out and feeds nothing. The figures hold only where every instance sees its pads in this phase, so each engine's south-west corner lies on a point of the chip's VSS bump grid. Engines side by side therefore stand a multiple of 50 um apart, at least 300 um in x and 200 um in y. An engine placed in another phase needs a new IR run with its own pad positions.
 
-The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build r13, from the sign-off report at the workload power of the section Power:
+The specification's limit is a static drop of 3% of the supply on each rail. It covers the block's own grid, from the M9 straps under the pads to the cells, with the pads held at the ideal supply. The static drop of build r19, from the sign-off report at the workload power of the section Power:
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,11 @@ The specification's limit is a static drop of 3% of the supply on each rail. It 
      - Drop (estimate)
      - Worst instance
    * - VDD
-     - 1.35% (9.4 mV)
-     - ``clkbuf_4_2__f_core_clk`` at (161.082, 140.67)
+     - 1.29% (9.05 mV)
+     - ``clkbuf_5_1__f_core_clk`` at (115.668, 151.47)
    * - VSS
-     - 1.34% (9.4 mV)
-     - ``_154722_`` at (269.298, 14.58)
+     - 1.43% (9.99 mV)
+     - ``clkbuf_leaf_72__017870_`` at (257.796, 5.4)
 
 The chip's bumps, package and supply network are in series with the block's grid, so their drops add to the block's. The cells of an engine see the chip's drop at the pads plus the block's drop above. Of any drop budget that the chip sets for the engine's cells, what is left for everything up to the pads is that budget less the block's drop on the same rail, or less the 3% of the specification if the chip plans for a later layout. The chip's network carries the current of all eight engines. No dynamic drop was measured.
 
@@ -202,7 +202,7 @@ Clocks
 
 ``core_clk`` (709 ps) and ``cfg_clk`` (2 ns) are asynchronous in functional mode. Every crossing inside the block is synchronized, so the chip needs no phase relation between them.
 
-The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r13. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means are within 2 ps of sign-off's. Sign-off's frozen check finds the clock tree of release 1.1 unchanged apart from the three new flops on their units' leaves.
+The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r19. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means lie 2.2 to 3.2 ps below sign-off's, so sign-off's means for ``cfg_clk`` lie above the latest register of that report. The tree is built of plain buffers (``BUFx2`` to ``BUFx24``), and the spare flops are on no clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -215,42 +215,42 @@ The insertion delay from each clock pin to the block's registers is given below.
      - Allowed (5% of the period)
    * - ``core_clk``
      - SS
-     - 405.9 ps
-     - 375.6 to 459.1 ps
-     - 31.3 ps
+     - 330.9 ps
+     - 309.7 to 372.1 ps
+     - 20.1 ps
      - 35.45 ps
    * - ``core_clk``
      - FF
-     - 229.9 ps
-     - 210.8 to 258.6 ps
-     - 18.8 ps
+     - 190.6 ps
+     - 173.5 to 210.7 ps
+     - 15.7 ps
      - 35.45 ps
    * - ``cfg_clk``
      - SS
-     - 115.8 ps
-     - 106.2 to 117.5 ps
-     - 3.0 ps
+     - 169.0 ps
+     - 162.7 to 167.5 ps
+     - 1.0 ps
      - 100 ps
    * - ``cfg_clk``
      - FF
-     - 64.8 ps
-     - 59.0 to 66.2 ps
-     - 3.1 ps
+     - 98.7 ps
+     - 94.1 to 97.7 ps
+     - 2.3 ps
      - 100 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure (sign-off, build r13)
+   * - Clock figure (sign-off, build r19)
      - Value
    * - Widest spread of the arrivals at all registers, any clock and corner
-     - 81.4 ps
+     - 62.4 ps
    * - Worst slew at a register clock pin, at TT (measured at TT only)
-     - 27.6 ps, limit 60 ps
+     - 33.6 ps, limit 60 ps
 
-The twelve SRAM macros are not clocked with the registers. Each macro takes ``core_clk`` through a clock gate of its own, enabled by its chip enable register. The gate hangs on the register tree behind a buffer, which the flow moves up the tree, one parent net at a time, until the macro's inputs meet hold (*Specification of the SVD engine*, section Clock tree). The macros therefore run ahead of the registers. In the layout's clock report of build r13 their clock pins are reached 57.8 to 141.5 ps before the mean of the registers at SS and 30.3 to 76.1 ps before it at FF. These arrivals are not in the table above.
+The twelve SRAM macros are not clocked with the registers. Each macro takes ``core_clk`` through a clock gate of its own, enabled by its chip enable register. The gate hangs on the register tree behind a buffer, which the flow moves up the tree, one parent net at a time, until the macro's inputs meet hold (*Specification of the SVD engine*, section Clock tree). The macros therefore run ahead of the registers. In the layout's clock report of build r19 their clock pins are reached 51.2 to 149.5 ps before the mean of the registers at SS and 24.3 to 83.6 ps before it at FF. These arrivals are not in the table above.
 
-The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views. Their early arcs lie well ahead of the earliest register (for ``core_clk`` at SS, 228 ps at the smallest input slew in the views of build r13, against 375.6 ps in the clock report). The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
+The port budgets count from the mean arrival at the block's registers. The chip's tree therefore treats each clock pin of an engine as a sink whose own insertion delay is the mean of the table, and balances that arrival against the chip's registers at the other end of each port path, at every corner the chip signs off. It must balance to the mean, not to the clock-tree-path arcs of the Liberty views. Their early arcs lie well ahead of the earliest register (for ``core_clk`` at SS, 148.6 ps at the smallest input slew in the views of build r19, against 309.7 ps in the clock report). The block's figures take every input, both clock pins included, as driven by a ``BUFx4_ASAP7_75t_L``, and a slower edge at a clock pin adds to the insertion delay.
 
 Shift mode
 ~~~~~~~~~~
@@ -260,7 +260,7 @@ For scan shift the tester drives ``core_clk`` and ``cfg_clk`` from one shift clo
 * Every path between the two clocks that ends at a scan input (``SI``) is timed for setup and hold at the 10 ns period. This includes the step of chain 11 from its ``cfg_clk`` flops through the lockup latch ``scan_lockup_11`` to its ``core_clk`` flops.
 * Paths between the clocks that end at a ``D`` pin keep the functional crossing bound of 709 ps with no hold check, because ``scan_en`` selects ``SI`` at every scan flop while shifting.
 
-The step of chain 11 in the sign-off timing of build r13 runs from its last ``cfg_clk`` flop (``u_regs.status_held[3]``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_core.u_angle.u_rotation.u_multiplier.high_q[21]``):
+The step of chain 11 in the sign-off timing of build r19 runs from its last ``cfg_clk`` flop (``u_regs.cfg_rdata[29]``) into the latch, which is open while ``cfg_clk`` is low, and from the latch to its first ``core_clk`` flop (``u_core.u_angle.g_acc[2].u_accumulator.slot_sum[235]``):
 
 .. list-table::
    :header-rows: 1
@@ -271,15 +271,15 @@ The step of chain 11 in the sign-off timing of build r13 runs from its last ``cf
      - Hold at SS
      - Hold at FF
    * - Last ``cfg_clk`` flop to ``scan_lockup_11``
-     - 4,885.9 ps
-     - 4,930.4 ps
-     - 71.1 ps
-     - 28.0 ps
+     - 4,881.1 ps
+     - 4,927.4 ps
+     - 70.1 ps
+     - 29.5 ps
    * - ``scan_lockup_11`` to first ``core_clk`` flop
-     - 5,109.8 ps
-     - 5,072.0 ps
-     - 4,744.4 ps
-     - 4,836.5 ps
+     - 5,009.5 ps
+     - 5,006.9 ps
+     - 4,842.5 ps
+     - 4,898.3 ps
 
 The chip's test clocking has to bring the two edges to the pins together, and how much skew between them the block tolerates was not measured.
 
@@ -288,7 +288,7 @@ Timing at the ports
 
 Each interface has the budget of the specification's limits. An input delay is the time from the clock edge, taken at the mean arrival at the block's registers, to the data at the pin. An output delay is what the chip keeps for itself from the pin to its register, up to the next edge at that same mean. Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
 
-Worst slack of each interface in functional mode, from the sign-off timing of build r13 at SS and FF:
+Worst slack of each interface in functional mode, from the sign-off timing of build r19 at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -303,59 +303,59 @@ Worst slack of each interface in functional mode, from the sign-off timing of bu
    * - Load stream inputs (``load_valid``, ``load_data``, ``load_last``)
      - core
      - 285 ps in
-     - 13.7 ps
-     - 196.2 ps
-     - 46.0 ps
-     - 26.1 ps
+     - 18.6 ps
+     - 195.7 ps
+     - 50.9 ps
+     - 29.3 ps
    * - ``load_ready``
      - core
      - 285 ps out
-     - 83.5 ps
-     - 244.4 ps
-     - 244.9 ps
-     - 116.8 ps
+     - 147.6 ps
+     - 274.2 ps
+     - 191.7 ps
+     - 95.4 ps
    * - ``unload_ready``
      - core
      - 355 ps in
-     - 14.3 ps
-     - 137.3 ps
-     - 44.7 ps
-     - 28.0 ps
+     - 29.9 ps
+     - 148.9 ps
+     - 43.2 ps
+     - 35.1 ps
    * - Unload outputs and ``done``
      - core
      - 355 ps out
-     - 55.6 ps
-     - 172.8 ps
-     - 150.4 ps
-     - 78.0 ps
+     - 55.4 ps
+     - 178.2 ps
+     - 138.8 ps
+     - 65.3 ps
    * - Register port inputs
      - cfg
      - 1.0 ns in
-     - 515.7 ps
-     - 748.7 ps
-     - 44.9 ps
-     - 18.5 ps
+     - 467.6 ps
+     - 722.2 ps
+     - 62.3 ps
+     - 31.3 ps
    * - Register port outputs
      - cfg
      - 1.0 ns out
-     - 714.7 ps
-     - 856.5 ps
-     - 118.1 ps
-     - 58.5 ps
+     - 702.5 ps
+     - 840.6 ps
+     - 172.0 ps
+     - 91.2 ps
    * - ``scan_in`` but ``scan_in[11]``
      - core
      - 30%, 212.7 ps in
-     - 167.1 ps
-     - 304.4 ps
+     - 50.3 ps
+     - 278.5 ps
      - 41.3 ps
-     - 22.4 ps
+     - 25.3 ps
    * - ``scan_in[11]``
      - cfg
      - 30%, 600 ps in
-     - 1,211.2 ps
-     - 1,296.9 ps
-     - 73.5 ps
-     - 25.4 ps
+     - 1,194.6 ps
+     - 1,285.2 ps
+     - 64.0 ps
+     - 29.5 ps
 
 In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither has a timed path. In shift mode every port has 30% of the 10 ns period (3 ns). The scan ports in shift mode, from the same run:
 
@@ -368,24 +368,24 @@ In functional mode ``scan_en`` is held at 0 and ``scan_out`` is low, so neither 
      - Hold at FF
    * - ``scan_in`` but ``scan_in[11]``
      - core
-     - 6,670.8 ps
-     - 22.4 ps
+     - 6,554.0 ps
+     - 25.3 ps
    * - ``scan_in[11]``
      - cfg
-     - 6,811.2 ps
-     - 25.4 ps
+     - 6,794.6 ps
+     - 29.5 ps
    * - ``scan_out``
      - core
-     - 6,270.4 ps
-     - 84.5 ps
+     - 6,513.1 ps
+     - 69.6 ps
 
 A hold slack is how far the chip's data may change ahead of the mean edge, for example through skew between the chip's launching register and the engine's mean arrival. These ports have little margin:
 
-* The load stream inputs at SS. The worst path runs from ``load_data[80]`` to ``u_core.u_load.beat_data_q[80]``, so the chip must meet the 285 ps input delay with less than 14 ps beyond it.
+* The load stream inputs at SS. The worst path runs from ``load_data[24]`` to ``u_core.u_load.beat_nan_q[0]``, so the chip must meet the 285 ps input delay with less than 19 ps beyond it.
 * ``unload_ready`` at SS.
-* The register port inputs and ``scan_in`` but ``scan_in[11]`` for hold at FF. The worst path runs from ``cfg_wdata[22]`` to ``u_regs.job_tolerance[54]``, with 18.5 ps, and the worst scan path from ``scan_in[15]`` to the first flop of chain 15, with 22.4 ps.
+* The register port inputs and the scan inputs for hold at FF. The worst path runs from ``cfg_wdata[18]`` to ``u_regs.job_tolerance[50]``, with 31.3 ps, and the worst scan path from ``scan_in[9]`` to the first flop of chain 9, with 25.3 ps.
 
-The Liberty views model the ports as arcs from the clock pins. The table ``liberty_ports.rpt`` of the views compares, for a few ports of each interface, the slack that the views give with the hand-off SDC against the layout and against sign-off. On the stream inputs the views read up to 5.0 ps more setup slack than the layout (``load_valid`` at SS), so the chip should not rely on the views at the ps level there and should keep to the budgets above. On the outputs the views read less slack than the layout. The views are written without derates, and the hand-off SDC carries them.
+The Liberty views model the ports as arcs from the clock pins. The table ``liberty_ports.rpt`` of the views compares, for a few ports of each interface, the slack that the views give with the hand-off SDC against the layout and against sign-off. On the stream inputs the views read up to 2.9 ps more setup slack than the layout (``unload_ready`` at SS), so the chip should not rely on the views at the ps level there and should keep to the budgets above. On the stream outputs and ``done`` the views read up to 4.1 ps less setup slack than the layout, and on the register port outputs the two agree within 0.1 ps. The views are written without derates, and the hand-off SDC carries them.
 
 Resets
 ------
@@ -411,7 +411,7 @@ A reset of one domain alone never starts a job. The outcome of each reset is giv
 Test
 ----
 
-Every flop but the four release flops of the reset synchronizers is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The chip's test controller drives these pins of every engine:
+Every flop but the four release flops of the reset synchronizers and the spare flops (section Spare cells) is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The chip's test controller drives these pins of every engine:
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ Every flop but the four release flops of the reset synchronizers is on one of 16
 
 Neither mode times a path from ``scan_en``, so it should change only while both clocks are stopped. ``scan_en`` at 1 opens every clock gate and selects ``SI`` at every scan flop. The reset pins stay released while shifting because the release flops are off the chains. After a shift, the engine is reset as at power-up before functional use, since the shifted state is arbitrary.
 
-The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. Release 1.2 keeps that order. Its ECO puts each new flop on the chain of the flop it is placed beside, directly behind that flop (``u_core.u_load.nonfinite_input`` on chain 15, ``u_link.status_word[16]`` on chain 9 and ``u_regs.status_held[16]`` on chain 11, ahead of its lockup latch), and moves ``u_core.u_angle.g_acc[1].u_accumulator.u_adder.y[44]`` from chain 11 to chain 7, which keeps every chain at 1,019 or 1,020 flops. The chains of build r13 (``scan_chains.txt``, the ECO step's log, the routed netlist and the shift-mode sign-off timing):
+The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. The chains of build r19 (``scan_chains.txt``, the routed netlist and the shift-mode sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +446,7 @@ The chains are stitched by location after the first global placement. Once the t
      - Flops each
      - ``scan_out`` inverted
      - Note
-   * - 0, 2, 7, 9, 15
+   * - 0, 5, 6, 7, 13
      - 1,020
      - no
      -
@@ -454,17 +454,65 @@ The chains are stitched by location after the first global placement. Once the t
      - 1,020
      - no
      - 153 ``cfg_clk`` flops first, then the lockup latch ``scan_lockup_11``, then ``core_clk`` flops
-   * - 1, 3 to 6, 8, 10, 12 to 14
+   * - 1 to 4, 8 to 10, 12, 14, 15
      - 1,019
      - yes
      -
 
-Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r13, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
+Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r19, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
+
+Spare cells
+-----------
+
+The layout holds 27 clusters of spare cells for metal-only changes (*Specification of the SVD engine*, section Floorplan, subsection Spare cells). Every spare is an LVT cell, placed on free sites near its cluster's centre and fixed. A whole cluster has 15 cells:
+
+* two ``INVx2``, two ``BUFx2``, two ``NAND2x1`` and two ``NOR2x1``
+* one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` and the scan flop ``SDFHx1``
+* a ``TIEHIx1`` and a ``TIELOx1`` of its own
+
+In this release the six lattice clusters of the logic band have no ``XOR2x1`` and one ``BUFx2`` only, so that the layout stays within 62.0% of the free area. The clusters stand in these places:
+
+* two in each of the six register channels and two in each end strip of the memory row, at about a quarter and three quarters of their height
+* six on a lattice of 60 um pitch over the logic band
+* one at each of the register port, link, sequencer, load and unload units, at the median place of the unit's registers, moved to the band's edge where that place falls in a channel
+
+The spare report of build r19 (``make report-spares``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Largest distance from a logic cell to its nearest cluster
+   * - Logic band
+     - 11
+     - 59.5 um
+   * - Register channels
+     - 12
+     - 26.1 um
+   * - End strips
+     - 4
+     - 22.6 um
+
+The 393 spare cells take 43.4 um2, 0.28% of the standard-cell area. The cluster table below is generated from the routed DEF of build r19 by ``make report-spares``. Its kinds count the cells of a cluster, tie cells included, and name those that are missing.
+
+.. include:: spare_clusters.rst
+
+Each spare is named ``spare_<cluster>_<kind><n>`` (for example ``spare_band0_nand1``). Every spare input sits on its own cluster's tie net, ``spare_<cluster>_high`` from the ``TIEHIx1`` for the NAND2, AOI22, XOR2 and AO22 inputs and ``spare_<cluster>_low`` from the ``TIELOx1`` for all others, and every spare output is open. The flop has ``CLK``, ``D``, ``SE`` and ``SI`` tied low, so it is on no clock tree and in no scan chain. On build r19 the report found every one of the 792 spare inputs on its own tie net and all 393 outputs open.
+
+A metal-only change uses a spare as follows:
+
+* Its input is cut from the tie net. In the routed DEF of build r19 each of the 54 tie nets has 2.2 to 5.4 um of wire on M2 and M3, six of the tie-low nets add a piece of M4 shorter than 0.5 um, and the nets reach the cell pins on M1 through ``VIA12`` only. A cut on M2 or M3 next to the pin frees an input.
+* The new connections are routed on M2 to M7, within the block's signal layers, and reach the cell pins on M1 through ``VIA12``. M8 and M9 carry the block's supply straps, which stand in for the chip's mesh, and stay untouched, as do the transistor and poly layers.
+* A spare flop that is put to use takes its ``CLK`` from a nearby leaf net of its clock, behind the same clock gate as the registers it works with. In build r19 the leaves of ``core_clk`` are ``clknet_leaf_<n>_core_clk``, ``clknet_leaf_<n>_core_clk_port_clock`` at the port registers, and behind each clock gate ``clknet_leaf_<n>_`` followed by the gated net (``clknet_leaf_3__017871_`` behind ``u_core.u_lane0_gate.u_icg``). The ``cfg_clk`` registers hang on ``clknet_leaf_0__017851_`` to ``clknet_leaf_10__017851_`` behind ``u_regs.u_gate.u_icg`` and on ``clknet_leaf_0_cfg_clk`` to ``clknet_leaf_3_cfg_clk``. The flop's ``SE`` is taken from a net of ``scan_en``'s buffer tree that already drives ``SE`` pins, because the tree also holds inverters.
+* The flop is spliced into a scan chain between two neighbouring flops, and the chain file ``scan_chains.txt`` and the scan shift simulation (``make check-scan``) are updated to match. ``SDFHx1`` has only ``QN``, so an odd number of added flops inverts the chain.
+
+Note that ``make report-spares`` fails on a spare that is put to use, since its input has left the tie net and its output is connected. After any such change the block needs a new extraction, new hand-off views and a whole sign-off run.
 
 Power
 -----
 
-The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build r13, grouped by ``make report-power-groups`` from sign-off's table of instances. The activity comes from a simulation without cell delays, so glitch power is left out.
+The table gives the power of the workload run (``test=workload``, functional mode, TT, 13,260.9 ns) in the sign-off of build r19, with sign-off's table of instances grouped as ``make report-power-groups`` groups it. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -472,29 +520,29 @@ The table gives the power of the workload run (``test=workload``, functional mod
    * - Part
      - Power
    * - Total (estimate)
-     - 117.0 mW
+     - 117.3 mW
    * - Clock network
-     - 10.0 mW
+     - 8.3 mW
    * - Registers
-     - 23.6 mW
+     - 24.0 mW
    * - Combinational cells
-     - 24.2 mW
+     - 25.8 mW
    * - Hold cells
-     - 0.36 mW
+     - 0.30 mW
    * - Port buffers
-     - 0.24 mW
+     - 0.21 mW
    * - SRAM macros (estimate)
      - 58.6 mW
    * - Leakage at TT, within the total
-     - 1.73 mW
+     - 1.78 mW
    * - Leakage at SS and FF
      - not measured
    * - Energy of the run
-     - 1,551 nJ
+     - 1,555 nJ
 
 The SRAM has a typical Liberty view only. Its view gives the twelve macros 10.6 mW in the run, and sign-off adds the specification's 4 mW to each macro on top of that, so the macro part, the total and the IR drop are estimates.
 
-The total is 38.3 mW below the 155.3 mW of release 1.0. Nearly all of the difference is at the SRAM clock pins. The macros' own view gave 47.8 mW in release 1.0, when every macro took every clock edge, and each macro now takes its clock through a gate enabled by its chip enable register.
+The total is 38.0 mW below the 155.3 mW of release 1.0. Nearly all of the difference is at the SRAM clock pins. The macros' own view gave 47.8 mW in release 1.0, when every macro took every clock edge, and each macro now takes its clock through a gate enabled by its chip enable register.
 
 Hand-off views
 --------------
@@ -527,22 +575,91 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with only its corner loaded, from constraints without the input driving cell, so that the chip's own drivers are not counted twice.
 
-The views of release 1.2 are written from the ECO layout. Compared entry by entry with those of build r12, the arcs move as follows:
+The views of release 1.3 are written from the new layout, and the arcs of every interface move against release 1.2's. The placement and the clock tree are new. The mean arrival of ``core_clk`` at the registers fell (sign-off at SS 330.9 against 405.9 ps in release 1.2, at TT 241.1 against 293.8 ps, at FF 190.6 against 229.9 ps), and that of ``cfg_clk`` rose (169.0 against 115.8 ps at SS), because the placer put the register port in the middle of the logic band, where no fence holds it near the west pins. The clock-to-output arcs of the ``core_clk`` ports therefore fall (all but four table entries in the fast view), the setup arcs of nearly every ``core_clk`` input rise, and the clock-to-output arcs of the register port rise. The change of each arc, new view less release 1.2's, in ps, with the constraint tables compared entry by entry and the clock-to-output and clock-tree-path arcs at their first entry (smallest slew and load):
 
-* The setup arcs of ``cfg_addr``, ``cfg_write`` and ``cfg_req`` rise by up to 6.5 ps in the slow view and 3.6 ps in the fast one. Their hold arcs fall by up to 5.3 ps, except the falling hold arc of ``cfg_addr[2]``, which rises by up to 14.7 ps in the slow view and 9.7 ps in the fast one.
-* The clock-to-output arcs of ``unload_valid``, ``load_ready`` and ``cfg_ack`` rise by up to 9.3 ps in the slow view and 7.3 ps in the fast one. The copied cones read the core's sampled reset, which masks ``load_ready`` and ``unload_valid``, and ``cfg_ack`` itself, so those nets gained loads.
-* The minimum period of ``cfg_clk`` rises from 602.0 to 610.0 ps in the slow view and from 302.5 to 308.3 ps in the fast one.
-* Every other arc moves by at most 1.4 ps in the slow view and 2.1 ps in the fast one, and the clock-tree-path arcs by less than 0.1 ps.
+.. list-table::
+   :header-rows: 1
 
-The hand-off SPEF is extracted from the routed DEF by the open tool in the way sign-off extracts it, and on build r11 it equalled sign-off's own SPEF. Every view is timed on it. The source constraints set port delays against the register nearest the mean clock arrival. The hand-off SDC takes that register's late arrival at SS for maximum delays and its early arrival at FF for minimum ones, added to input delays and taken off output delays, as sign-off's timer counts a reference pin. Its header names the reference registers. On build r13 they are sign-off's own at both corners and in both modes (``u_core.u_angle.g_acc[2].u_accumulator.u_adder.align_q[99]`` for ``core_clk`` at SS, 435.5 ps late). The layout program counts output delays from the early arrival instead, less the credit of the shared clock root, and so read the outputs of the source constraints up to 47 ps more pessimistically than sign-off on build r11 (``unload_data[108]``: +28.4 against +57.8 ps, and +59.7 ps with the hand-off SDC).
+   * - Interface
+     - Arc
+     - Slow view
+     - Fast view
+   * - Register port outputs
+     - clock to output
+     - +87.7 to +156.1
+     - +51.7 to +88.0
+   * - Register port inputs
+     - setup
+     - -158.1 to +159.9
+     - -76.6 to +60.3
+   * -
+     - hold
+     - -124.3 to +162.3
+     - -46.1 to +77.0
+   * - ``load_ready``
+     - clock to output
+     - -130.6 to -114.8
+     - -66.2 to -58.5
+   * - Load stream inputs
+     - setup
+     - -35.2 to +213.6
+     - -26.7 to +118.3
+   * -
+     - hold
+     - -208.1 to +30.0
+     - -88.7 to +8.2
+   * - Unload outputs
+     - clock to output
+     - -154.7 to -3.7
+     - -78.5 to +2.7
+   * - ``unload_ready``
+     - setup
+     - +57.8 to +79.0
+     - +23.8 to +33.6
+   * -
+     - hold
+     - -87.7 to -64.9
+     - -52.5 to -39.3
+   * - ``done``
+     - clock to output
+     - -99.1 to -91.9
+     - -37.8 to -31.9
+   * - ``scan_in``
+     - setup
+     - -112.0 to +235.2
+     - -50.4 to +101.8
+   * -
+     - hold
+     - -219.7 to +126.2
+     - -98.7 to +57.5
+   * - ``core_rst_n``
+     - setup
+     - +41.9 to +67.6
+     - +22.2 to +38.0
+   * - ``cfg_rst_n``
+     - setup
+     - -21.3 to -7.5
+     - -14.7 to -4.5
+   * - ``core_clk``
+     - clock tree path
+     - -90.8 to -79.2
+     - -48.1 to -44.9
+   * - ``cfg_clk``
+     - clock tree path
+     - +69.5 to +76.6
+     - +40.0 to +44.9
+
+The smallest load of a clock-to-output table is the pin's own capacitance, which changed as well (register port outputs 7.1 to 9.1 fF in release 1.2, 20.5 to 27.7 fF now), and the capacitance of ``cfg_clk`` fell from 16.5 to 2.7 fF in the slow view. The minimum period of ``cfg_clk`` is now 586.3 ps in the slow view (610.0 ps in release 1.2) and 296.2 ps in the fast one (308.3 ps), and that of ``core_clk`` 676.8 ps (696.1 ps) and 532.0 ps (524.4 ps). Every port still meets its budget in the sign-off of build r19 (section Timing at the ports), and the hand-off views agree with it (below). The chip must time each engine with the views of release 1.3, not release 1.2's.
+
+The hand-off SPEF is extracted from the routed DEF by the open tool in the way sign-off extracts it, and on build r19 it equals sign-off's own SPEF apart from its date line. Every view is timed on it. The source constraints set port delays against the register nearest the mean clock arrival. The hand-off SDC takes that register's late arrival at SS for maximum delays and its early arrival at FF for minimum ones, added to input delays and taken off output delays, as sign-off's timer counts a reference pin. Its header names the reference registers. On build r19 they are sign-off's own at both corners and in both modes (``u_core.u_angle.g_acc[0].u_accumulator.slot_sum[144]`` for ``core_clk`` at SS, 358.0 ps late). The layout program counts output delays from the early arrival instead, less the credit of the shared clock root, and so read the outputs of the source constraints up to 47 ps more pessimistically than sign-off on build r11 (``unload_data[108]``: +28.4 against +57.8 ps, and +59.7 ps with the hand-off SDC).
 
 The SDC is resolved in the open tool, on the routed DEF, because the reference register is chosen by the sign-off command's port-budget procedure, which needs the timer's inner commands. The layout program lacks them, and there the procedure chose another register, 2.1 ps later at SS on build r11, so the SDC read 85 outputs up to 2.7 ps above sign-off. In shift mode the open tool passes no clock edge through the clock gates that case analysis holds open, and on build r12 would count only 1,601 of the 16,157 registers. The shift SDC therefore takes the functional mode's reference registers and arrivals at each corner. The tree is the same in both modes, and sign-off chose the same registers in both.
 
-``make check-views-sdc`` compares every port's setup at SS and hold at FF with the whole sign-off run. The hand-off SDC, on the layout and on the netlist with SPEF, may read at most 2 ps above sign-off and 15 ps below it. The Liberty views may read 9 ps above and 15 ps below. The views' lumped clock pin is reached late by the SDC's ``BUFx4_ASAP7_75t_L`` (7.0 ps on build fb), so on build r13 they read input setup up to 5.3 ps (``scan_in[6]``) and output hold up to 3.7 ps (``unload_data[56]``) optimistic, and the chip should keep 9 ps beyond the views there. The layout program's slowest-condition arcs read up to 8.9 ps pessimistic (``cfg_wdata[11]``). In functional mode the source constraints and the hand-off SDC are also timed side by side in the open tool, and every input must agree within 1 ps.
+``make check-views-sdc`` compares every port's setup at SS and hold at FF with the whole sign-off run. The hand-off SDC, on the layout and on the netlist with SPEF, may read at most 2 ps above sign-off and 15 ps below it. The Liberty views may read 9 ps above and 15 ps below. The views' lumped clock pin is reached late by the SDC's ``BUFx4_ASAP7_75t_L`` (7.0 ps on build fb), which makes their input setup and output hold optimistic. On build r19 the views read input setup up to 3.0 ps optimistic (``scan_in[8]``), output hold up to 2.5 ps (``unload_data[28]``) and the hold of the register port inputs up to 6.7 ps (``cfg_wdata[30]``), and the chip should keep 9 ps beyond the views there. The layout program's slowest-condition arcs read up to 10.9 ps pessimistic (``cfg_wdata[11]``). In functional mode the source constraints and the hand-off SDC are also timed side by side in the open tool, and every input must agree within 1 ps.
 
 Sign-off lists one path per endpoint, so an input is compared through the endpoint of its own worst path. Where sign-off's path into that endpoint starts at the input, the slacks are compared directly. Otherwise the input may read no more than 15 ps below sign-off's slack at that endpoint, and no more than the tolerance above any path sign-off lists from it. The resets are judged in the SDC only, since a view's arc cannot carry a bound that ignores clock latency. ``make check-views-sdc-fault`` lowers one output delay by 5 ps and one hold arc of the fast view by 20 ps, and passes only if the check fails on exactly those two ports.
 
-On build r13 ``make check-views-sdc`` passes against its whole sign-off run:
+On build r19 ``make check-views-sdc`` passes against its whole sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -551,19 +668,19 @@ On build r13 ``make check-views-sdc`` passes against its whole sign-off run:
      - Setup at SS, less sign-off
      - Hold at FF, less sign-off
    * - Hand-off SDC, layout and netlist, functional mode
-     - -6.0 to +0.3 ps
-     - -8.9 to +0.2 ps
+     - -5.8 to +0.2 ps
+     - -10.9 to +0.2 ps
    * - Hand-off SDC, layout and netlist, shift mode
-     - -6.0 to +0.6 ps
-     - -8.9 to +0.3 ps
+     - -5.8 to +0.9 ps
+     - -10.8 to +0.2 ps
    * - Liberty views
-     - -7.0 to +5.3 ps
-     - -12.1 to +3.7 ps
+     - -4.5 to +3.0 ps
+     - -11.0 to +6.7 ps
    * - Source constraints against the hand-off SDC, open tool
      - 0.0 ps
      - 0.0 ps
 
-On build r13 the fault run caught both planted ports, and a run without sign-off's reports failed, as it should.
+The fault run was read on build r13, where it caught both planted ports, and a run without sign-off's reports failed, as it should.
 
 The abstract is read back by its own check:
 
@@ -572,17 +689,17 @@ The abstract is read back by its own check:
 
    * - Target
      - Check
-     - Build r13
+     - Build r19
    * - ``make check-abstract``
      - Every layer of the abstract is open over the keep-out of the routed DEF and closed elsewhere, and every pin stands on its edge and layers. ``make check-abstract-fault`` closes the keep-out on M2 and passes only if the check then fails
      - pass (fault caught on build r11)
 
-The abstract and both Liberty views of build r13 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r13 the check passed on all three views.
+The abstract and both Liberty views of build r19 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r19 the check passed on all three views.
 
 Risks of the specification
 --------------------------
 
-Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build r13.
+Three parts of the timing at 709 ps were known risks of the specification. Each ended as below in build r19.
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +709,10 @@ Three parts of the timing at 709 ps were known risks of the specification. Each 
      - Figure
    * - 53-bit multiplier trees at 709 ps, and the SLVT share they need
      - Closed with four multiplier stages. The SLVT share stays within the limit of 25% (``make check-vt``)
-     - 15.0% of the cells (15,850 of 105,526)
+     - 19.7% of the cells (21,094 of 107,215)
    * - Stage map at a fixed lane latency
      - The lane latency is 11 in both lanes, under the cap of 12, and the spare cycle was not needed. Every arithmetic stage ends within the target of 0 to 105 ps at SS (``stage_slack.rpt``, extracted). The operand stage starts at the SRAM read, so its slack is an estimate
-     - +8.5 to +67.1 ps
+     - +25.5 to +65.5 ps
    * - Fanout of cosine, sine, SRAM read data and lane enables
      - The RTL duplicates the drivers (below). The layout program cloned no gate (its repair tables show 0 clones throughout), and no register in the lanes or the angle unit drives more than the limit of 24 loads (``fanout.rpt``)
      - 23 loads at most
@@ -607,4 +724,4 @@ The drivers are duplicated in the RTL, and synthesis keeps the copies:
 * ``svd_core`` gives each lane its own clock gate, whose enable is formed from that lane's issue, angle load and busy signals, and ``svd_sequencer`` keeps one register set of lane inputs for each lane.
 * The accumulators and the tree adder copy their slot and operand selects once for each slice (``entry_slot_copy``, ``select_a_copy``, ``select_b_copy``).
 
-The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build r13, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.
+The project's equivalence check proves the routed netlist equivalent to the RTL with ``scan_en`` held at 0 in every CI run, so it covers functional mode only. Sign-off's own checks of build r19, also in functional mode, proved its routed netlist equal to the synthesized netlist and to the RTL in every register and output.

@@ -359,7 +359,7 @@ The chip carries eight engines, so a fault found after the base masks are made m
      - 1 each
      - 
 
-The spares are LVT, the base Vt of the logic, so they never count against the SLVT share, and no ``xp`` size is used. Each cluster's tie-high cell holds 14 inputs and its tie-low cell 16, within the fanout limit. No spare input is on a rail or a signal net, and every spare output is open. The spare flop's clock, ``SE`` and ``SI`` are tied, so it is on no clock tree and in no scan chain. A flop that is put to use joins a clock leaf and a chain in metal. The cells are named ``spare_<cluster>_<kind><n>``, and the tie nets ``spare_<cluster>_high`` and ``spare_<cluster>_low``.
+The spares are LVT, the base Vt of the logic, so they never count against the SLVT share, and no ``xp`` size is used. Each cluster's tie-high cell holds 14 inputs and its tie-low cell 16 (12 and 15 in a band cluster without ``XOR2x1`` and one ``BUFx2``), within the fanout limit. No spare input is on a rail or a signal net, and every spare output is open. The spare flop's clock, ``SE`` and ``SI`` are tied, so it is on no clock tree and in no scan chain. A flop that is put to use joins a clock leaf and a chain in metal. The cells are named ``spare_<cluster>_<kind><n>``, and the tie nets ``spare_<cluster>_high`` and ``spare_<cluster>_low``.
 
 The clusters are placed from the free area that the script finds in the block (rows, macro halos, keep-out, fixed cells), with no coordinate typed in:
 

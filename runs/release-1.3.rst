@@ -113,7 +113,7 @@ The spare report on build r19 (``make report-spares``)::
     spare area 43.390 um2: 0.28% of standard-cell area 15710.752 um2 (fill and decap excluded), 0.17% of free area 25235.020 um2 (rows)
     spare report: PASS
 
-Every logic cell is within 26.2 um of a cluster in the register channels, 22.6 um in the end strips and 59.5 um in the logic band. ``make report-spares-fault`` moved ``spare_band0_nand0/A`` onto a signal net in a copy, and the report failed on that pin alone. Sign-off's equivalence, structure and electrical checks passed with the spares in and flagged none of them. The tie cells drive 14 and 16 inputs, and the layout program warns that they hold too many pins (RSZ-9918) but leaves them, as they are dont_touch.
+Every logic cell is within 26.2 um of a cluster in the register channels, 22.6 um in the end strips and 59.5 um in the logic band. ``make report-spares-fault`` moved ``spare_band0_nand0/A`` onto a signal net in a copy, and the report failed on that pin alone. Sign-off's equivalence, structure and electrical checks passed with the spares in and flagged none of them. The tie cells drive up to 14 and 16 inputs, and the layout program warns that they hold too many pins (RSZ-9918) but leaves them, as they are dont_touch.
 
 Before and after
 ----------------
@@ -167,3 +167,4 @@ Not run
 * Power and IR drop rest on the SRAM's typical view (estimates).
 * The band's lattice of 60 um was not compared with one of 40 um on the same netlist; build r18 with every cluster at 40 um reached 39.6 um in the band on build r15's placement.
 * No spare was put to use in a trial metal change.
+* ``make report-spares`` has no list of spares in use, so it will fail on the first spare that a metal change takes; that change must give the report such a list.

@@ -42,7 +42,7 @@ Open:
 - Clock-gating coverage on the workload leaves about 8 mW in registers clocked while they hold their value (rotation unit, unload buffer, tree, accumulators); gating them more is an RTL change not made here (`make report-gating`).
 - Only the three reset tests start from random flop values. The other nine testbench runs start from zero, and the status-transfer sweep never placed a register port reset in the phase with request and acknowledge both low. The delay of `STATUS` bit 8 after the beat that sets it is checked only against `done` ([doc/interface.rst](doc/interface.rst)).
 - The first-reset block of the RTL assertions stands in ten modules, and two reset sweeps of the testbench share their structure. The stage-slack and fanout checks keep report procedures of their own (`duplicates`).
-- No spare has been put to use in a trial metal change.
+- No spare has been put to use in a trial metal change, and `make report-spares` has no list of spares in use, so it will fail on the first spare that a metal change takes.
 - SRAM paths, power and IR drop rest on the macro's typical view only.
 
 ## Using it
