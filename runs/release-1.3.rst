@@ -160,6 +160,29 @@ The abstract ``views/svd_engine.lef`` of build r19 is byte for byte release 1.2'
     $ cmp release-1.2/svd_engine.lef views/svd_engine.lef && echo identical
     identical
 
+make signoff on a clean checkout
+--------------------------------
+
+We cloned commit f15e027 afresh, with an empty build folder and an empty ``HOME``, and ran ``make signoff``. It synthesized the RTL, laid it out to GDS and wrote the views in 49 minutes, with ``.ci/run`` sharing the machine for part of them. The routed DEF (SHA-256 559b7261...) is byte for byte build r19's, and sign-off's rebuilt check found the committed views equal to the rebuilt ones::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS svd_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    own checks: all passed
+    floorplan: 6 passed, 0 failed
+    spare report: PASS
+    scan shift: every chain passed
+    PASS abstract: every layer open over the keep-out and closed elsewhere, every pin on its edge and layer
+    PASS hand-off views: every port within its bounds of sign-off
+    make signoff: all passed
+
+``lock`` has nothing to judge in a clone outside the project's folder, and ``signoff lock`` in the project passes (146 locked files, ``tb/`` and ``tests/cases/`` among them). The record check compared the run's figures with ``runs/signoff.csv``, which a second whole sign-off run of build r19 with ``--record`` wrote (29 passed), and found all 17 within its 2%. Commits after f15e027 change documents and the tools note only.
+
+``.ci/run`` on a clean clone of fa0dc7f with an empty ``HOME`` passed in 35.5 minutes. Its flow gave the same routed layout, the 13 status mutants were caught in 35 s, the spare report passed and its fault run was caught, and the equivalence check proved the routed netlist, spares in, equal to the RTL in 27 s. The commits after fa0dc7f change the recorded sign-off figures, documents and the tools note, none of which CI reads.
+
 Not run
 -------
 
