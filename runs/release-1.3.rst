@@ -179,6 +179,12 @@ We cloned commit f15e027 afresh, with an empty build folder and an empty ``HOME`
     PASS hand-off views: every port within its bounds of sign-off
     make signoff: all passed
 
+``signoff run signoff/svd_engine.toml --release`` on the same build, in a folder of its own, passed in 26 minutes with nothing open (the pending list holds only the project's own row ``flow_grt_overflow``)::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS svd_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
 ``lock`` has nothing to judge in a clone outside the project's folder, and ``signoff lock`` in the project passes (146 locked files, ``tb/`` and ``tests/cases/`` among them). The record check compared the run's figures with ``runs/signoff.csv``, which a second whole sign-off run of build r19 with ``--record`` wrote (29 passed), and found all 17 within its 2%. Commits after f15e027 change documents and the tools note only.
 
 ``.ci/run`` on a clean clone of fa0dc7f with an empty ``HOME`` passed in 35.5 minutes. Its flow gave the same routed layout, the 13 status mutants were caught in 35 s, the spare report passed and its fault run was caught, and the equivalence check proved the routed netlist, spares in, equal to the RTL in 27 s. The commits after fa0dc7f change the recorded sign-off figures, documents and the tools note, none of which CI reads.
