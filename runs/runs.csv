@@ -5,7 +5,7 @@ closure-t1,-,place,-102.0,-10.7,-13.9,0.099,-,15290,109739,14.7,old synthesis se
 closure-s3,-,place,-119.4,-1.8,-13.9,0.100,-,15265,108638,12.0,new synthesis settings with the scan_en setup exception and no repair after placement (trial)
 closure-p1,ec08658,place,15.5,0.0,-11.3,0.100,-,15209,109183,12.9,scan_en setup exception and setup repair after placement
 closure-q1,7c56905,place,18.6,0.0,-6.1,0.099,-,15323,111022,13.6,sticky bits and load element class off the long chains
-closure-final,5469e6d,place,21.7,0.0,-11.3,0.099,-,15160,107803,12.9,square-root flag copied in fp_divsqrt; stage slack, fanout and SLVT checks pass
+closure-final,5469e6d,place,21.7,0.0,-11.3,0.099,-,15160,107803,12.9,"square-root flag copied in fp_divsqrt; stage slack, fanout and SLVT checks pass"
 integ-place,427443c,place,21.7,0.0,-11.3,0.099,-,15160,107803,12.9,integration build on the 289 x 170 outline; early sign-off and the equivalence check of the placed scan netlist pass
 ir-first,4630d30,route,-,-,-,-,-,-,-,-,static IR at TT on the first routed layout: VDD 1.97% and VSS 1.51% against 3%
 backend-b3,-,route,-432.1,-8.6,8.5,1276,31,15627,107866,15.3,first routed trial; M8 straps 0.9 um apart break the spacing rule; core_clk WNS -60.6 ps; overflow in tracks over the adjusted capacity
@@ -41,8 +41,8 @@ r12,693727e,route,7.8,0.0,17.4,2,0,15422,105468,15.0,ECO tries weaker leaf buffe
 r12-full,693727e,signoff,13.1,0.0,16.7,2,0,15423,105468,15.0,whole sign-off run of r12 with --record; SIGNOFF PASS; port registers 31.3 ps at SS; 116.97 mW (recovery-1.1)
 release-1.1-r11,e3a9f4e,signoff,9.5,0.0,9.9,2,0,15384,104823,15.1,make signoff on a clean checkout: build r11 bit for bit; SIGNOFF PASS; port registers 31.8 ps at SS; 116.9 mW; check-views-sdc fails on outputs 2.7 ps over its 2 ps bound (release-1.1)
 release-1.1,adeef66,signoff,13.1,0.0,16.7,2,0,15423,105468,15.0,make signoff on a clean checkout: build r12 bit for bit; SIGNOFF PASS and every own check; port registers 31.3 ps at SS; 116.97 mW; signoff run --release passed (release-1.1)
-r13,1607eed,route,7.1,0.0,17.4,2,0,15428,105526,15.0,functional ECO of release 1.2 on r12's routed database: 3 flops and 56 gates added, 1 gate removed, none of release 1.1 moved or resized (release-1.2)
-r13-full,1607eed,signoff,13.1,0.0,16.7,2,0,15428,105526,15.0,whole sign-off run of r13 with --record; SIGNOFF PASS with frozen judged (59 added, 1 removed, 219 nets rerouted); port registers 31.3 ps at SS; 116.98 mW (release-1.2)
+r13,1607eed,route,7.1,0.0,17.4,2,0,15428,105526,15.0,"functional ECO of release 1.2 on r12's routed database: 3 flops and 56 gates added, 1 gate removed, none of release 1.1 moved or resized (release-1.2)"
+r13-full,1607eed,signoff,13.1,0.0,16.7,2,0,15428,105526,15.0,"whole sign-off run of r13 with --record; SIGNOFF PASS with frozen judged (59 added, 1 removed, 219 nets rerouted); port registers 31.3 ps at SS; 116.98 mW (release-1.2)"
 release-1.2,9d860b3,signoff,13.1,0.0,16.7,2,0,15428,105526,15.0,make signoff on a clean checkout: release 1.1 and build r13 bit for bit; SIGNOFF PASS with frozen judged and every own check; signoff run --release passed (release-1.2)
 r14n,cc78fc3,route,6.2,0.0,17.3,15,0,15664,109429,18.9,release 1.2's netlist folded and laid out anew without spares: utilization 62.7%; port registers 98.5 ps after the port clock ECO behind a delay cell of the clock tree (release-1.3)
 r14,7d33522,route,14.7,0.0,17.3,3,0,15668,109064,19.8,34 spare clusters (510 cells) and a clock tree of plain buffers: port registers 33.3 ps; utilization 62.7% (release-1.3)
