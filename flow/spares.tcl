@@ -92,6 +92,11 @@ proc covered {x y points pitch} {
     return 0
 }
 
+# The samples that no centre of the list covers
+proc uncovered {samples centres pitch} {
+    lmap sample $samples {expr {[covered {*}$sample $centres $pitch] ? [continue] : $sample}}
+}
+
 set geometry [dict create core_left $core_left core_right $core_right core_bottom $core_bottom \
     band_top $band_top keepout_right $keepout_right keepout_top $keepout_top]
 set samples {}
@@ -103,7 +108,7 @@ for {set y [expr {$core_bottom + 0.5}]} {$y < $band_top} {set y [expr {$y + 2.0}
     }
 }
 set fixed_points [lmap {name entry} $centres {lrange $entry 0 1}]
-set samples [lmap point $samples {expr {[covered {*}$point $fixed_points $band_pitch] ? [continue] : $point}}]
+set samples [uncovered $samples $fixed_points $band_pitch]
 
 set best {}
 foreach shift_x {0.0 0.25 0.5 0.75} {
@@ -124,17 +129,17 @@ foreach shift_x {0.0 0.25 0.5 0.75} {
         set kept {}
         set open $samples
         foreach point $points {
-            set reached [lmap sample $open {expr {[covered {*}$sample [list $point] $band_pitch] ? $sample : [continue]}}]
-            if {[llength $reached]} {
+            set left [uncovered $open [list $point] $band_pitch]
+            if {[llength $left] < [llength $open]} {
                 lappend kept $point
-                set open [lmap sample $open {expr {[covered {*}$sample [list $point] $band_pitch] ? [continue] : $sample}}]
+                set open $left
             }
         }
         # What the moved centres leave open gets a centre of its own
         while {[llength $open]} {
             set point [lindex $open 0]
             lappend kept $point
-            set open [lmap sample $open {expr {[covered {*}$sample [list $point] $band_pitch] ? [continue] : $sample}}]
+            set open [uncovered $open [list $point] $band_pitch]
         }
         if {$best eq "" || [llength $kept] < [llength $best]} {
             set best $kept
@@ -180,11 +185,6 @@ foreach {name pattern} $units {
 # Each row's free spans in database units, less every cell that is already
 # fixed (taps, macros, port buffers). Cells that global placement put down
 # are not yet legal and do not count.
-set free {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict set free [$row getName] [list [list [$box xMin] [$box xMax]]]
-}
 proc take_span {spans start end} {
     set result {}
     foreach span $spans {
@@ -202,9 +202,11 @@ proc take_span {spans start end} {
     }
     return $result
 }
+set free {}
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
+    dict set free [$row getName] [list [list [$box xMin] [$box xMax]]]
     dict set rows [$row getName] [list $row [$box yMin] [$box yMax]]
 }
 foreach inst [$block getInsts] {
