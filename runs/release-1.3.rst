@@ -163,7 +163,7 @@ The abstract ``views/svd_engine.lef`` of build r19 is byte for byte release 1.2'
 make signoff on a clean checkout
 --------------------------------
 
-We cloned commit f15e027 afresh, with an empty build folder and an empty ``HOME``, and ran ``make signoff``. It synthesized the RTL, laid it out to GDS and wrote the views in 49 minutes, with ``.ci/run`` sharing the machine for part of them. The routed DEF (SHA-256 559b7261...) is byte for byte build r19's, and sign-off's rebuilt check found the committed views equal to the rebuilt ones::
+We cloned commit 5a81415 afresh, with an empty build folder and an empty ``HOME``, and ran ``make signoff``. It synthesized the RTL, laid it out to GDS and wrote the views in 51 minutes, with ``.ci/run`` sharing the machine for most of them. The routed DEF (SHA-256 559b7261...) is byte for byte build r19's, and sign-off's rebuilt check found the committed views equal to the rebuilt ones::
 
     PASS  rebuilt      3 of 3 items passed
     PASS  equiv        6 of 6 items passed
@@ -179,15 +179,15 @@ We cloned commit f15e027 afresh, with an empty build folder and an empty ``HOME`
     PASS hand-off views: every port within its bounds of sign-off
     make signoff: all passed
 
-``signoff run signoff/svd_engine.toml --release`` on the same build, in a folder of its own, passed in 26 minutes with nothing open (the pending list holds only the project's own row ``flow_grt_overflow``)::
+``signoff run signoff/svd_engine.toml --release`` on the same build, in a folder of its own, passed in 23 minutes with nothing open (the pending list holds only the project's own row ``flow_grt_overflow``)::
 
     PASS  rebuilt      3 of 3 items passed
     PASS  record       17 of 17 items passed
     SIGNOFF PASS svd_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-``lock`` has nothing to judge in a clone outside the project's folder, and ``signoff lock`` in the project passes (146 locked files, ``tb/`` and ``tests/cases/`` among them). The record check compared the run's figures with ``runs/signoff.csv``, which a second whole sign-off run of build r19 with ``--record`` wrote (29 passed), and found all 17 within its 2%. Commits after f15e027 change documents and the tools note only.
+``lock`` has nothing to judge in a clone outside the project's folder, and ``signoff lock`` in the project passes (146 locked files, ``tb/`` and ``tests/cases/`` among them). The record check compared the run's figures with ``runs/signoff.csv``, which a second whole sign-off run of build r19 with ``--record`` wrote (29 passed), and found all 17 within its 2%. A first clean checkout, of f15e027, passed the same way in 49 minutes, and ``signoff run --release`` passed on its build in 26 minutes. Commits a010233 and 5a81415 then tidied the spare script and the generator of the choices file without changing what they write (the spare cells and nets byte for byte at pitches of 60 and 40 um, the choices file byte for byte), so the clean run was repeated on 5a81415. Later commits change documents only.
 
-``.ci/run`` on a clean clone of fa0dc7f with an empty ``HOME`` passed in 35.5 minutes. Its flow gave the same routed layout, the 13 status mutants were caught in 35 s, the spare report passed and its fault run was caught, and the equivalence check proved the routed netlist, spares in, equal to the RTL in 27 s. The commits after fa0dc7f change the recorded sign-off figures, documents and the tools note, none of which CI reads.
+``.ci/run`` on a clean clone of 5a81415 with an empty ``HOME`` passed in 42 minutes, and on fa0dc7f in 35.5 minutes. Both flows gave build r19's routed DEF, the 13 status mutants were caught, the spare report passed and its fault run was caught, and the equivalence check proved the routed netlist, spares in, equal to the RTL in 27 and 28 s.
 
 Not run
 -------

@@ -49,4 +49,4 @@ r14,7d33522,route,14.7,0.0,17.3,3,0,15668,109064,19.8,34 spare clusters (510 cel
 r18,-,route,15.1,0.0,17.3,2,0,15578,107753,20.1,synthesis following release 1.1's operators from a copy of the script at 7 threads with 34 clusters: port registers 16.8 ps; utilization 62.3% (release-1.3)
 r19,7d8fcd2,route,15.7,0.0,17.3,1,0,15503,107215,19.7,27 clusters with the band at 60 um and without XOR2x1 and one BUFx2: utilization 62.0% (62.04%); spare report passes (release-1.3)
 r19-full,7d8fcd2,signoff,18.6,0.0,16.9,1,0,15503,107215,19.7,make signoff on build r19 in the working tree: SIGNOFF PASS and every own check; port registers 20.1 ps at SS; 117.26 mW (release-1.3)
-release-1.3,f15e027,signoff,18.6,0.0,16.9,1,0,15503,107215,19.7,make signoff on a clean checkout: build r19 byte for byte; SIGNOFF PASS and every own check with the spare report; signoff run --release passed (release-1.3)
+release-1.3,5a81415,signoff,18.6,0.0,16.9,1,0,15503,107215,19.7,make signoff on a clean checkout: build r19 byte for byte; SIGNOFF PASS and every own check with the spare report; signoff run --release passed (release-1.3)

@@ -4,7 +4,7 @@
 
 ![routed layout of release 1.3, with the spare cell clusters in red](runs/release-1.3.png)
 
-The block is **signed off** at release 1.3 on build `r19`. Release 1.3 is a new layout of release 1.2's function (release 1.2 added the read-only status bit `STATUS.nonfinite_input`, bit 8) with 27 clusters of spare cells for metal-only changes, placed by plan: two in each register channel and end strip of the memory row, six on a 60 um lattice over the logic band, and one at each of the register port, link, sequencer, load and unload units. Ports, pins, pin order, outline, keep-out, macro places and the abstract are release 1.2's, byte for byte; the Liberty views are new. The synthesis builds its operators as release 1.1's synthesis did, where they are unchanged, and the clock tree is built of plain buffers ([runs/release-1.3.rst](runs/release-1.3.rst) gives the run without spares and each step). The figures below come from build r19, made from the layout inputs of commit 7d8fcd2, and its whole sign-off run. `make signoff` on a clean checkout of commit f15e027 rebuilt build r19 byte for byte and passed sign-off and every own check, the spare report included, and `signoff run --release` passed on that build; later commits change documents only. `.ci/run` passed on a clean clone of fa0dc7f.
+The block is **signed off** at release 1.3 on build `r19`. Release 1.3 is a new layout of release 1.2's function (release 1.2 added the read-only status bit `STATUS.nonfinite_input`, bit 8) with 27 clusters of spare cells for metal-only changes, placed by plan: two in each register channel and end strip of the memory row, six on a 60 um lattice over the logic band, and one at each of the register port, link, sequencer, load and unload units. Ports, pins, pin order, outline, keep-out, macro places and the abstract are release 1.2's, byte for byte; the Liberty views are new. The synthesis builds its operators as release 1.1's synthesis did, where they are unchanged, and the clock tree is built of plain buffers ([runs/release-1.3.rst](runs/release-1.3.rst) gives the run without spares and each step). The figures below come from build r19, made from the layout inputs of commit 7d8fcd2, and its whole sign-off run. `make signoff` on a clean checkout of commit 5a81415 rebuilt build r19 byte for byte and passed sign-off and every own check, the spare report included, and `signoff run --release` passed on that build; later commits change documents only. `.ci/run` passed on a clean clone of 5a81415.
 
 Each release rebuilds and signs off from its final commit with `make signoff`: release 1.2 from 20e352d (an ECO on release 1.1's routed database, [runs/release-1.2.rst](runs/release-1.2.rst)), release 1.1 from 4586da2 ([runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 from bd19f0f ([runs/release-1.0.rst](runs/release-1.0.rst)). Their figures are in their records.
 
