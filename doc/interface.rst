@@ -165,7 +165,7 @@ A transfer is a request and an acknowledge, both in ``cfg_clk``. The host raises
    * - 1
      - ``STATUS``
      - R
-     - bit 0 ``busy``, bit 1 ``done``, bit 2 ``converged``, bit 3 ``load_error``, bit 4 ``norm_error``, bit 5 ``config_error``, bit 6 ``start_refused``, bit 7 ``core_in_reset``, bit 8 ``nonfinite_input``
+     - bit 0 ``busy``, bit 1 ``done``, bit 2 ``converged``, bit 3 ``load_error``, bit 4 ``norm_error``, bit 5 ``config_error``, bit 6 ``start_refused``, bit 7 ``core_in_reset``, bit 8 ``nonfinite_input``, bit 9 ``write_ignored`` (from release 1.4)
      - 0
    * - 2
      - ``SIZE``
@@ -193,7 +193,7 @@ A transfer is a request and an acknowledge, both in ``cfg_clk``. The host raises
      - bits 7:0 sweeps run by the current or last job
      - 0
 
-Unused bits and other addresses read as zero, and writes to them are acknowledged and ignored. Writes to read-only registers are ignored.
+Unused bits and other addresses read as zero, and writes to them are acknowledged and have no effect. Writes to read-only registers have no effect.
 
 Status
 ~~~~~~
@@ -209,13 +209,39 @@ After a register port reset, and after the core is seen leaving reset, the regis
 * ``config_error`` is set when a start is refused for an illegal setting, and cleared by the next accepted start.
 * ``start_refused`` is set when a start write is ignored, or a pending start is withdrawn because the core was reset. It is cleared by the next accepted start.
 * ``core_in_reset`` is high while the core domain is in reset, as seen through a synchronizer.
+* ``write_ignored`` (release 1.4 on) is set by a write to ``SIZE``, ``TOL_LO``, ``TOL_HI`` or ``SWEEP_LIMIT`` that the register port acknowledges and drops, and by no other event. It is cleared by an accepted start and by a register port reset, and by nothing else. The rules are below, under Settings writes.
 
 Starting a job
 ~~~~~~~~~~~~~~
 
 A write of 1 to ``CONTROL.start`` is accepted when the engine is not busy, no start is pending, the core is not in reset, and the settings are legal: ``m`` even from 2 to 64, ``n`` even from 2 to 32, the tolerance finite with its sign bit clear, and the sweep limit from 1 to 255. A start while busy, pending, without a valid status word or with the core in reset is ignored and sets ``start_refused``, whatever its settings. Otherwise a start with an illegal setting is refused at once: ``config_error`` is set and nothing else happens.
 
-An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done``, ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and ``SWEEP_COUNT`` read 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can be read back unless a register port reset has since returned them to their reset values.
+An accepted start makes the start pending. From that edge ``busy`` reads 1, ``done``, ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and ``SWEEP_COUNT`` read 0, and writes to ``SIZE``, ``TOL_LO``, ``TOL_HI`` and ``SWEEP_LIMIT`` are acknowledged and ignored. The start crosses to the core as a four-phase request. The core samples the settings, begins the job and acknowledges through the status word. The start stays pending until the register port has received a status word that shows the acknowledge and then one that shows it withdrawn, so every status read after the start write shows the new job (``busy`` 1, ``done`` 0). While a job runs, configuration writes are ignored, so the settings of the running job can be read back unless a register port reset has since returned them to their reset values, or a write taken after that reset, before the first status word, has changed them.
+
+Settings writes
+~~~~~~~~~~~~~~~
+
+A write to ``SIZE``, ``TOL_LO``, ``TOL_HI`` or ``SWEEP_LIMIT`` is decided at the ``cfg_clk`` edge that samples its request, after which ``cfg_ack`` reads high, from the register port's state before that edge. It is dropped when at that edge a start is pending, or the register port holds a valid status word that shows ``busy``. Otherwise it is taken, and the register holds the new value from that edge. A dropped write is acknowledged like any other and changes no register. It sets ``write_ignored`` at the same edge, so a ``STATUS`` read in the next transfer shows it. The bit is the complement of the take condition for these four addresses, so a write near a job's end goes either way, and the bit and a read-back of the register agree on which.
+
+``write_ignored`` is cleared at the edge that accepts a start, and by a register port reset: it reads 0 in the first transfer after the reset ends. A start that the register port accepts and the core then refuses (``start_refused``) has cleared it at the accepting edge. Nothing else changes it: a core reset, a start write that is ignored or refused for an illegal setting, a write that is taken, a write to ``CONTROL``, ``STATUS``, ``SWEEP_COUNT`` or an address with no register, and every read leave it as it is. Once set it stays set, through later taken writes, until one of the two clearing events. It reads as it stands in every ``STATUS`` read, also while ``core_in_reset`` reads 1.
+
+Where a settings write meets another event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome of a settings write
+   * - No valid status word yet (after a register port reset, after the core is seen leaving reset)
+     - Taken, unless a start is pending. ``busy`` reads 1 in this state, but a write is taken.
+   * - An accepted start
+     - A start and a settings write never share an edge, since each is a transfer of its own. The write in the transfer before the start is taken; the write in the next transfer after it is dropped (the start is then pending) and sets ``write_ignored``, which the start had just cleared.
+   * - A job's end
+     - The status word that shows ``busy`` 0 takes effect at the edge that captures it. A write sampled at that edge is still dropped and sets the bit; a write sampled at a later edge is taken. The host cannot see the capture edge, so it reads the bit, or reads the register back, to know which.
+   * - A core reset
+     - Let E be the first edge after which ``core_in_reset`` is 1. A write sampled at the edge after E (the edge at which a ``STATUS`` read first shows ``core_in_reset``) still follows the state before the reset: it is dropped if a job was running or a start was pending, and sets the bit. From the edge after that, the pending start is withdrawn and no valid word is held, so writes are taken while the core is in reset and until the first word after its release that shows ``busy``. The bit keeps its value through the core reset.
+   * - A register port reset
+     - A write sampled at the edge at which the sampled reset falls, or earlier, is decided as usual and may set the bit. At each later edge while the sampled reset is low, no request is sampled and the bit is cleared. After the release, a write in the first cycle is taken (no start is pending and no valid word is held), and the bit reads 0 until a later write is dropped.
 
 The settings are held in the core for the whole job. A job in the core is not disturbed by writes or by a reset of the register port. A start request that reaches the core while it is busy is acknowledged as not accepted, and the register port then sets ``start_refused``. Each request carries a one-bit tag that the core returns with its acknowledge, so an acknowledge of an older request never completes a newer one.
 
