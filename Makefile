@@ -1,15 +1,24 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/svd_engine.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+
+# Release 1.4 signs off with its own configuration, and release 1.3 alone
+# with FLOW_VARIANT=base.
+CONFIG := signoff/svd_engine$(if $(filter base,$(FLOW_VARIANT)),_base).toml
+SIGNOFF_NAME := svd_engine$(if $(filter base,$(FLOW_VARIANT)),-base)
 include tools/verify.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/power.mk
 -include scripts/status_mutants.mk
 -include scripts/spares.mk
+-include scripts/write_ignored_mutants.mk
+
+# The patched source comes first wherever the RTL or the bench is read.
+$(addprefix unit-,$(UNIT_RUNS)) bench-run status-mutant-clean $(addprefix status-mutant-,$(STATUS_MUTANTS)) \
+    check-reset-x fault-lane-latency fault-reset-x: $(SOURCE_READY)
 
 .PHONY: all test model-test cases-check unit function early slack-gate slack-gate-fault route-gate route-gate-fault \
     floorplan-gate signoff
@@ -34,16 +43,16 @@ cases-check:
 
 # FUNCTION
 # The sign-off command's function checks, in a folder of their own.
-function:
+function: $(SOURCE_READY)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
-early: $(RESULTS)/3_place.def
+early: $(BASE_RESULTS)/3_place.def $(SOURCE_READY)
 	$(SIGNOFF) run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # Negative slack after placement fails unless signoff/pending lists it.
-slack-gate: $(REPORTS)/3_place_timing.rpt
-	$(PYTHON) scripts/slack_gate.py $(REPORTS)/3_place_summary.txt signoff/pending
+slack-gate: $(BASE_REPORTS)/3_place_timing.rpt
+	$(PYTHON) scripts/slack_gate.py $(BASE_REPORTS)/3_place_summary.txt signoff/pending
 
 # The gate is seen to fail on a summary with a negative slack and no pending row.
 slack-gate-fault:
@@ -72,8 +81,9 @@ floorplan-gate: $(FLOORPLAN_CHECK_DEF)
 # CI
 # The flow runs at full size through detailed routing, and the checks read
 # its routed layout and last netlist.
-test: model-test cases-check unit status-mutants reset-random function place early slack-gate slack-gate-fault final route-gate route-gate-fault \
-    floorplan-gate check-floorplan-fault report-spares report-spares-fault check-scan check-scan-fault eqcheck eqcheck-fault
+test: model-test cases-check unit status-mutants write-ignored-mutants reset-random function place early slack-gate slack-gate-fault \
+    final route-gate route-gate-fault floorplan-gate check-floorplan-fault report-spares report-spares-fault check-scan \
+    check-scan-fault eqcheck eqcheck-fault
 
 # FULL SIGN-OFF
 # The layout is rebuilt to GDS where its inputs changed and the hand-off
@@ -83,9 +93,9 @@ test: model-test cases-check unit status-mutants reset-random function place ear
 SIGNOFF_OWN := own-checks check-floorplan report-spares check-scan check-abstract check-views-sdc
 SIGNOFF_OWN_SETTINGS := CHECK_ODB=$(RESULTS)/6_final.odb CHECK_DEF=$(RESULTS)/6_final.def
 
-signoff: final views
+signoff: final views $(SOURCE_READY)
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/svd_engine || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$target $(SIGNOFF_OWN_SETTINGS) || failed="$$failed $$target"; \
 	done; \

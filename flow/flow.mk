@@ -6,16 +6,38 @@ PYTHON ?= python3
 
 TOP := svd_engine
 DESIGN_BUILD ?= build/$(TOP)
-SYNTH_DIR := $(DESIGN_BUILD)/synth
-STAMPS := $(DESIGN_BUILD)/stamps
-RESULTS := $(DESIGN_BUILD)/results/asap7/$(TOP)/base
-REPORTS := $(DESIGN_BUILD)/reports/asap7/$(TOP)/base
-LOGS := $(DESIGN_BUILD)/logs/asap7/$(TOP)/base
-NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-RTL_DIR := rtl
-TB_DIR := tb
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RELEASES
+# Release 1.3 is the flow from the RTL to the routed layout (variant base).
+# Release 1.4 (variant eco) is release 1.3's routed database with a
+# metal-only ECO: its RTL and testbench are release 1.3's with the patches in
+# eco/ applied, in a copy under build/eco/src.
+FLOW_VARIANT ?= eco
+variant_folder = $(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
+SYNTH_DIR := $(DESIGN_BUILD)/synth$(variant_folder)
+STAMPS := $(DESIGN_BUILD)/stamps$(variant_folder)
+RESULTS := $(DESIGN_BUILD)/results/asap7/$(TOP)/$(FLOW_VARIANT)
+REPORTS := $(DESIGN_BUILD)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
+LOGS := $(DESIGN_BUILD)/logs/asap7/$(TOP)/$(FLOW_VARIANT)
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+BASE_RESULTS := $(DESIGN_BUILD)/results/asap7/$(TOP)/base
+BASE_REPORTS := $(DESIGN_BUILD)/reports/asap7/$(TOP)/base
+BASE_NETLIST := $(DESIGN_BUILD)/synth/$(TOP).v
+
+ECO_SOURCE := build/eco/src
+ECO_PATCHES := eco/release-1.4-rtl.patch eco/release-1.4-tb.patch
+ifeq ($(FLOW_VARIANT),base)
+DESIGN_JSON := design.json
+SOURCE_ROOT := .
+SOURCE_READY :=
+else
+DESIGN_JSON := eco/design.json
+SOURCE_ROOT := $(ECO_SOURCE)
+SOURCE_READY := $(ECO_SOURCE)/applied
+endif
+RTL_DIR := $(SOURCE_ROOT)/rtl
+TB_DIR := $(SOURCE_ROOT)/tb
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := constraints/svd_engine_func.sdc constraints/svd_engine_shift.sdc constraints/svd_engine_common.sdc
 
 # Cells the layout must not add. The list goes on the command line, since
@@ -38,7 +60,7 @@ SPARE_BAND_PITCH ?= 60
 SPARE_BAND_REDUCED ?= 1
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(DESIGN_BUILD)) \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(DESIGN_BUILD)) FLOW_VARIANT=$(FLOW_VARIANT) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
     SCAN_CHAINS=$(abspath $(RESULTS))/scan_chains.txt \
     SPARE_BAND_PITCH=$(SPARE_BAND_PITCH) SPARE_BAND_REDUCED=$(SPARE_BAND_REDUCED)
@@ -71,16 +93,40 @@ config_section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(1)") } on' flow/
 
 .PHONY: synth floorplan place cts grt route final power-sources check-floorplan check-floorplan-fault FORCE
 
+# PATCHED SOURCE
+# The ECO's RTL and testbench: a copy of rtl/ and tb/ with the patches applied.
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv tb/cells/*.sv)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+ifneq ($(FLOW_VARIANT),base)
+$(RTL_FILES): $(SOURCE_READY) ;
+endif
+
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: $(SOURCE_READY) FORCE
 	$(call stamp,sha256sum $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIKE); \
 	    echo '$(SYNTH_VERSION) $(SYNTH_EFFORT)')
 
 $(NETLIST): $(STAMPS)/synth.sha
 	$(call run_synthesis,$(TOP),$(RTL_FILES),constraints/svd_engine_func.sdc,$(SYNTH_DIR),$(FLOW_THREADS))
 
+# clock_report: database, report, parasitics (empty for the placement estimate)
+define clock_report
+	rm -f $(2)
+	for corner in slow fast; do \
+	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(1) REPORT=$(2) CORNER=$$corner SPEF=$(3) CLOCK_WIRE_LAYERS='$(CLOCK_WIRE_LAYERS)' \
+	        $(call run_pnr_script,flow/report_clock.tcl,$(FLOW_THREADS)) > $(2:.rpt=_$$corner.log) 2>&1 \
+	        || { tail -20 $(2:.rpt=_$$corner.log); exit 1; }; \
+	done
+	cat $(2)
+endef
+
+ifeq ($(FLOW_VARIANT),base)
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.def
 
@@ -128,17 +174,6 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
-
-# clock_report: database, report, parasitics (empty for the placement estimate)
-define clock_report
-	rm -f $(2)
-	for corner in slow fast; do \
-	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(1) REPORT=$(2) CORNER=$$corner SPEF=$(3) CLOCK_WIRE_LAYERS='$(CLOCK_WIRE_LAYERS)' \
-	        $(call run_pnr_script,flow/report_clock.tcl,$(FLOW_THREADS)) > $(2:.rpt=_$$corner.log) 2>&1 \
-	        || { tail -20 $(2:.rpt=_$$corner.log); exit 1; }; \
-	done
-	cat $(2)
-endef
 
 $(REPORTS)/4_cts_clock.rpt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/read_corners.tcl flow/clock_nets.tcl $(SDC_FILES)
 	$(call clock_report,$<,$@,)
@@ -195,11 +230,102 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-gds
 	env DESIGN_ODB=$@ DESIGN_DEF=$(RESULTS)/6_final.def $(call run_pnr_script,flow/write_def.tcl,$(FLOW_THREADS))
 
+ECO_CHANGES :=
+
+else
+# RELEASE 1.3 LAYOUT
+# The variant asks for release 1.3's results from a make of its own, which
+# redoes only what changed.
+BASE_TARGETS := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/2_floorplan.def \
+    $(BASE_RESULTS)/3_place.def $(BASE_REPORTS)/3_place_timing.rpt $(BASE_NETLIST)
+$(BASE_TARGETS): FORCE
+	$(MAKE) --no-print-directory FLOW_VARIANT=base $@
+
+place: $(BASE_RESULTS)/3_place.def $(BASE_REPORTS)/3_place_timing.rpt
+
+# BASE CHECK
+# The ECO starts only from release 1.3's routed layout as released (build
+# r19): its routed DEF must hash as that build's did.
+BASE_DEF_HASH := eco/release-1.3-def.sha256
+
+$(RESULTS)/base.sha: $(BASE_RESULTS)/6_final.def $(BASE_DEF_HASH)
+	mkdir -p $(@D)
+	cd $(BASE_RESULTS) && sha256sum --check --strict $(abspath $(BASE_DEF_HASH)) \
+	    || { echo "base check: release 1.3's routed DEF differs from build r19's"; exit 1; }
+	cp $(BASE_DEF_HASH) $@
+
+# METAL-ONLY ECO
+# The change list joins spare cells of release 1.3 to the design's nets, and
+# the touched nets are routed again. The result takes the place of the
+# flow's 6_1_fill.odb in this variant, with its own scan chain file.
+ECO_CHANGES := eco/release-1.4.changes
+METAL_ECO_FILES := flow/eco_metal.tcl flow/grt_pre.tcl $(ECO_CHANGES)
+
+$(STAMPS)/metal.sha: $(RESULTS)/base.sha FORCE
+	$(call stamp,cat $(RESULTS)/base.sha; sha256sum $(METAL_ECO_FILES); $(call show_settings,FLOW_THREADS); \
+	    echo '$(PNR_VERSION)')
+
+$(RESULTS)/6_1_fill.odb: $(STAMPS)/metal.sha
+	mkdir -p $(LOGS) $(REPORTS)
+	env DESIGN_ODB=$(BASE_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_ODB=$@ ECO_NETLIST=$(RESULTS)/6_1_eco.v \
+	    ECO_DRC=$(REPORTS)/5_route_drc.rpt $(call run_pnr_script,flow/eco_metal.tcl,$(FLOW_THREADS)) \
+	    > $(LOGS)/6_0_metal_eco.log 2>&1 || { tail -20 $(LOGS)/6_0_metal_eco.log; exit 1; }
+	for name in 6_1_fill 6_final; do cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/$$name.sdc; done
+	grep -E '^metal ECO: ' $(LOGS)/6_0_metal_eco.log
+
+# The chain lengths are traced in the ECO's netlist. A chain that gains or
+# loses a flop changes its inversion, since the change adds no inverter.
+$(RESULTS)/scan_chains.txt: $(RESULTS)/6_1_fill.odb scripts/eco_chains.py
+	$(PYTHON) scripts/eco_chains.py $(BASE_RESULTS)/scan_chains.txt $(RESULTS)/6_1_eco.v $@
+
+# FINAL REPORT AND GDS
+# As in release 1.3, from the ECO's database.
+final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/6_final_summary.txt $(REPORTS)/6_final_clock.rpt \
+    $(RESULTS)/scan_chains.txt $(REPORTS)/6_final_wire.rpt $(REPORTS)/6_final_eco_paths.rpt
+
+$(STAMPS)/final.sha: $(RESULTS)/6_1_fill.odb FORCE
+	$(call stamp,cat $(STAMPS)/metal.sha; sha256sum $(FINAL_FILES); $(call config_section,FINISHING))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	$(ORFS) do-6_report
+	$(ORFS) do-gds
+	env DESIGN_ODB=$@ DESIGN_DEF=$(RESULTS)/6_final.def $(call run_pnr_script,flow/write_def.tcl,$(FLOW_THREADS))
+
+# WIRE ADDED
+# Wire and vias by layer on the nets that the ECO changed, against release
+# 1.3's routed DEF. Fails on any change to the special nets or on M8 and M9.
+$(REPORTS)/6_final_wire.rpt: $(RESULTS)/6_final.def $(BASE_RESULTS)/6_final.def scripts/eco_wire.py
+	$(PYTHON) scripts/eco_wire.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def > $@.partial \
+	    || { cat $@.partial; exit 1; }
+	mv $@.partial $@
+	cat $@
+
+# NEW PATHS
+# Setup at SS and hold at FF through every net that the change joins, in
+# each mode, on the flow's extraction.
+$(REPORTS)/6_final_eco_paths.rpt: $(REPORTS)/6_final_summary.txt flow/report_eco_paths.tcl $(ECO_CHANGES)
+	rm -f $@
+	for mode in func shift; do \
+	    env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODE=$$mode \
+	        ECO_CHANGES=$(ECO_CHANGES) REPORT=$@ $(call run_pnr_script,flow/report_eco_paths.tcl,$(FLOW_THREADS)) \
+	        > $(@:.rpt=_$$mode.log) 2>&1 || { tail -20 $(@:.rpt=_$$mode.log); exit 1; }; \
+	done
+	cat $@
+
+# The routed layout with the spares in use marked
+$(REPORTS)/6_final_eco.png: $(RESULTS)/6_final.def scripts/layout_image.py $(ECO_CHANGES)
+	$(PYTHON) scripts/layout_image.py $(addprefix --mark ,$(shell awk '$$1 == "pin" && $$2 ~ /^spare_/ { print $$2 }' \
+	    $(ECO_CHANGES) | sort -u)) $< $@ $(LAYOUT_LEFS)
+endif
+
+# The spare report checks the spares in use against the change list.
+SPARE_CHANGES ?= $(ECO_CHANGES)
+
 $(RESULTS)/6_final.def $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb ;
 
 $(REPORTS)/6_final_summary.txt: $(RESULTS)/6_final.odb flow/report_final.tcl flow/read_corners.tcl $(SDC_FILES)
 	env FLOW_HOME=$(FLOW_HOME) DESIGN_ODB=$< SUMMARY=$@ SPEF=$(RESULTS)/6_final.spef \
-	    GRT_CONGESTION=$(REPORTS)/congestion_post_recover_power.rpt DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	    GRT_CONGESTION=$(BASE_REPORTS)/congestion_post_recover_power.rpt DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	    $(call run_pnr_script,flow/report_final.tcl,$(FLOW_THREADS)) > $(@:.txt=.log) 2>&1 \
 	    || { tail -20 $(@:.txt=.log); exit 1; }
 	cat $@
@@ -360,7 +486,7 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_func.sdc
 # leaves the registers behind the held-open clock gates untimed. The hand-off
 # SDC and the netlist are timed by the layout program, which times those
 # registers in shift mode too.
-SIGNOFF_TIMING ?= build/signoff/svd_engine/timing
+SIGNOFF_TIMING ?= build/signoff/svd_engine$(if $(filter base,$(FLOW_VARIANT)),-base)/timing
 VIEW_SDC_RUNS := $(foreach mode,$(VIEW_MODES),$(mode)_slow $(mode)_fast)
 VIEW_TABLES := $(foreach run,$(VIEW_SDC_RUNS),$(addprefix $(SDC_WORK)/$(run),.handoff.tsv .netlist.tsv)) \
     $(addprefix $(SDC_WORK)/func_,slow.source.tsv fast.source.tsv slow.resolved.tsv fast.resolved.tsv \

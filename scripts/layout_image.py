@@ -51,10 +51,10 @@ def master_sizes(lef_paths):
 
 def main():
     arguments = sys.argv[1:]
-    mark_prefix = None
-    if "--mark" in arguments:
+    mark_prefixes = []
+    while "--mark" in arguments:
         index = arguments.index("--mark")
-        mark_prefix = arguments[index + 1]
+        mark_prefixes.append(arguments[index + 1])
         del arguments[index:index + 2]
     def_path, png_path = arguments[0], arguments[1]
     lef_paths = arguments[2:]
@@ -92,11 +92,11 @@ def main():
         top.shapes(layer(color)).insert(box)
 
     # MARKED CELLS
-    # Cells whose names begin with the prefix, drawn last and on top
-    if mark_prefix is not None:
+    # Cells whose names begin with a given prefix, drawn last and on top
+    if mark_prefixes:
         half = round(MARK_HALF_UM * units)
         for name, master, x, y, orient in places:
-            if not name.startswith(mark_prefix) or master not in sizes:
+            if not name.startswith(tuple(mark_prefixes)) or master not in sizes:
                 continue
             centre_x = int(x) + round(sizes[master][0] * units / 2)
             centre_y = int(y) + round(sizes[master][1] * units / 2)
