@@ -53,6 +53,21 @@ $(EQ_WORK)/hints/stages/hints.lec: $(STAMPS)/synth.sha
 	$(call run_synthesis,$(TOP),$(RTL_FILES),constraints/svd_engine_func.sdc,$(EQ_WORK)/hints,$(EQ_THREADS))
 	cmp -s $(EQ_WORK)/hints/$(TOP).v $(NETLIST) || echo "hints: the second synthesis differs from $(NETLIST)"
 
+# METAL-ONLY ECO
+# The layout keeps the structure of release 1.3's synthesis, so the hints are
+# that synthesis's stages with the change written into each middle netlist
+# (tools/eqcheck_hints.py), and the change list's register lines pair each
+# spare flop in use with the RTL register that it holds.
+EQ_REGISTERS = $(if $(ECO_CHANGES),$(shell awk '$$1 == "register" { print $$2, $$3 }' $(ECO_CHANGES)))
+ifneq ($(EQ_HINT_CHANGE),)
+EQ_HINTS := $(EQ_WORK)/eco_hints
+
+$(EQ_HINTS)/hints.lec: $(BASE_NETLIST) $(EQ_HINT_CHANGE) $(ECO_CHANGES) tools/eqcheck_hints.py
+	$(PYTHON) tools/eqcheck_hints.py $(dir $(BASE_NETLIST))stages $(EQ_HINTS) --fragment $(EQ_HINT_CHANGE) \
+	    $(if $(EQ_HINT_REDIRECT),--redirect $(EQ_HINT_REDIRECT)) \
+	    $(shell awk '$$1 == "register" { print "--register", $$3, $$2 }' $(ECO_CHANGES))
+endif
+
 # RUN
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the resolved run folder with its inputs in in/.
@@ -87,9 +102,10 @@ eqcheck: $(EQ_PREREQUISITES)
 
 # FAULT
 # The copy gets an inverter in front of one register of the register port,
-# whose effect reaches cfg_rdata within a few cycles of a reset. The target
-# passes only if the checker reports a difference (exit 1).
-EQ_FAULT_REGISTER ?= u_regs\.cfg_rdata\[0\]\$$\w+
+# whose effect reaches cfg_rdata within a few cycles of a reset: after a
+# metal-only ECO, the D input of its first spare flop. The target passes only
+# if the checker reports a difference (exit 1).
+EQ_FAULT_REGISTER ?= $(or $(firstword $(EQ_REGISTERS)),u_regs\.cfg_rdata\[0\]\$$\w+)
 
 eqcheck-fault: $(EQ_PREREQUISITES)
 	$(call eqcheck_run,$(EQ_WORK)/fault,--invert-input '$(EQ_FAULT_REGISTER)' D)
