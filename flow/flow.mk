@@ -261,6 +261,12 @@ $(RESULTS)/base.sha: $(BASE_RESULTS)/6_final.def $(BASE_DEF_HASH)
 ECO_CHANGES := eco/release-1.4.changes
 METAL_ECO_FILES := flow/eco_metal.tcl flow/grt_pre.tcl $(ECO_CHANGES)
 
+# The change in the names of the synthesis stages, from which the equivalence
+# check's hints are written: the new register and its next state, and the new
+# D input of cfg_rdata[9], whose old input it takes as eco$cfg_rdata_9_old.
+EQ_HINT_CHANGE := eco/release-1.4-hints.v
+EQ_HINT_REDIRECT := '\u_regs.cfg_rdata [9]' 'eco$$cfg_rdata_9'
+
 $(STAMPS)/metal.sha: $(RESULTS)/base.sha FORCE
 	$(call stamp,cat $(RESULTS)/base.sha; sha256sum $(METAL_ECO_FILES); $(call show_settings,FLOW_THREADS); \
 	    echo '$(PNR_VERSION)')
