@@ -10,6 +10,14 @@ synth = "build/svd_engine/synth/eco/svd_engine.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/svd_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svd_engine_shift.sdc"]
+
 # Release 1.4 is a metal-only ECO on release 1.3's routed database: spare
 # cells are joined to the design's nets on M1 to M7, and the supply layers
 # above are left as they are.
