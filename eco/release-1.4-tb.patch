@@ -8,17 +8,19 @@
  
    localparam logic [31:0] SIZE_RESET        = 32'h0000_2040;
    localparam logic [31:0] SWEEP_LIMIT_RESET = 32'd16;
-@@ -33,6 +34,9 @@
+@@ -33,6 +34,11 @@
    localparam real CFG_PERIOD_NS    = 2.0;
    localparam real CFG_SKEW_NS      = 0.25;
    localparam int  HANDSHAKE_CYCLES = 28;    // two status words 20 ns apart, with margin
++  localparam int  START_PHASES     = 8;     // parts of the core clock period met by the start edge
++  localparam int  PHASE_WAIT       = 64;    // cfg cycles to find a start edge in one part
 +  localparam int  JOB_END_CYCLES   = 24;    // a status word 20 ns after the job's end, its crossing, and margin
 +  localparam int  RESET_WRITE_MIN  = -8;    // core reset pin against a settings write, in cfg cycles
 +  localparam int  RESET_WRITE_MAX  = 2;
    localparam int  STATUS_CYCLES    = 28;    // the first two status transfers after a release, with margin
    localparam int  LOAD_WAIT        = 4000;
    localparam int  MASK_EDGES       = 3;     // the sampled reset falls two or three edges after the pin
-@@ -160,6 +164,7 @@
+@@ -160,6 +166,7 @@
    bit           nonfinite_before = 1'b0;  // the same, before the last accepted start
    int           expect_config_error  = DONT_CARE;
    int           expect_start_refused = DONT_CARE;
@@ -26,7 +28,7 @@
  
    typedef struct {
      string       what;
-@@ -528,9 +533,11 @@
+@@ -528,9 +535,11 @@
  
    // nonfinite_input reads as the other job bits do: low in a core reset, low after an
    // accepted start until the job has taken a beat with an infinity or a NaN, and equal
@@ -40,7 +42,7 @@
        fail($sformatf("STATUS %h has unknown or unused bits set", status));
      if (status[CORE_IN_RESET] === 1'b1 && (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0))
        fail($sformatf("STATUS %h shows core_in_reset with busy or done set", status));
-@@ -547,12 +554,24 @@
+@@ -547,12 +556,24 @@
        fail($sformatf("STATUS %h, expected config_error %0d", status, expect_config_error));
      if (expect_start_refused != DONT_CARE && status[START_REFUSED] !== expect_start_refused[0])
        fail($sformatf("STATUS %h, expected start_refused %0d", status, expect_start_refused));
@@ -67,7 +69,7 @@
    endtask
  
    task automatic reg_read(input logic [4:0] addr, output logic [31:0] data);
-@@ -595,6 +614,25 @@
+@@ -595,6 +616,25 @@
      expect_reg(ADDR_SWEEP_LIMIT, case_limit, what);
    endtask
  
@@ -93,7 +95,7 @@
    task automatic expect_reset_values(input string what);
      expect_reg(ADDR_CONTROL, 32'd0, what);
      expect_reg(ADDR_SIZE, SIZE_RESET, what);
-@@ -622,12 +660,17 @@
+@@ -622,12 +662,17 @@
        nonfinite_taken = 1'b0;
      end
      cfg_transfer(1'b1, ADDR_CONTROL, 32'd1, unused, ok, chain);
@@ -112,7 +114,7 @@
          status_rule = RULE_RUN;
        end
        START_IGNORED: expect_start_refused = 1;
-@@ -879,6 +922,7 @@
+@@ -879,6 +924,7 @@
      status_rule = RULE_NONE;
      expect_config_error = 0;
      expect_start_refused = 0;
@@ -120,7 +122,7 @@
      #(hold_ns);
      cfg_rst_n = 1'b1;
      cfg_release_ns = $realtime;
-@@ -895,6 +939,7 @@
+@@ -895,6 +941,7 @@
      cfg_rst_n = 1'b1;
      expect_config_error = 0;
      expect_start_refused = 0;
@@ -128,7 +130,7 @@
    endtask
  
    // Waits until the register port shows an idle core out of reset.
-@@ -1042,13 +1087,14 @@
+@@ -1042,13 +1089,14 @@
    localparam logic [8:0] VIEW_IDLE     = 9'h000;  // the core after its reset
  
    // One STATUS read: config_error and start_refused are the register port's
@@ -147,7 +149,7 @@
        fail($sformatf("%s: STATUS %h has unknown or unused bits set", what, status));
      else if (view == VIEW_LAST_JOB) begin
        if (sweep_new_state)
-@@ -1061,6 +1107,8 @@
+@@ -1061,6 +1109,8 @@
        sweep_new_state = 1'b1;
      end else if (view != VIEW_NO_WORD)
        fail($sformatf("%s: STATUS %h is none of the states of the sweep (mixed status word)", what, status));
@@ -156,7 +158,7 @@
    endfunction
  
    // Reads STATUS and SWEEP_COUNT in turn while sweep_polling is set. The
-@@ -1185,6 +1233,213 @@
+@@ -1185,6 +1235,213 @@
               STATUS_CYCLES - 1);
    endtask
  
@@ -370,7 +372,7 @@
    // TESTS
    task automatic test_workload();
      read_case("workload");
-@@ -1253,10 +1508,11 @@
+@@ -1253,10 +1510,11 @@
      reg_read(ADDR_STATUS, status);
      if (status[BUSY] !== 1'b1 || status[START_REFUSED] !== 1'b1)
        fail($sformatf("start written %s: STATUS %h, expected busy 1 and start_refused 1", phase, status));
@@ -386,7 +388,7 @@
      expect_case_settings($sformatf("configuration written %s", phase));
    endtask
  
-@@ -1364,8 +1620,9 @@
+@@ -1364,8 +1622,9 @@
      run_case("load_last_error");
      run_case("min");
  
@@ -398,7 +400,7 @@
      read_case("nonfinite_load_error");
      if (case_ok) begin
        configure_case();
-@@ -1385,6 +1642,9 @@
+@@ -1385,6 +1644,9 @@
            || status[LOAD_ERROR] !== 1'b1 || status[NONFINITE] !== 1'b1)
          fail($sformatf("start written mid-unload of %s: STATUS %h, expected busy, done, start_refused, load_error and nonfinite_input",
                         case_name, status));
@@ -408,7 +410,7 @@
        drive_unload(case_words, 100, job_cycle_bound());
        finish_job();
        configure(3, 2, case_tau, case_limit);
-@@ -1494,9 +1754,11 @@
+@@ -1494,9 +1756,11 @@
        return;
      configure_case();
  
@@ -421,7 +423,7 @@
      core_reset_now("core reset mid-load");
      expect_case_settings("settings after the core reset");
      run_case("rand2");
-@@ -1561,6 +1823,9 @@
+@@ -1561,6 +1825,9 @@
      join
      check_after_core_reset("start written during the core reset", 1'b1, refused);
  
@@ -431,7 +433,7 @@
      // nonfinite_input reads 0 after a core reset, both from a finished job and from a
      // load that has taken an infinity
      run_case("nonfinite_min");
-@@ -1577,6 +1842,7 @@
+@@ -1577,6 +1844,7 @@
    endtask
  
    task automatic cfg_reset_mid_load(input string name);
@@ -439,7 +441,7 @@
      bit ok;
      read_case(name);
      if (!case_ok)
-@@ -1584,6 +1850,8 @@
+@@ -1584,6 +1852,8 @@
      configure_case();
      write_start(START_ACCEPTED, ok);
      drive_load(0, case_beats / 2, 0, 1'b0);
@@ -448,7 +450,189 @@
      fork
        drive_load(case_beats / 2, case_beats, 20, 1'b0);
        cfg_reset_now("register port reset mid-load");
-@@ -1680,6 +1948,136 @@
+@@ -1594,9 +1864,131 @@
+     $display("case %s: unloaded correctly after a register port reset mid-load", case_name);
+   endtask
+ 
++  // A start write, with a register port reset whose pin falls in cfg cycle k
++  // after the edge that samples the write. In the RTL the sampled reset
++  // falls two edges after the pin, at edge k + 2. The current case must be
++  // configured first. The dropped start either runs as a whole job with its
++  // settings, or not at all, and ran tells which.
++  task automatic start_with_cfg_reset(input int k, input string what, output bit ran);
++    logic [31:0] status;
++    bit ok;
++    int reads;
++    fork
++      begin
++        cfg_wait(3);
++        write_start(START_ACCEPTED, ok);
++      end
++      begin
++        cfg_tick();
++        #(real'(k + 4) * CFG_PERIOD_NS + 0.1 + random_offset(CFG_PERIOD_NS - 0.4));
++        cfg_reset_and_check(what);
++      end
++    join
++    core_wait(150);
++    ran = load_ready_seen;
++    if (ran) begin
++      load_and_unload(0, 100);
++      finish_job();
++    end else begin
++      // the last job's results stand, done included
++      job_active = 1'b1;
++      beats_taken = case_beats;
++      words_taken = case_words;
++      done_may_fall = 1'b0;
++      nonfinite_taken = nonfinite_before;
++      reads = 0;
++      do begin
++        reg_read(ADDR_STATUS, status);
++        reads++;
++      end while (status[BUSY] !== 1'b0 && reads < 30);
++      if (status[BUSY] !== 1'b0)
++        fail($sformatf("%s: busy without a job", what));
++    end
++    core_wait(120);
++  endtask
++
++  // Ticks until the edge five edges on, which samples the start written by
++  // start_with_cfg_reset, leads the next core edge by a time in the given
++  // part of the core clock period.
++  task automatic wait_start_phase(input int part, output int lead_ps);
++    longint period_ps;
++    longint low_ps;
++    longint edge_ps;
++    int waited;
++    period_ps = longint'(core_period_ns * 1000.0);
++    low_ps = longint'(core_low_ns * 1000.0);
++    waited = 0;
++    do begin
++      cfg_tick();
++      edge_ps = longint'(($realtime - CFG_SKEW_NS + 5.0 * CFG_PERIOD_NS) * 1000.0);
++      lead_ps = int'(period_ps - (edge_ps - low_ps) % period_ps);
++      waited++;
++    end while ((lead_ps - 1) * START_PHASES / period_ps != part && waited < PHASE_WAIT);
++    if ((lead_ps - 1) * START_PHASES / period_ps != part)
++      fail($sformatf("no start edge in part %0d of %0d of the core clock period within %0d cfg cycles", part,
++                     START_PHASES, PHASE_WAIT));
++  endtask
++
++  // With the sampled reset falling at the edge that samples the start, the
++  // request lasts one cfg cycle, and the core may take it, with the
++  // settings, late in that cycle. Each reset position is run with the start
++  // edge in each part of the core clock period. Every setting of min differs
++  // from its reset value, so a job that takes one fails on its beat count or
++  // its results.
++  task automatic start_phase_sweep();
++    string what;
++    string outcome;
++    string leads;
++    bit ran;
++    int lead_ps;
++    int errors_before;
++    int rounds;
++    int jobs;
++
++    read_case("min");
++    if (!case_ok)
++      return;
++    if (size_word(case_m, case_n) == SIZE_RESET || case_tau[31:0] == 32'd0 || case_tau[63:32] == 32'd0
++        || case_limit == SWEEP_LIMIT_RESET)
++      fail("case min shares a setting with the reset values");
++    errors_before = errors;
++    rounds = 0;
++    jobs = 0;
++    for (int k = -3; k <= 0; k++) begin
++      outcome = "";
++      leads = "";
++      for (int part = 0; part < START_PHASES; part++) begin
++        configure_case();
++        wait_start_phase(part, lead_ps);
++        what = $sformatf("register port reset in start handshake cycle %0d, start edge %0d ps before a core edge", k,
++                         lead_ps);
++        start_with_cfg_reset(k, what, ran);
++        outcome = {outcome, ran ? "1" : "0"};
++        leads = {leads, $sformatf(" %0d", lead_ps)};
++        rounds++;
++        jobs += ran;
++
++        // A job of the wrong size holds the core in its load phase, so the
++        // sweep stops at the first round that fails.
++        if (errors != errors_before) begin
++          $display("%s: the job failed its checks, sweep stopped", what);
++          break;
++        end
++      end
++      $display("register port reset in start handshake cycle %0d, start edge before a core edge by%s ps, job ran: %s",
++               k, leads, outcome);
++      if (errors != errors_before)
++        return;
++    end
++    if (jobs == 0 || jobs == rounds)
++      fail($sformatf("register port reset at the start edge: %0d of %0d starts ran a job, the sweep missed the start edge",
++                     jobs, rounds));
++  endtask
++
+   task automatic test_cfg_reset();
+     logic [31:0] status;
+     bit ok;
++    bit ran;
+     string outcome;
+ 
+     // mid-load: the load goes on through the register port reset
+@@ -1635,44 +2027,15 @@
+     read_case("min");
+     outcome = "";
+     for (int k = -3; k < HANDSHAKE_CYCLES; k++) begin
+-      int reads;
+       configure_case();
+-      fork
+-        begin
+-          cfg_wait(3);
+-          write_start(START_ACCEPTED, ok);
+-        end
+-        begin
+-          cfg_tick();
+-          #(real'(k + 4) * CFG_PERIOD_NS + 0.1 + random_offset(CFG_PERIOD_NS - 0.4));
+-          cfg_reset_and_check($sformatf("register port reset in start handshake cycle %0d", k));
+-        end
+-      join
+-      core_wait(150);
+-      if (load_ready_seen) begin
+-        load_and_unload(0, 100);
+-        finish_job();
+-        outcome = {outcome, "1"};
+-      end else begin
+-        // the last job's results stand, done included
+-        job_active = 1'b1;
+-        beats_taken = case_beats;
+-        words_taken = case_words;
+-        done_may_fall = 1'b0;
+-        nonfinite_taken = nonfinite_before;
+-        reads = 0;
+-        do begin
+-          reg_read(ADDR_STATUS, status);
+-          reads++;
+-        end while (status[BUSY] !== 1'b0 && reads < 30);
+-        if (status[BUSY] !== 1'b0)
+-          fail($sformatf("register port reset in start handshake cycle %0d: busy without a job", k));
+-        outcome = {outcome, "0"};
+-      end
+-      core_wait(120);
++      start_with_cfg_reset(k, $sformatf("register port reset in start handshake cycle %0d", k), ran);
++      outcome = {outcome, ran ? "1" : "0"};
+     end
+     $display("register port reset in start handshake cycles -3 to %0d, job ran: %s", HANDSHAKE_CYCLES - 1, outcome);
+ 
++    // around the edge that samples the start, in each part of the core clock period
++    start_phase_sweep();
++
+     // In each cfg cycle of the status word transfer
+     status_sweep_cfg_reset();
+     core_wait(120);
+@@ -1680,6 +2043,136 @@
      run_case("rand2");
    endtask
  
@@ -585,7 +769,7 @@
    task automatic randomize_core_inputs();
      forever begin
        core_tick();
-@@ -1744,6 +2142,7 @@
+@@ -1744,6 +2237,7 @@
            cfg_holding = 1'b0;
            expect_config_error = 0;
            expect_start_refused = 0;
@@ -593,7 +777,7 @@
          end
        join
        wait_quiet($sformatf("both resets, round %0d", round));
-@@ -1813,17 +2212,21 @@
+@@ -1813,17 +2307,21 @@
      end
  
      case (test_name)
