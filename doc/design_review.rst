@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased. The changes of release 1.1 (a clock gate for each macro, the macro clocks set ahead of their registers, and the scan order by clock leaf) were worked through in the same way and added M1 to M3. The plan of release 1.2 (the status bit ``nonfinite_input``, made as a functional ECO on the routed database of release 1.1) was reviewed against the interface note, the load, link and register port RTL and the sign-off command's notes on ECOs and the frozen check, and added E1 to E5. The plan of release 1.3 (spare cells for metal-only changes, in a new layout of release 1.2's function) was read against the floorplan, scan and clock tree sections of the specification, the flow scripts and the release 1.2 record, and added P1 and P2.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases S1 to S4, and a review of the changed plan, with the extended format, the tagged start handshake and the sampled resets, added C1 to C6. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. No requirement was eased. The changes of release 1.1 (a clock gate for each macro, the macro clocks set ahead of their registers, and the scan order by clock leaf) were worked through in the same way and added M1 to M3. The plan of release 1.2 (the status bit ``nonfinite_input``, made as a functional ECO on the routed database of release 1.1) was reviewed against the interface note, the load, link and register port RTL and the sign-off command's notes on ECOs and the frozen check, and added E1 to E5. The plan of release 1.3 (spare cells for metal-only changes, in a new layout of release 1.2's function) was read against the floorplan, scan and clock tree sections of the specification, the flow scripts and the release 1.2 record, and added P1 and P2. The plan of release 1.4 (the status bit ``write_ignored``, made in metal alone with release 1.3's spare cells) was read against the register port RTL, the interface note, the spare, scan and clock sections of the integration notes, the spare script, the release 1.2 and 1.3 records, the sign-off configuration, the equivalence checker's inputs and the sign-off command's notes on the frozen and equivalence checks, and added W1 to W3.
 
 .. list-table::
    :header-rows: 1
@@ -158,5 +158,20 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The folded netlist is laid out without spares first, its utilization recorded and the extra cells traced by unit. The spares are sized from the measured room. The order in which the plan gives way is fixed: the band's pitch up to 60 um, then band clusters without ``XOR2x1`` and one ``BUFx2``. Channel and strip clusters stay whole.
      - The layout without spares in runs/release-1.3.rst, with the synthesis cell counts by unit (``scripts/module_cells.py``), and ``make check-floorplan`` utilization on the release layout.
+   * - W1
+     - The plan changed ``rtl/`` and ``tb/`` in place. The flow synthesizes ``rtl/``, so make would lay out the new RTL anew instead of rebuilding release 1.3's layout, the spare script would move the register port's cluster to the new median, the ``rtl`` check on the 1.3 base would fail, and the locked testbench would fail ``signoff lock``.
+     - serious
+     - ``rtl/``, ``tb/`` and the flow stay release 1.3's. The change is a pair of patches in ``eco/`` that make applies to a copy under ``build/eco/src``, and the testbench lock stays at release 1.3's.
+     - The base check of the ECO variant (the routed DEF's SHA-256 equal to build r19's before the change), ``signoff lock``, and the bench, mutants, ``rtl`` and ``equiv`` on the patched copy.
+   * - W2
+     - "The scan chain nearest the cluster" can splice a ``cfg_clk`` flop between ``core_clk`` flops. The register port cluster stands mid-band among ``core_clk`` flops of many chains, and the step from a ``cfg_clk`` flop into the next ``core_clk`` flop misses shift hold by 60 to 100 ps (case E4). Chain 11 would also reach 1,021 flops against 1,019.
+     - serious
+     - The flop joins chain 11's ``cfg_clk`` segment, after ``config_error`` and ahead of ``scan_lockup_11``. Chain 11's last ``core_clk`` flop moves to the end of chain 8, one of the 1,019-flop chains, whose last flop stands 2 um from it, so every chain holds 1,019 or 1,020 flops. Shift hold at FF is checked on every changed ``SI`` link.
+     - Sign-off shift timing, the ECO's path report (``6_final_eco_paths.rpt``), ``make check-scan`` through all 16 chains with ``cfg_clk`` offset, and the chain file written from the ECO's netlist.
+   * - W3
+     - The project's equivalence check pairs registers through hints from the synthesis stages. The spare flop appears in no stage, and renaming the cell in the layout would read as a cell removed and added in ``[frozen]``. Storing the complement adds an inverted correspondence on top.
+     - serious
+     - The flop's D is the register's next state, read through a spare inverter on ``QN``. The change list names the RTL register that the flop holds. The equivalence check takes release 1.3's synthesis stages as hints, with the change written into them and the flop paired with its register in their register table (``tools/eqcheck_hints.py``).
+     - The project's equivalence check of the final netlist against the patched RTL, and its fault run with the spare flop's D inverted.
 
 The review also worked through and found sound the rotation formulas and their signs, the norm schedule (48 cycles at 64 rows, the two results of a cycle to different accumulators, at least nine cycles between inputs to one slot), one read per macro per cycle for a pair, the outline arithmetic, the pin counts on both edges, the macro read, stream and register port budgets, the crossing bound of 709 ps, and the sweep budget.

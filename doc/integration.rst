@@ -5,7 +5,7 @@ Integration notes
 
 Release 1.3 is a new layout of release 1.2's function, which added one read-only status bit, ``STATUS`` bit 8 (``nonfinite_input``), set by a job when a load beat holds an infinity or a NaN. The layout carries clusters of spare cells for metal-only changes (section Spare cells). The outline, the pins and their order, the keep-out, the macro places and the supply grid are those of release 1.2, and the abstract is the same file as release 1.2's, byte for byte, so a chip floorplan made for release 1.2 takes release 1.3 as it is. The timing views are new, and the chip must time the engine with them (section Hand-off views). Software that reads ``STATUS`` must ignore bit 8 or use it as *Interface of the SVD engine*, section Status, gives. Release 1.2 itself was an ECO on the routed database of release 1.1, and the run record *Release 1.2* describes it.
 
-Every measured figure comes from build r19, made from the layout inputs of commit 7d8fcd2, and its whole sign-off run, and each table says which of its reports the figures were read from. A figure that could not be read on build r19 is marked as from the build it was read on, build r13 (the build of release 1.2), build r12 (the build of release 1.1), build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
+Release 1.4 is build r20, a metal-only change of build r19 (release 1.3, made from the layout inputs of commit 7d8fcd2), which leaves every cell and its place as they were. The figures of release 1.4's change (the register port's new bit, the scan chains, the spare cells and the hand-off views) come from build r20 and its whole sign-off run. The other measured figures come from build r19 and its whole sign-off run, and build r20's sign-off gave the same values for them (runs/release-1.4.rst compares every figure of the two builds). Each table says which of its reports the figures were read from. A figure that could not be read on build r19 is marked as from the build it was read on, build r13 (the build of release 1.2), build r12 (the build of release 1.1), build r11 or build fb (the build of release 1.0). Positions are in um from the block's south-west corner, with the block in R0. Figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Outline and pins
 ----------------
@@ -411,7 +411,7 @@ A reset of one domain alone never starts a job. The outcome of each reset is giv
 Test
 ----
 
-Every flop but the four release flops of the reset synchronizers and the spare flops (section Spare cells) is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The chip's test controller drives these pins of every engine:
+Every flop but the four release flops of the reset synchronizers and the unused spare flops (section Spare cells) is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The chip's test controller drives these pins of every engine:
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ Every flop but the four release flops of the reset synchronizers and the spare f
 
 Neither mode times a path from ``scan_en``, so it should change only while both clocks are stopped. ``scan_en`` at 1 opens every clock gate and selects ``SI`` at every scan flop. The reset pins stay released while shifting because the release flops are off the chains. After a shift, the engine is reset as at power-up before functional use, since the shifted state is arbitrary.
 
-The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. The chains of build r19 (``scan_chains.txt``, the routed netlist and the shift-mode sign-off timing):
+The chains are stitched by location after the first global placement. Once the tree is built, the flops of each chain are put in order by clock leaf (``flow/scan_order.tcl``), which keeps each chain's flops, its ends and the steps around its lockup latch. Release 1.4's metal change splices the spare flop that holds ``write_ignored`` into chain 11 after ``u_regs.config_error``, ahead of the lockup latch, and moves chain 11's last flop, ``u_core.u_store.select_copy_q[61]``, to the end of chain 8, behind ``u_core.u_store.select_copy_q[0]`` 2 um away. The chains of release 1.4 on build r20 (``scan_chains.txt``, traced from the ECO's netlist, and the shift-mode sign-off timing):
 
 .. list-table::
    :header-rows: 1
@@ -446,20 +446,20 @@ The chains are stitched by location after the first global placement. Once the t
      - Flops each
      - ``scan_out`` inverted
      - Note
-   * - 0, 5, 6, 7, 13
+   * - 0, 5, 6, 7, 8, 13
      - 1,020
      - no
-     -
+     - chain 8 was 1,019 and inverted in release 1.3
    * - 11
      - 1,020
      - no
-     - 153 ``cfg_clk`` flops first, then the lockup latch ``scan_lockup_11``, then ``core_clk`` flops
-   * - 1 to 4, 8 to 10, 12, 14, 15
+     - 154 ``cfg_clk`` flops first (153 in release 1.3), then the lockup latch ``scan_lockup_11``, then ``core_clk`` flops
+   * - 1 to 4, 9, 10, 12, 14, 15
      - 1,019
      - yes
      -
 
-Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r19, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
+Every scan flop inverts the shifted bit, so a chain of odd length returns its input inverted. ``scan_out[k]`` is gated with ``scan_en`` and stays low in functional mode. The simulator's shift run of the routed netlist of build r20, without delays, passed all 16 chains with ``cfg_clk`` 0, 3 and 7 ns behind ``core_clk``. The shift-mode timing covers the first of these phases only, with the edges together.
 
 Spare cells
 -----------
@@ -494,7 +494,7 @@ The spare report of build r19 (``make report-spares``):
      - 4
      - 22.6 um
 
-The 393 spare cells take 43.4 um2, 0.28% of the standard-cell area. The cluster table below is generated from the routed DEF of build r19 by ``make report-spares``. Its kinds count the cells of a cluster, tie cells included, and name those that are missing.
+The 393 spare cells take 43.4 um2, 0.28% of the standard-cell area. The cluster table below is generated from the routed DEF of build r20 (release 1.4) by ``make report-spares``. Its kinds count the cells of a cluster, tie cells included, and name those that are missing, and its last column names the spares that release 1.4 uses.
 
 .. include:: spare_clusters.rst
 
@@ -507,7 +507,39 @@ A metal-only change uses a spare as follows:
 * A spare flop that is put to use takes its ``CLK`` from a nearby leaf net of its clock, behind the same clock gate as the registers it works with. In build r19 the leaves of ``core_clk`` are ``clknet_leaf_<n>_core_clk``, ``clknet_leaf_<n>_core_clk_port_clock`` at the port registers, and behind each clock gate ``clknet_leaf_<n>_`` followed by the gated net (``clknet_leaf_3__017871_`` behind ``u_core.u_lane0_gate.u_icg``). The ``cfg_clk`` registers hang on ``clknet_leaf_0__017851_`` to ``clknet_leaf_10__017851_`` behind ``u_regs.u_gate.u_icg`` and on ``clknet_leaf_0_cfg_clk`` to ``clknet_leaf_3_cfg_clk``. The flop's ``SE`` is taken from a net of ``scan_en``'s buffer tree that already drives ``SE`` pins, because the tree also holds inverters.
 * The flop is spliced into a scan chain between two neighbouring flops, and the chain file ``scan_chains.txt`` and the scan shift simulation (``make check-scan``) are updated to match. ``SDFHx1`` has only ``QN``, so an odd number of added flops inverts the chain.
 
-Note that ``make report-spares`` fails on a spare that is put to use, since its input has left the tie net and its output is connected. After any such change the block needs a new extraction, new hand-off views and a whole sign-off run.
+``make report-spares`` takes the change list of the metal change (``SPARE_CHANGES``, ``eco/release-1.4.changes`` by default). It checks every pin that the list names on its new net, the other pins of a used spare and every other spare as before, and lists the stock left. After any such change the block needs a new extraction, new hand-off views and a whole sign-off run.
+
+Release 1.4 uses eleven spares for ``STATUS.write_ignored``, eight of the register port's cluster and three of the link cluster, 9.4 um away (Manhattan between the cluster centres). No other cluster was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs from
+   * - ``spare_regs_dff0``
+     - the flop of ``write_ignored``, holding its next state; ``CLK`` on ``clknet_leaf_3_cfg_clk`` (the leaf of ``config_error`` and ``start_refused``), ``SE`` on ``net9686`` of ``scan_en``'s tree, ``SI`` from ``config_error``
+     - ``spare_link_nor1``
+   * - ``spare_regs_inv0``
+     - ``write_ignored`` from the flop's ``QN``
+     - ``spare_regs_dff0``
+   * - ``spare_regs_nand0``, ``spare_regs_nor0``
+     - a write transfer that ``settings_write`` does not take (a start pending or the job running)
+     - ``transfer`` (``_044912_``), ``cfg_write`` behind its input buffer (``net292``), ``settings_write`` (``_044955_``)
+   * - ``spare_regs_nor1``, ``spare_link_nor0``, ``spare_regs_nand1``
+     - the address is one of ``SIZE``, ``TOL_LO``, ``TOL_HI``, ``SWEEP_LIMIT``
+     - the decodes of addresses 2 to 5 (``_029410_``, ``_029411_``, ``_029412_``, ``_029409_``)
+   * - ``spare_regs_aoi0``
+     - neither a dropped settings write nor the flag set
+     - the two above, ``write_ignored``
+   * - ``spare_link_nand0``, ``spare_link_nor1``
+     - the next state: cleared in a register port reset and by an accepted start
+     - ``rst_n`` of the register port (``_027346_``), the complement of ``start_accept`` (``_077716_``)
+   * - ``spare_regs_ao0``
+     - ``cfg_rdata[9]``'s next state, with ``write_ignored`` in a read of ``STATUS``
+     - the ``STATUS`` read decode (``_044919_``), ``write_ignored``, the old next state (``_060206_``)
+
+Every input that the change does not use stays on its tie net, including ``B2`` of the AOI22 and the AO22 on the tie-high net, where it reads as 1. The change joins 41 pins, adds 11 nets and routes 35 nets again, the 32 that it touches and three neighbours that the router moved. It adds 174.8 um of wire on M2 to M7 (M2 6.4, M3 13.1, M4 62.6, M5 33.7, M6 58.8, M7 0.2 um, most of it on ``clknet_leaf_3_cfg_clk``, which is routed anew) and no wire or via on M8 and M9. The stock left is 382 spares: every cluster but these two is whole, the register port's cluster keeps an ``INVx2``, two ``BUFx2``, the ``OAI22x1`` and the ``XOR2x1``, and the link cluster keeps everything but one ``NAND2x1`` and both ``NOR2x1``.
 
 Power
 -----
@@ -694,7 +726,9 @@ The abstract is read back by its own check:
      - Every layer of the abstract is open over the keep-out of the routed DEF and closed elsewhere, and every pin stands on its edge and layers. ``make check-abstract-fault`` closes the keep-out on M2 and passes only if the check then fails
      - pass (fault caught on build r11)
 
-The abstract and both Liberty views of build r19 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r19 the check passed on all three views.
+Release 1.4's views come from build r20. Its abstract is byte for byte release 1.3's. Both Liberty views keep their ports and arcs and change in their numbers, table indices included: the new loads and the nets that the ECO routed again change the extraction around the register port, and the view's timing of ``cfg_req`` moved most, its setup arc at SS from 239.1 to 247.9 ps (``views/liberty_ports.rpt`` of builds r19 and r20). The arcs of the stream ports in that report moved by up to 1.4 ps.
+
+The abstract and both Liberty views of build r20 are committed under ``views/`` (``make views-commit``). Sign-off's rebuilt check compares them with the views just built, so a layout that changes them fails until they are committed again. In the whole sign-off run of build r19 the check passed on all three views.
 
 Risks of the specification
 --------------------------

@@ -407,6 +407,11 @@ Release 1.1 is the layout of the RTL frozen at commit 5469e6d. Release 1.2 added
 * ``svd_core`` passes it out, ``svd_link`` sends it as bit 16 of the status word, and ``svd_regs`` holds it in ``status_held[16]`` and shows it as ``STATUS`` bit 8 under ``word_shown``.
 * ``svd_engine`` widens the status word to 17 bits.
 
+Release 1.4 adds ``STATUS.write_ignored`` (bit 9) in metal alone, on release 1.3's routed database. The cells, their places and the fill stay release 1.3's, and so do ports, pins, outline and the supply layers M8 and M9. The RTL and testbench change is a pair of patches in ``eco/``, applied to a copy, so that ``rtl/`` and ``tb/`` still build release 1.3:
+
+* ``svd_regs`` sets ``write_ignored`` on ``cfg_clk`` when a write to ``SIZE``, ``TOL_LO``, ``TOL_HI`` or ``SWEEP_LIMIT`` is dropped (a start pending or the job running), clears it on an accepted start and in a register port reset, and shows it as ``STATUS`` bit 9.
+* The layout takes eleven spare cells of the register port and link clusters for it (a flop, an inverter and nine gates) and joins them to the existing nets on M2 to M7 by a scripted ECO stage (``flow/eco_metal.tcl``) from a committed change list (``eco/release-1.4.changes``). The flop joins scan chain 11 after ``config_error``, and chain 11's last flop moves to the end of chain 8.
+
 Synthesis does not keep the structure of unchanged logic from one netlist to the next. The synthesized netlist of release 1.2's RTL has 95,094 cells against release 1.1's 92,923, and the difference lies in the datapath units that the change does not touch (``scripts/module_cells.py``; runs/release-1.3.rst has the table).
 
 Sign-off

@@ -124,6 +124,12 @@ Weaknesses of these tests:
 * The status transfer sweeps of the top-level bench use the case ``min``, where bit 8 stays 0. That a changing bit 8 crosses whole is checked in the crossing unit bench, whose core side is a model of the bench.
 * That the identity written into V never sets the bit cannot be driven from the ports. It rests on every finite job ending with bit 8 at 0.
 
+Release 1.4 (``write_ignored``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's bench is ``tb/`` with ``eco/release-1.4-tb.patch``, and sign-off runs it on the patched RTL. ``make write-ignored-mutants`` plants 27 mutants of ``write_ignored`` in copies of the patched RTL and runs the bench in the simulator, and all are caught (tests/README.rst lists the runs). On build r20 sign-off's own draw over the patched RTL caught 27 of 30 over all modules and 17 of 20 in control logic. The survivors are 20, 26, 29, 91 and 102 as before, and 97, new in this draw: ``u_regs.reset_delay[2]`` inverted in ``settings_rst_n``, which resets the settings as soon as the sampled register port reset falls instead of three cycles later, and then lets them go for the rest of a long reset.
+A port-level test reaches 97. A start accepted at a ``cfg_clk`` edge is taken by the core, with the settings, at its third ``core_clk`` edge after it. When the sampled register port reset falls at that same edge, the request lasts one cfg cycle, and the core still takes it whole. The RTL holds the settings until the fourth edge after the reset falls, while the mutant resets them at the first, so the core takes the reset values when the next core edge lies more than 582 ps after the start edge, 127 of every 709 ps. The old sweep met that position once a run at whatever phase it fell on. ``+test=cfg_reset`` of release 1.4's bench now also runs case ``min``, every setting of which differs from its reset value, with the reset from one edge before to two edges after the start edge, each in eight phases of the start edge against ``core_clk``, and requires each start to run as a whole job with the written settings or not at all. With a copy of the patched RTL carrying the mutant, built with sign-off's simulator options and start values, the run fails in three seeds at leads of 615 to 685 ps (``load_ready high outside the load phase``), and the unmutated copy passes all twelve runs. The run grows from 38,309 to 60,430 core cycles. The test rests on the core clock of 709 ps: below 667 ps the mutant cannot be seen at the ports. A fresh sign-off mutation check with this bench is the clean run of release 1.4 (runs/release-1.4.rst).
+
 Coverage
 --------
 
