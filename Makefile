@@ -89,11 +89,12 @@ test: model-test cases-check unit status-mutants write-ignored-mutants reset-ran
 # The layout is rebuilt to GDS where its inputs changed and the hand-off
 # views are written from it, then the sign-off command runs, then the
 # project's own checks on the routed layout. Every part runs even when an
-# earlier one fails.
+# earlier one fails. Sign-off reads the variant's synthesized netlist
+# (files.synth), which the ECO's layout does not use.
 SIGNOFF_OWN := own-checks check-floorplan report-spares check-scan check-abstract check-views-sdc
 SIGNOFF_OWN_SETTINGS := CHECK_ODB=$(RESULTS)/6_final.odb CHECK_DEF=$(RESULTS)/6_final.def
 
-signoff: final views $(SOURCE_READY)
+signoff: final views $(SOURCE_READY) $(NETLIST)
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_OWN); do \
