@@ -279,6 +279,10 @@ $(RESULTS)/6_1_fill.odb: $(STAMPS)/metal.sha
 	for name in 6_1_fill 6_final; do cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/$$name.sdc; done
 	grep -E '^metal ECO: ' $(LOGS)/6_0_metal_eco.log
 
+# The variant's one netlist of its own is the final one, which the
+# equivalence check takes even before the flow has reached it.
+EQ_STAGE ?= 6_final
+
 # The chain lengths are traced in the ECO's netlist. A chain that gains or
 # loses a flop changes its inversion, since the change adds no inverter.
 $(RESULTS)/scan_chains.txt: $(RESULTS)/6_1_fill.odb scripts/eco_chains.py
