@@ -1,9 +1,25 @@
 Release 1.4
 ===========
 
-Release 1.4 adds ``STATUS`` bit 9 ``write_ignored`` in metal alone, on release 1.3's routed database (build r19), with eleven of its spare cells (*Specification of the SVD engine*, section Releases; *Interface of the SVD engine*, section Settings writes). Cells, their places, fill, ports, pins, outline and the supply layers M8 and M9 stay release 1.3's. The layout is build r20, made from commit @COMMIT@, and its whole sign-off run passed::
+Release 1.4 adds ``STATUS`` bit 9 ``write_ignored`` in metal alone, on release 1.3's routed database (build r19), with eleven of its spare cells (*Specification of the SVD engine*, section Releases; *Interface of the SVD engine*, section Settings writes). Cells, their places, fill, ports, pins, outline and the supply layers M8 and M9 stay release 1.3's. The layout is build r20. ``make signoff`` on a clean checkout of commit d02ee4b, with an empty ``HOME``, rebuilt release 1.3's routed DEF (SHA-256 559b7261...) and the ECO's (4cb44349...) byte for byte as build r20 had them, and passed sign-off and every own check in 57 minutes::
 
-@SIGNOFF_LINES@
+    PASS  frozen       10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS svd_engine: 30 passed; not applicable: lock, antenna, levels, faults
+    own checks: all passed
+    floorplan: 6 passed, 0 failed
+    spare report: PASS
+    scan shift: every chain passed
+    PASS abstract: every layer open over the keep-out and closed elsewhere, every pin on its edge and layer
+    PASS hand-off views: every port within its bounds of sign-off
+    make signoff: all passed
+
+Its frozen figures are ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 35. ``lock`` has nothing to judge in a clone outside the project's folder; ``signoff lock`` passes in the project. ``signoff run --release`` on the same build passed in 27 minutes with nothing open. ``.ci/run`` on a clean clone of d02ee4b failed at its last step: the equivalence check chose its netlist when make read its files, before the flow had run, and asked for a placed netlist that the ECO variant never writes. Commit 6d04818 gives the variant its final netlist, as release 1.2 did; ``make signoff`` does not read that setting. On a clean checkout of 6d04818, ``make signoff`` rebuilt the same two DEFs byte for byte and passed sign-off and every own check (58 minutes), and ``.ci/run`` on a clean clone with an empty ``HOME`` passed in 59 minutes, the equivalence check proving the ECO's netlist in 87 s and catching its fault.
 
 .. image:: release-1.4.png
 
@@ -189,4 +205,6 @@ Not run
 - No layout of the patched RTL was made. Release 1.4 exists only as the ECO on release 1.3's database.
 - The slack table above comes from the flow's extraction. Sign-off's own figures for the whole block are in the table before it, not split by net.
 - The nets of the change were found by a study that is not committed. The change list, the equivalence checks and the bench on the routed netlist in sign-off's gate-level simulation stand for it.
-@NOT_RUN@
+- The first whole sign-off run of build r20 read only the functional mode from the ``[[mode]]`` tables of the included common file, and failed ``constrained`` and ``record`` (34,472 timed endpoints against the recorded 68,956). The tables now stand in each configuration (12b59ab), and the clean run timed both modes.
+- Sign-off's mutation check on build r20 left mutant 97 alive; the clean run's check, with the extended ``+test=cfg_reset``, caught it (27 of 30 over all modules, 18 of 20 in control logic, with 20, 26, 29, 91 and 102 left as before).
+- The patched bench makes a larger Verilator model (one generated file of 23.8 MB): ``make reset-random`` compiled it for 36 minutes in the CI run of d02ee4b, which keeps CI well above its aim of 30 minutes. The build's optimization was not changed.
