@@ -10,11 +10,11 @@ Function
 
 A job has the sizes ``m`` (rows, even, 2 to 64) and ``n`` (columns, even, 2 to 32), a tolerance ``tau`` and a sweep limit ``L``. A column of A is ``W = m/2`` words and a column of V is ``n/2`` words. A word holds two elements of one column, row ``2k`` in bits 63:0 (``x0``) and row ``2k+1`` in bits 127:64 (``x1``).
 
-#. Load. The engine takes ``n * W`` beats, column by column. Each element is conditioned on the way in (subnormal to zero with its sign, every NaN to the canonical NaN). V is set to the identity. A taken beat with an element whose exponent field is all ones as received (an infinity or a NaN) sets ``nonfinite_input``, since such a job returns NaN results.
+#. Load. The engine takes ``n * W`` beats, column by column. Each element is conditioned on the way in (subnormal to zero with its sign, every NaN to the canonical NaN). V is set to the identity. A taken beat with an element whose exponent field is all ones as received (an infinity or a NaN) sets ``nonfinite_input``. The results of such a job may hold infinities or NaNs.
 #. ``tau2 = mulX(tau, tau)`` is formed once in the extended format.
 #. Sweeps of ``n - 1`` steps run until a sweep rotates no pair or ``L`` sweeps have run. Each step treats ``n/2`` disjoint pairs of columns, in the tournament order below.
 #. For each pair, a norm pass forms ``alpha``, ``beta`` and ``gamma``. The convergence test decides whether the pair is rotated. If it is, the rotation unit forms ``c`` and ``s`` and the lanes rotate the two columns of A and of V. A skipped pair is copied unchanged.
-#. A final pass forms the norm of every column, and the singular value of column ``j`` is ``sigma(j) = to64(sqrtX(X(norm(j))))``.
+#. A final pass runs the norm pass over the pairs ``(2p, 2p+1)`` with every column at its home position, and the singular value of column ``j`` is ``sigma(j) = to64(sqrtX(X(norm(j))))``, with ``norm(2p)`` the pair's ``alpha`` and ``norm(2p+1)`` its ``beta``.
 #. The unload stream returns A, V and the singular values.
 
 ``converged`` is set when the last sweep rotated nothing. The sweep count is the number of sweeps run.
@@ -29,14 +29,14 @@ Two formats share the IEEE encoding: sign, exponent of ``E`` bits with bias ``2^
 
 Every add, multiply, divide and square root rounds once, to nearest even, as if the exponent range were unbounded. A rounded magnitude below the smallest normal of the format then becomes zero with the result's sign, and a rounded magnitude at or above ``2^(bias+1)`` becomes infinity with the result's sign. A subnormal input is taken as zero with its sign. Every NaN result is the canonical quiet NaN (sign 0, exponent all ones, fraction MSB 1, ``0x7FF8000000000000`` in binary64). Invalid operations (opposite infinities added, zero times infinity, 0/0, inf/inf, square root below zero) give it. ``sqrt(-0) = -0``. An exact zero sum is +0, except ``(-0) + (-0) = -0``. Subtraction inverts the sign bit of the second operand and adds.
 
-Conversion from binary64 to the extended format is exact. Conversion back keeps the 52 fraction bits and applies the binary64 range rules, so no rounding takes place.
+Conversion from binary64 to the extended format is exact, except that a subnormal converts to zero with its sign. Only the tolerance can be subnormal there, since the norms come from flushing adders. Conversion back keeps the 52 fraction bits and applies the binary64 range rules, so no rounding takes place.
 
 Because every element stored in the column store is flushed and canonical, ``1.0 * x + (-0.0) = x`` holds bit for bit, and the lanes copy a skipped pair through the same pipeline with these constants. Both operands of the second multiplier are constants in a copy (``-0.0 * +0.0``), so the other column's element never enters it (with ``1.0 * x + 0 * y`` an element -0 would become +0, and an infinite ``y`` would give a NaN).
 
 Tournament order
 ~~~~~~~~~~~~~~~~
 
-Columns sit at positions 0 to ``n - 1``, and column ``j`` starts at position ``j``. The pairs of a step are the positions ``(2p, 2p+1)`` for ``p = 0 .. n/2 - 1``, in that order. Position 0 is fixed. The others lie on a circle that lists the positions from 1 to ``n - 1`` that are 1 or 2 modulo 4 in ascending order, followed by those that are 3 or 0 modulo 4 in descending order. For ``n`` = 16 the circle reads 1, 2, 5, 6, 9, 10, 13, 14, 15, 12, 11, 8, 7, 4, 3. After each step every column on the circle moves one place backward.
+Columns sit at positions 0 to ``n - 1``, and column ``j`` starts at position ``j``. The pairs of a step are the positions ``(2p, 2p+1)`` for ``p = 0 .. n/2 - 1``, in that order. In the norm pass and the rotation of a pair, column ``i`` is the one at position ``2p`` and column ``j`` the one at ``2p+1``. Where ``alpha = beta`` the results depend on which is which. Position 0 is fixed. The others lie on a circle that lists the positions from 1 to ``n - 1`` that are 1 or 2 modulo 4 in ascending order, followed by those that are 3 or 0 modulo 4 in descending order. For ``n`` = 16 the circle reads 1, 2, 5, 6, 9, 10, 13, 14, 15, 12, 11, 8, 7, 4, 3. After each step every column on the circle moves one place backward.
 
 This order meets every pair of columns once in a sweep, returns every column home after ``n - 1`` steps, and moves the two columns of every pair to positions of opposite parity. The model checks all three for every even ``n`` from 4 to 32 (``model/test_tournament.py``). The last property sends the two writes of a cycle to two different macros.
 
@@ -49,7 +49,7 @@ For word ``k`` with ``a`` the word of column ``i`` and ``b`` that of column ``j`
     beta_k  = add(mul(b.x0, b.x0), mul(b.x1, b.x1))
     gamma_k = add(mul(a.x0, b.x0), mul(a.x1, b.x1))
 
-Each accumulator keeps six partial sums. Input ``k`` goes to slot ``k mod 6``. The first input of a slot is stored as it is, and later inputs are added to the slot. A slot that receives no input is +0.0. The result is ``((s0 + s1) + (s2 + s3)) + (s4 + s5)``. An infinite or NaN ``alpha``, ``beta`` or ``gamma`` sets ``norm_error``, and the computation goes on.
+Each accumulator keeps six partial sums. Input ``k`` goes to slot ``k mod 6``. The first input of a slot is stored as it is, and later inputs are added to the slot. A slot that receives no input is +0.0. The result is ``((s0 + s1) + (s2 + s3)) + (s4 + s5)``. An infinite or NaN ``alpha``, ``beta`` or ``gamma`` sets ``norm_error``, in a step and in the final pass alike, and the computation goes on.
 
 Convergence test
 ~~~~~~~~~~~~~~~~
@@ -211,9 +211,19 @@ The rotation unit has one extended-format adder, one multiplier and two divide a
 Sequencer and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A step runs ``norm(0)``, ``norm(1)``, ``rot(0)``, ``norm(2)``, ``rot(1)`` and so on to ``rot(n/2 - 1)``, then drains until the last write has reached the macros, and swaps the sets. A rotation waits for its angle. The norm pass of the next pair overlaps the angle of the current one. With angle latency ``A`` from the last norm input to ``c`` and ``s``, a 64 x 16 step takes ``8 * 128 + (A - 48) + (A - 80) + 13`` cycles.
+A step runs ``norm(0)``, ``norm(1)``, ``rot(0)``, ``norm(2)``, ``rot(1)`` and so on to ``rot(n/2 - 1)``, then drains until the last write has reached the macros, and swaps the sets. The norm pass of the next pair overlaps the angle of the current one. A norm pass issues reads for ``ceil(3W/2)`` cycles (48 at 64 rows) and a rotation for ``R = m + n`` cycles, and each pass starts in the cycle after the last read of the pass before it unless it waits:
 
-The requirement is one sweep of a 64 x 16 matrix within 18,500 cycles. The testbench's workload run prints ``FIGURE sweep_cycles N``: the ``core_clk`` cycles from the edge that takes the last load beat to the edge that raises ``done``, with the sweep limit at 1. It includes the final pass, so it overstates one sweep.
+* A rotation waits for its angle. At 64 rows the sequencer can take a pair's ``c`` and ``s`` 109 cycles after the cycle that issues the pair's last norm read, and it issues the rotation's first read in that same cycle. The 109 cycles include the rotation unit's angle latency of 98.
+* The rotation unit holds one angle at a time, so the angle of the next pair can be taken no sooner than 78 cycles after the one before it.
+* The drain leaves 12 idle cycles between a step's last rotation read and the next step's first norm read.
+
+At 64 rows and ``n`` of 6 or more, only the first and the last rotation of a step wait. Counted from a step's first norm read to the next step's, a step takes
+
+  (n/2) * (48 + R) + (108 - 48) + (108 - R) + 12
+
+cycles: 588 at ``n`` = 8, 1,124 at ``n`` = 16 and 2,388 at ``n`` = 32. A 64 x 16 sweep of 15 steps takes 16,860 cycles. At ``n`` = 4 the second rotation waits for the rotation unit instead, and a step takes 314 cycles. These counts come from a trace of the sequencer in a simulation of the RTL at 64 rows with ``n`` = 4, 8, 16 and 32.
+
+The requirement is one sweep of a 64 x 16 matrix within 18,500 cycles. The testbench's workload run prints ``FIGURE sweep_cycles N``: the ``core_clk`` cycles from the edge that takes the last load beat to the edge that raises ``done``, with the sweep limit at 1. It includes the final pass, so it overstates one sweep. It gives 17,305, of which 16,860 are the sweep and 445 the start of the first step and the final pass with its singular values.
 
 Clocks and resets
 -----------------
@@ -265,7 +275,7 @@ Timing budgets
 * Load stream inputs have 285 ps of input delay, so about 400 ps remain from the north pin to the first register in a channel. Unload outputs and ``done`` have 355 ps of output delay, so about 330 ps remain from the last register. The register port has 1.0 ns in and out on ``cfg_clk``.
 * Macro read: 218 ps clock to output (240 ps derated), a buffer at the pin, up to about 230 um of wire and the 6:1 select, about 500 ps in all.
 * No register in the lanes, accumulators or rotation unit drives more than 24 loads after placement. Operand, ``c``, ``s`` and op registers are duplicated per multiplier in the RTL and kept through synthesis.
-* SLVT cells are at most 25% of the cells. LVT is the base for flops and the clock tree.
+* SLVT cells are at most 25% of the cells. LVT is the base for the logic, the flops and the clock gates. The clock tree builder uses RVT buffers (``BUFx2`` to ``BUFx24``), and the flow adds an SLVT ``BUFx12f`` in front of each SRAM clock gate and SLVT ``BUFx6f`` leaf buffers for registers on port paths (Clock tree).
 * Every arithmetic stage in a lane ends with worst setup slack between 0 and 105 ps.
 
 Floorplan
