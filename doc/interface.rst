@@ -135,7 +135,7 @@ Both streams use valid/ready. A beat transfers on a rising edge of ``core_clk`` 
 Load
 ~~~~
 
-``load_ready`` is high only in the load phase of a job. The engine takes exactly ``n * m/2`` beats, column 0 words 0 to ``m/2 - 1`` first, then column 1, and so on. ``load_last`` must be high on the final beat and low on the others. Any other pattern sets the ``load_error`` status bit, and the engine still takes exactly ``n * m/2`` beats. Beats offered outside the load phase are not taken, because ``load_ready`` is low. ``load_ready`` may fall between beats (the identity for V is written while A loads), so a sender must not count on one beat a cycle.
+``load_ready`` is high only in the load phase of a job. The engine takes exactly ``n * m/2`` beats, column 0 words 0 to ``m/2 - 1`` first, then column 1, and so on. ``load_last`` must be high on the final beat and low on the others. Any other pattern sets the ``load_error`` status bit, and the engine still takes exactly ``n * m/2`` beats. The job then runs on the beats taken and returns its results as usual. Beats offered outside the load phase are not taken, because ``load_ready`` is low. ``load_ready`` may fall between beats (the identity for V is written while A loads), so a sender must not count on one beat a cycle. A sender may lower ``load_valid``, or change ``load_data`` and ``load_last``, before its beat is taken.
 
 Each element is conditioned as it enters. A subnormal becomes zero with its sign, and every NaN becomes the canonical NaN ``0x7FF8000000000000``.
 
@@ -147,7 +147,7 @@ When the results are ready, ``done`` and ``unload_valid`` rise on the same edge.
 Registers
 ---------
 
-A transfer is a request and an acknowledge, both in ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds them until it sees ``cfg_ack`` high. The engine raises ``cfg_ack`` for one cycle, one cycle after it first samples ``cfg_req`` high with ``cfg_ack`` low, and a write takes effect at that same sampling edge. The transfer completes at the edge that sees ``cfg_req`` and ``cfg_ack`` high. ``cfg_rdata`` is valid while ``cfg_ack`` is high and is zero otherwise. A new request is recognized at the earliest one edge after the previous acknowledge, so back-to-back transfers take two cycles each.
+A transfer is a request and an acknowledge, both in ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds them until it sees ``cfg_ack`` high. The engine raises ``cfg_ack`` for one cycle, one cycle after it first samples ``cfg_req`` high with ``cfg_ack`` low, and a write takes effect at that same sampling edge. The transfer completes at the edge that sees ``cfg_req`` and ``cfg_ack`` high. ``cfg_rdata`` is valid while ``cfg_ack`` is high for a read, and is zero at every other time, a write's acknowledge included. A new request is recognized at the earliest one edge after the previous acknowledge, so back-to-back transfers take two cycles each.
 
 .. list-table::
    :header-rows: 1
@@ -200,12 +200,14 @@ Status
 
 ``STATUS`` and ``SWEEP_COUNT`` come from a 17-bit status word that the core sends across the clock boundary as a whole, so one read never mixes two states. A new word arrives at most 20 ns after the previous one.
 
-After a register port reset, and after the core is seen leaving reset, the register port holds no valid status word. Until the first word whose handshake began after that event arrives, ``busy`` reads 1 and ``done`` reads 0, and a start write is ignored and sets ``start_refused``. While the core is seen in reset, ``busy`` and ``done`` read 0 and ``core_in_reset`` reads 1.
+After a register port reset, and after the core is seen leaving reset, the register port holds no valid status word. Until the first word whose handshake began after that event arrives, ``busy`` reads 1, ``done``, ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and ``SWEEP_COUNT`` read 0, and ``config_error``, ``start_refused`` and ``write_ignored`` read as they stand. A start write in this state is ignored and sets ``start_refused``. While the core is seen in reset, ``busy``, ``done``, ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and ``SWEEP_COUNT`` read 0 and ``core_in_reset`` reads 1.
+
+The core is seen in reset through a two-flop synchronizer on ``cfg_clk``. ``core_in_reset`` follows the core's sampled reset (Resets) at the second or third ``cfg_clk`` edge after each change of it, and a ``STATUS`` read whose request is sampled at the next ``cfg_clk`` edge shows the new value. The synchronizer starts again from 0 with the register port. After a register port reset that ends while the core is held in reset, a read sampled at the first or second ``cfg_clk`` edge after the sampled reset rises shows ``busy`` 1 alone, and from the third edge ``core_in_reset`` reads 1 and ``busy`` 0.
 
 * ``busy`` is high from an accepted start write until the final unload word is taken. It also reads high while a start is pending (below).
 * ``done`` is high once results are ready, until the next accepted start or a core reset. ``busy`` and ``done`` are both high during the unload.
-* ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and the sweep count belong to the current or last job, and are cleared when a job starts.
-* ``nonfinite_input`` is set by a taken load beat in which either element has an exponent field of all ones as received, before subnormals are flushed and NaNs made canonical. An infinity or a NaN of either sign, quiet or signalling, sets it. Zeros, subnormals and the largest finite number do not. Every taken beat counts, those of a job that also sets ``load_error`` included, and the identity written into V never sets it. A start that is ignored, or refused for an illegal setting, leaves it as it leaves the other job bits. A job with such an element returns NaN results, so software can test this bit in place of reading every result. No delay from the beat is given other than through ``done``. After an accepted start the bit reads 0 until the job has taken such a beat, and it then reads 1 in each read that shows ``done``, the first one included, while a read in between may show either value. The top-level testbench checks both rules in all its ``STATUS`` reads, the first most closely in ``+test=special`` and ``registers`` and the second in ``special``, ``illegal`` and ``cfg_reset``. It does not check how soon the bit shows, although in the RTL the bit is set on the ``core_clk`` edge after the one that takes the beat and goes out in the next status word.
+* ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and the sweep count belong to the current or last job. They are cleared when a job starts and by a core reset.
+* ``nonfinite_input`` is set by a taken load beat in which either element has an exponent field of all ones as received, before subnormals are flushed and NaNs made canonical. An infinity or a NaN of either sign, quiet or signalling, sets it. Zeros, subnormals and the largest finite number do not. Every taken beat counts, those of a job that also sets ``load_error`` included, and the identity written into V never sets it. A start that is ignored, or refused for an illegal setting, leaves it as it leaves the other job bits. The results of such a job may hold infinities or NaNs, so software tests this bit rather than reading every result. No delay from the beat is given other than through ``done``. After an accepted start the bit reads 0 until the job has taken such a beat, and it then reads 1 in each read that shows ``done``, the first one included, while a read in between may show either value. The top-level testbench checks both rules in all its ``STATUS`` reads, the first most closely in ``+test=special`` and ``registers`` and the second in ``special``, ``illegal`` and ``cfg_reset``. It does not check how soon the bit shows, although in the RTL the bit is set on the ``core_clk`` edge after the one that takes the beat and goes out in the next status word.
 * ``config_error`` is set when a start is refused for an illegal setting, and cleared by the next accepted start.
 * ``start_refused`` is set when a start write is ignored, or a pending start is withdrawn because the core was reset. It is cleared by the next accepted start.
 * ``core_in_reset`` is high while the core domain is in reset, as seen through a synchronizer.
@@ -248,7 +250,7 @@ The settings are held in the core for the whole job. A job in the core is not di
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. Inside the domain the reset passes two more flops, so that its assertion is synchronized as well, and every flop, clock gate enable and port mask in the domain sees a reset that changes only on its own clock edge, two to three edges after the reset pin falls. Each reset must be held low for at least 40 ns, and both clocks must run while it is low. The 40 ns cover the synchronizers of both domains and the crossing of the start request and the status word, as given below.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Inside the domain the reset passes two more flops, so that its assertion is synchronized as well, and every flop, clock gate enable and port mask in the domain sees a reset that changes only on its own clock edge. This sampled reset falls at the second or third edge after the reset pin falls, and rises at the fourth or fifth edge after the pin rises. Each reset must be held low for at least 40 ns, and both clocks must run while it is low. The 40 ns cover the synchronizers of both domains and the crossing of the start request and the status word, as given below.
 
 .. list-table::
    :header-rows: 1
