@@ -202,7 +202,7 @@ Clocks
 
 ``core_clk`` (709 ps) and ``cfg_clk`` (2 ns) are asynchronous in functional mode. Every crossing inside the block is synchronized, so the chip needs no phase relation between them.
 
-The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r19. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means lie 2.2 to 3.2 ps below sign-off's, so sign-off's means for ``cfg_clk`` lie above the latest register of that report. The tree is built of plain buffers (``BUFx2`` to ``BUFx24``), and the spare flops are on no clock tree.
+The insertion delay from each clock pin to the block's registers is given below. The means and the spread of the registers on port paths are those of the sign-off report of build r19. The earliest and latest registers come from the layout's clock report of the same build (``6_final_clock.rpt``), whose means lie 2.2 to 3.2 ps below sign-off's, so sign-off's means for ``cfg_clk`` lie above the latest register of that report. The tree builder uses RVT buffers (``BUFx2`` to ``BUFx24``). The flow adds an SLVT ``BUFx12f`` in front of each SRAM clock gate and SLVT ``BUFx6f`` leaf buffers for registers on port paths. The clock gates are LVT, and the spare flops are on no clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,9 @@ Both resets are asserted asynchronously and released through a synchronizer in t
    * - After release
      - ``STATUS`` reads ``busy`` 1 until the first status word arrives, and a start written before then is refused. The host waits for ``busy`` 0 before its first start
 
-A reset of one domain alone never starts a job. The outcome of each reset is given in *Interface of the SVD engine*, section Resets.
+A reset of one domain alone never starts a job.
+
+A register port reset can drop a start that the core has already taken. That job then runs and waits for its load, while ``STATUS`` reads ``busy`` 1 and ``done`` 0 and ``SIZE`` reads its reset value, so a host that waits for ``busy`` 0 after the reset can wait forever. When the first status word after such a reset shows ``busy`` 1 and ``done`` 0, the host either sends the load of the job it started, sized as it wrote before the reset, or resets the core.
 
 Test
 ----
