@@ -170,7 +170,7 @@ Sign-off of build r19 (release 1.3) and of build r20 (release 1.4):
      - 117.26 mW
    * - Router violations, global route overflow
      - 0, 1
-     - 0, 1
+     - 0, not read (the final summary repeats release 1.3's 1)
    * - Cells routed, cell area, utilization
      - 107,215, 15,503 um2, 62.04%
      - the same

@@ -50,8 +50,8 @@ r18,-,route,15.1,0.0,17.3,2,0,15578,107753,20.1,synthesis following release 1.1'
 r19,7d8fcd2,route,15.7,0.0,17.3,1,0,15503,107215,19.7,27 clusters with the band at 60 um and without XOR2x1 and one BUFx2: utilization 62.0% (62.04%); spare report passes (release-1.3)
 r19-full,7d8fcd2,signoff,18.6,0.0,16.9,1,0,15503,107215,19.7,make signoff on build r19 in the working tree: SIGNOFF PASS and every own check; port registers 20.1 ps at SS; 117.26 mW (release-1.3)
 release-1.3,5a81415,signoff,18.6,0.0,16.9,1,0,15503,107215,19.7,make signoff on a clean checkout: build r19 byte for byte; SIGNOFF PASS and every own check with the spare report; signoff run --release passed (release-1.3)
-r20,40f7ee8,route,15.7,0.0,17.3,1,0,15503,107215,19.7,"metal-only ECO of release 1.4 on r19: 11 spares joined, 41 pins, 35 nets routed again with 0 violations; base DEF equal to r19's at 4 and 8 threads; equivalence proved with the patched hints (release-1.4)"
-r20-full,51ada15,signoff,19.9,0.0,16.9,1,0,15503,107215,19.7,"whole sign-off run of r20: frozen, equiv and rtl passed; FAIL on constrained and record because only the functional mode was read from the included [[mode]] tables (12b59ab); mutant 97 new among the survivors (release-1.4)"
-r20-modes,12b59ab,signoff,19.9,0.0,16.9,1,0,15503,107215,19.7,"sign-off --only slack clocks constrained sdc on r20 with both modes: all passed; shift setup +424.1 ps and hold +16.9 ps (release-1.4)"
-release-1.4,d02ee4b,signoff,19.9,0.0,16.9,1,0,15503,107215,19.7,"make signoff on a clean checkout: r19 and r20 DEFs byte for byte; SIGNOFF PASS with frozen judged (0 added, removed, resized, moved; 35 nets rerouted) and every own check; mutant 97 caught; signoff run --release passed (release-1.4)"
-release-1.4-ci,6d04818,signoff,19.9,0.0,16.9,1,0,15503,107215,19.7,"make signoff on a clean checkout of 6d04818: the same DEFs byte for byte, SIGNOFF PASS and every own check (58 min); .ci/run on a clean clone passed in 59 min (release-1.4)"
+r20,40f7ee8,route,15.7,0.0,17.3,-,0,15503,107215,19.7,"metal-only ECO of release 1.4 on r19: 11 spares joined, 41 pins, 35 nets routed again with 0 violations; base DEF equal to r19's at 4 and 8 threads; equivalence proved with the patched hints (release-1.4)"
+r20-full,51ada15,signoff,19.9,0.0,16.9,-,0,15503,107215,19.7,"whole sign-off run of r20: frozen, equiv and rtl passed; FAIL on constrained and record because only the functional mode was read from the included [[mode]] tables (12b59ab); mutant 97 new among the survivors (release-1.4)"
+r20-modes,12b59ab,signoff,19.9,0.0,16.9,-,0,15503,107215,19.7,"sign-off --only slack clocks constrained sdc on r20 with both modes: all passed; shift setup +424.1 ps and hold +16.9 ps (release-1.4)"
+release-1.4,d02ee4b,signoff,19.9,0.0,16.9,-,0,15503,107215,19.7,"make signoff on a clean checkout: r19 and r20 DEFs byte for byte; SIGNOFF PASS with frozen judged (0 added, removed, resized, moved; 35 nets rerouted) and every own check; mutant 97 caught; signoff run --release passed (release-1.4)"
+release-1.4-ci,6d04818,signoff,19.9,0.0,16.9,-,0,15503,107215,19.7,"make signoff on a clean checkout of 6d04818: the same DEFs byte for byte, SIGNOFF PASS and every own check (58 min); .ci/run on a clean clone passed in 59 min (release-1.4)"

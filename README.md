@@ -28,7 +28,7 @@ Each release rebuilds and signs off from its final commit with `make signoff`: r
 | Router DRC, DRC and LVS | 0 router violations; DRC (on 99 of 493 windows) and LVS pass | 0 router violations after the ECO's routing; DRC and LVS pass | sign-off drc, lvs |
 | Power on the workload at TT | 117.3 mW (estimate: typical SRAM view and 4 mW a macro) | 117.3 mW (estimate) | sign-off power |
 | Hold cells (no target) | 2,748 (1,659 at scan inputs, 2 at SRAM inputs) | 2,748; the change needed no hold fix | `make report-hold-cells` |
-| Global route overflow (no overflow aimed at) | 1 track, when global routing ends and after its repair | 1 track, release 1.3's; the ECO's incremental route added none | final summary |
+| Global route overflow (no overflow aimed at) | 1 track, when global routing ends and after its repair | not read for the ECO's incremental global route; the variant's final summary repeats release 1.3's figure | final summary |
 
 Open:
 
