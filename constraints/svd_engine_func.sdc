@@ -57,7 +57,7 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_out
 # scan_in feeds core_clk flops. Every chain, chain 11 too behind its lockup
 # latch, ends on a core_clk flop, so every scan_out is on core_clk. scan_en
 # goes to both domains and is on core_clk: its paths into cfg_clk flops keep
-# the crossing bound of the common constraints.
+# the crossing bound under CLOCK CROSSINGS above.
 set cfg_chain 11
 set core_scan_names {scan_en}
 for {set chain 0} {$chain < 16} {incr chain} {
