@@ -4,7 +4,7 @@
 
 ![routed layout of release 1.4, with the eleven spare cells in use in red](runs/release-1.4.png)
 
-The block is **signed off** at release 1.4 on build `r20`. Release 1.4 adds the status bit `STATUS.write_ignored` (bit 9), which a write to `SIZE`, `TOL_LO`, `TOL_HI` or `SWEEP_LIMIT` sets when the register port drops it, in metal alone: eleven spare cells of release 1.3's register port and link clusters are joined to the existing nets on M2 to M7 by a scripted ECO on release 1.3's routed database (build `r19`), from a committed change list ([eco/release-1.4.changes](eco/release-1.4.changes)). Every cell, its place and the fill, the ports, pins, outline and the supply layers M8 and M9 are release 1.3's, and sign-off's frozen check finds 0 cells added, removed, resized or moved. The RTL and testbench change is a pair of patches in `eco/` that make applies to a copy, so `rtl/` and `tb/` still hold release 1.3, and make rebuilds release 1.3's routed DEF and checks its SHA-256 against build r19's before the change is applied ([runs/release-1.4.rst](runs/release-1.4.rst)). The figures below come from build r20 and its whole sign-off run. `make signoff` on a clean checkout of commit d02ee4b, with an empty `HOME`, rebuilt build r19's and build r20's routed DEFs byte for byte and passed sign-off and every own check, the spare report, the scan shift and the hand-off read-back included (57 minutes), and `signoff run --release` passed on that build (27 minutes). Commit 6d04818 then changed only the stage that the equivalence check reads in a clean checkout, which `make signoff` does not use: `make signoff` on a clean checkout of 6d04818 rebuilt the same two DEFs byte for byte and passed sign-off and every own check (58 minutes), and `.ci/run` on a clean clone of 6d04818 passed in 59 minutes, the equivalence check proving the ECO's netlist in 87 s and catching its fault. Later commits change documents only.
+The block is **signed off** at release 1.4 on build `r20`. Release 1.4 adds the status bit `STATUS.write_ignored` (bit 9), which a write to `SIZE`, `TOL_LO`, `TOL_HI` or `SWEEP_LIMIT` sets when the register port drops it, in metal alone: eleven spare cells of release 1.3's register port and link clusters are joined to the existing nets on M2 to M7 by a scripted ECO on release 1.3's routed database (build `r19`), from a committed change list ([eco/release-1.4.changes](eco/release-1.4.changes)). Every cell, its place and the fill, the ports, pins, outline and the supply layers M8 and M9 are release 1.3's, and sign-off's frozen check finds 0 cells added, removed, resized or moved. The RTL and testbench change is a pair of patches in `eco/` that make applies to a copy, so `rtl/` and `tb/` still hold release 1.3, and make rebuilds release 1.3's routed DEF and checks its SHA-256 against build r19's before the change is applied ([runs/release-1.4.rst](runs/release-1.4.rst)). The figures below come from build r20 and its whole sign-off run. `make signoff` on a clean checkout of commit d02ee4b, with an empty `HOME`, rebuilt build r19's and build r20's routed DEFs byte for byte and passed sign-off and every own check, the spare report, the scan shift and the hand-off read-back included (57 minutes), and `signoff run --release` passed on that build (27 minutes). Commit 6d04818 then changed only the stage that the equivalence check reads in a clean checkout, which `make signoff` does not use: `make signoff` on a clean checkout of 6d04818 rebuilt the same two DEFs byte for byte and passed sign-off and every own check (58 minutes), and `.ci/run` on a clean clone of 6d04818 passed in 59 minutes, the equivalence check proving the ECO's netlist in 87 s and catching its fault. Later commits change documents and one comment in the functional constraints only.
 
 Each release rebuilds and signs off from its final commit with `make signoff`: release 1.3 from 2dea996 (a new layout of release 1.2's function with 27 clusters of spare cells, [runs/release-1.3.rst](runs/release-1.3.rst)), release 1.2 from 20e352d (an ECO on release 1.1's routed database, [runs/release-1.2.rst](runs/release-1.2.rst)), release 1.1 from 4586da2 ([runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 from bd19f0f ([runs/release-1.0.rst](runs/release-1.0.rst)). `make signoff FLOW_VARIANT=base` builds and signs off release 1.3 alone from the current commit. The figures of earlier releases are in their records.
 
