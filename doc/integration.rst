@@ -410,6 +410,8 @@ A reset of one domain alone never starts a job.
 
 A register port reset can drop a start that the core has already taken. That job then runs and waits for its load, while ``STATUS`` reads ``busy`` 1 and ``done`` 0 and ``SIZE`` reads its reset value, so a host that waits for ``busy`` 0 after the reset can wait forever. When the first status word after such a reset shows ``busy`` 1 and ``done`` 0, the host either sends the load of the job it started, sized as it wrote before the reset, or resets the core.
 
+The outcome of each reset is given in *Interface of the SVD engine*, section Resets.
+
 Test
 ----
 

@@ -200,7 +200,7 @@ Status
 
 ``STATUS`` and ``SWEEP_COUNT`` come from a 17-bit status word that the core sends across the clock boundary as a whole, so one read never mixes two states. A new word arrives at most 20 ns after the previous one.
 
-After a register port reset, and after the core is seen leaving reset, the register port holds no valid status word. Until the first word whose handshake began after that event arrives, ``busy`` reads 1, ``done``, ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and ``SWEEP_COUNT`` read 0, and ``config_error``, ``start_refused`` and ``write_ignored`` read as they stand. A start write in this state is ignored and sets ``start_refused``. While the core is seen in reset, ``busy``, ``done``, ``converged``, ``load_error``, ``norm_error``, ``nonfinite_input`` and ``SWEEP_COUNT`` read 0 and ``core_in_reset`` reads 1.
+After a register port reset, and after the core is seen leaving reset, the register port holds no valid status word. Until the first word whose handshake began after that event arrives, ``busy`` reads 1, ``done``, the job bits (``converged``, ``load_error``, ``norm_error`` and ``nonfinite_input``) and ``SWEEP_COUNT`` read 0, and ``config_error``, ``start_refused`` and ``write_ignored`` read as they stand. A start write in this state is ignored and sets ``start_refused``. While the core is seen in reset, ``busy``, ``done``, the job bits and ``SWEEP_COUNT`` read 0 and ``core_in_reset`` reads 1.
 
 The core is seen in reset through a two-flop synchronizer on ``cfg_clk``. ``core_in_reset`` follows the core's sampled reset (Resets) at the second or third ``cfg_clk`` edge after each change of it, and a ``STATUS`` read whose request is sampled at the next ``cfg_clk`` edge shows the new value. The synchronizer starts again from 0 with the register port. After a register port reset that ends while the core is held in reset, a read sampled at the first or second ``cfg_clk`` edge after the sampled reset rises shows ``busy`` 1 alone, and from the third edge ``core_in_reset`` reads 1 and ``busy`` 0.
 

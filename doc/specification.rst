@@ -211,7 +211,7 @@ The rotation unit has one extended-format adder, one multiplier and two divide a
 Sequencer and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A step runs ``norm(0)``, ``norm(1)``, ``rot(0)``, ``norm(2)``, ``rot(1)`` and so on to ``rot(n/2 - 1)``, then drains until the last write has reached the macros, and swaps the sets. The norm pass of the next pair overlaps the angle of the current one. A norm pass issues reads for ``ceil(3W/2)`` cycles (48 at 64 rows) and a rotation for ``R = m + n`` cycles, and each pass starts in the cycle after the last read of the pass before it unless it waits:
+A step runs ``norm(0)``, ``norm(1)``, ``rot(0)``, ``norm(2)``, ``rot(1)`` and so on to ``rot(n/2 - 1)``, then drains until the last write has reached the macros, and swaps the sets. The norm pass of the next pair overlaps the angle of the current one. A pass issues one read a cycle for the length given under Lanes (a norm pass 48 cycles at 64 rows, a rotation ``R = m + n``), and each pass starts in the cycle after the last read of the pass before it unless it waits:
 
 * A rotation waits for its angle. At 64 rows the sequencer can take a pair's ``c`` and ``s`` 109 cycles after the cycle that issues the pair's last norm read, and it issues the rotation's first read in that same cycle. The 109 cycles include the rotation unit's angle latency of 98.
 * The rotation unit holds one angle at a time, so the angle of the next pair can be taken no sooner than 78 cycles after the one before it.
